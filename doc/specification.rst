@@ -1,0 +1,664 @@
+Agraffe-G2D specification
+=========================
+
+Agraffe-G2D is the 2D blit and composition engine of the application
+processor. It takes a compressed source tile and a compressed destination
+tile, rotates and scales the source, blends it over the destination with a
+plane alpha, and compresses the result again. The block is one ASAP7 hard
+macro named ``agraffe_g2d``. It runs on one 1.125 GHz clock (``clk``) except
+for the register port, which has its own 250 MHz clock (``cfg_clk``).
+
+This document is the specification that the RTL, the reference model under
+``model/`` and the testbench are written from. What is seen at the ports and
+registers is given in the interface document (Agraffe-G2D interface), and the
+review of the plan in the design review (Agraffe-G2D design review).
+
+Data flow
+---------
+
+Source tiles come in on ``src_`` and destination tiles on ``dst_``, each with
+its header stream (``srch_``, ``dsth_``). The header streams fill two header
+FIFOs. Two unpackers read a header entry and the words of each block, decode
+the block and write it into the source and destination page buffers. The
+source unpacker also rotates each block and keeps only the blocks that lie in
+the window of the output tile. When a source page and a destination page are
+complete, the source fetch reads them row by row and the lanes scale the
+source, blend it over the destination and pass one block row per cycle to the
+encoder. The encoder compresses each 4x4 block, streams the words out on
+``out_`` and writes the header entries into the output header FIFO, which
+drains on ``outh_``. Pages are used in ping-pong, so the unpackers fill the
+pages of tile n+1 while the lanes work on tile n.
+
+.. table:: Units
+
+   ================  ======================  ==========================================================
+   unit              module                  function
+   ================  ======================  ==========================================================
+   stream ports      ``g2d_axis_skid``       registered AXI4-Stream slice at every stream port
+   header FIFOs      ``g2d_hdr_fifo``        256x32 SRAM used as a FIFO, two-word read prefetch
+   unpackers         ``g2d_unpack``          word-offset accumulator, record decode, rotation, window
+   source fetch      ``g2d_src_fetch``       row operations, page reads, tap selection, lane control
+   lanes             ``g2d_lane``            bilinear scale, premultiplied source-over with plane alpha
+   encoder           ``g2d_encode``          width choice, raw fallback, word packing, headers
+   sequencer         ``g2d_seq``             command queue, windows, jobs, page ownership, status
+   register port     ``g2d_regs``            registers in ``cfg_clk``
+   crossings         ``g2d_cmd_cdc``         command and status crossings with toggle handshakes
+   wrappers          ``g2d_sram_256x128``,   kit macros and cells behind one interface each
+                     ``g2d_sram_256x32``,
+                     ``g2d_clock_gate``,
+                     ``g2d_sync``,
+                     ``g2d_reset_sync``
+   ================  ======================  ==========================================================
+
+The lane count is the parameter ``LANES`` of the top, 4 or 2. At 4 the lanes
+finish one block every 4 cycles, at 2 every 8 cycles.
+
+Tile format
+-----------
+
+Pixels
+~~~~~~
+
+A pixel is 32 bits of premultiplied RGBA8888: R in bits 7:0, G in 15:8, B in
+23:16 and A in 31:24. A tile is 32x32 pixels held as 8x8 blocks of 4x4
+pixels. Blocks are numbered in raster order within the tile (block 8*by+bx),
+and pixels in raster order within the block (pixel 4*y+x).
+
+Blocks
+~~~~~~
+
+A raw block is 16 words, word k being pixel k.
+
+A compressed block is four channel records in the order R, G, B, A. Each
+record holds the base value in bits 7:0, the residual width w (0 to 8) in
+bits 11:8 and fifteen residuals of w bits each, for pixels 1 to 15, the
+residual of pixel k starting at bit 12 + (k-1)*w. Bits are numbered across
+the record's words, bit 32*i+b being bit b of the record's word i. A residual
+is the difference of the pixel's channel value from the base, modulo 256,
+held as a signed w-bit number. The decoded value is the base plus the
+sign-extended residual, modulo 256. Each record is padded with zeros to whole
+32-bit words, so it takes ceil((12 + 15*w)/32) words:
+
+.. table:: Record length
+
+   =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+   w      0    1    2    3    4    5    6    7    8
+   words  1    1    2    2    3    3    4    4    5
+   =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The encoder picks for each channel the narrowest w for which every residual
+lies in -2^(w-1) to 2^(w-1)-1 (w = 0 when all fifteen are zero). When the four
+records would take 16 words or more, the block is sent raw. A compressed
+block therefore takes 4 to 15 words.
+
+For example, a block whose R channel is 10 in every pixel but pixel 5, which
+is 12, has an R record of w = 3 (residual +2 needs 3 bits, since 2^(3-1)-1 =
+3), two words long: bits 7:0 are 0x0A, bits 11:8 are 3, and bits 26:24 (the
+residual of pixel 5) are 2.
+
+Headers
+~~~~~~~
+
+A header entry is 8 bits. Bits 4:0 give the block's length in words, 1 to 16,
+and bit 7 is set for a raw block, whose length is always 16. Bits 6:5 are
+zero. Four entries share a 32-bit header word: block 4j+k is in bits 8k+7:8k
+of word j. A tile has 16 header words, and ``tlast`` marks the last.
+
+Streams
+~~~~~~~
+
+On a data stream a tile's blocks follow one another in 32-bit words, four to
+a 128-bit beat, with word 0 of the beat in bits 31:0. Every tile starts on a
+new beat. Its last beat carries ``tlast`` and is zero-filled after the tile's
+last word. A tile takes 64 to 256 beats. The unpackers find the end of a tile
+from the 64th header entry and drop the rest of that beat. ``tlast`` on the
+input streams is not checked.
+
+Commands
+--------
+
+A command covers a rectangle of output tiles, taken in raster order. It gives:
+
+.. table:: Command fields
+
+   ============  ======  =====================================================================
+   field         bits    meaning
+   ============  ======  =====================================================================
+   rotation      2       0, 90, 180 or 270 degrees clockwise (codes 0 to 3)
+   alpha         8       plane alpha, 0 to 255
+   width_tiles   7       output rectangle width in tiles, minus one
+   height_tiles  7       output rectangle height in tiles, minus one
+   src_width     13      source surface width in pixels, as stored, 1 to 4096
+   src_height    13      source surface height in pixels, as stored, 1 to 4096
+   x0, y0        28      start of the sampling grid in the rotated surface, 16.16
+   dx, dy        17      steps, 16.16, above 0 and at most 1.0 (0x10000)
+   ============  ======  =====================================================================
+
+Rotation
+~~~~~~~~
+
+The source surface is stored as ceil(src_width/32) by ceil(src_height/32)
+tiles (NTX by NTY), padded to whole tiles with pixels that are never sampled.
+Its padded size is Wp = 32*NTX by Hp = 32*NTY. Rotation turns the padded
+surface clockwise. A rotated pixel (u, v) comes from the stored pixel (x, y):
+
+.. table:: Rotation
+
+   ========  ================  =========================
+   rotation  x                 y
+   ========  ================  =========================
+   0         u                 v
+   90        v                 Hp-1-u
+   180       Wp-1-u            Hp-1-v
+   270       Wp-1-v            u
+   ========  ================  =========================
+
+The same rule holds at block level, with the padded surface of NBX = 8*NTX by
+NBY = 8*NTY blocks, and inside each block, with a block of 4 by 4. The
+unpacker therefore rotates a block in its registers and writes it at the
+rotated block position.
+
+The command's coordinates (x0, y0) refer to the rotated surface without
+padding, of width Wr and height Hr (src_width and src_height, swapped for 90
+and 270). On an axis that the rotation reverses the real pixels start after
+the padding, so the sequencer adds the padding to the start and to the last
+pixel before anything else:
+
+.. table:: Padding offsets
+
+   ========  =================  =================
+   rotation  pad_u              pad_v
+   ========  =================  =================
+   0         0                  0
+   90        Hp - src_height    0
+   180       Wp - src_width     Hp - src_height
+   270       0                  Wp - src_width
+   ========  =================  =================
+
+In padded rotated coordinates the start is X0 = x0 + pad_u, Y0 = y0 + pad_v,
+and the last real column and row are x_lim = pad_u + Wr - 1 and y_lim = pad_v
++ Hr - 1. For example, a 42-pixel-wide surface rotated by 180 degrees has
+Wp = 64 and pad_u = 22, so x0 = 0 selects padded column 22, which is stored
+column 41.
+
+Sampling
+~~~~~~~~
+
+Output pixel (i, j) of the rectangle, counted from its top left pixel,
+samples the rotated surface at X = X0 + i*dx and Y = Y0 + j*dy, computed
+exactly in 16.16. For each axis the integer part and the phase p (bits 15:10
+of the fraction) select two taps:
+
+* the first tap is min(int(X), x_lim);
+* the second tap is min(first + 1, x_lim) when p is not zero, and the first
+  tap itself when p is zero.
+
+Taps beyond the surface's last column or row so take that column or row, and
+a tap with phase 0 reads only its first row or column.
+
+Arithmetic
+~~~~~~~~~~
+
+All arithmetic is on each of the four channels alone. With rows a (first tap)
+and b (second tap) of one column, the vertical pass is
+
+   v = (a*(64 - py) + b*py + 32) >> 6
+
+done for the left column and the right column, and the horizontal pass is
+
+   h = (v_left*(64 - px) + v_right*px + 32) >> 6.
+
+The blend is premultiplied source-over with plane alpha:
+
+   s = div255(h*alpha), for R, G, B and A
+
+   out = min(255, s + div255(d*(255 - s_A)))
+
+where d is the destination pixel's channel and s_A the A channel of s. The
+function div255(x) rounds x/255 to the nearest integer. A tie cannot occur,
+because 255 is odd. For every x from 0 to 65025,
+
+   div255(x) = (x + 128 + ((x + 128) >> 8)) >> 8,
+
+which the model checks exhaustively and the RTL uses.
+
+Windows and pages
+~~~~~~~~~~~~~~~~~
+
+A source page holds the window that one output tile samples. For output tile
+(tx, ty) of the rectangle, the window's first column is min(int(Xs), x_lim)
+and its last column is min(int(Xe) + (pe != 0), x_lim), where Xs and Xe are
+the X of the tile's first and last column (i = 32*tx and 32*tx + 31) and pe is
+the phase of Xe. Rows follow from Y in the same way. Clamping the first column
+to x_lim keeps a tile that lies wholly beyond the surface at one column of
+real pixels, so every window overlaps at least one source tile. The window is
+widened to whole blocks, columns bx0 to bx1 and rows by0 to by1 in block
+units. Since a step is at most 1.0, a window spans at most 33 pixels and so
+at most 9 by 9 blocks (36 by 36 pixels).
+
+The window's rows alternate between the page's two banks: window row r =
+4*(by - by0) + k goes to the even bank when r is even and to the odd bank
+otherwise, at address (r >> 1)*9 + (bx - bx0). Each word holds four pixels,
+pixel l in bits 32*l+31:32*l. At most 162 words of a bank are in use, and rows
+y and y+1 always come from different banks.
+
+The window overlaps one, two or four source tiles. The fetch engine sends
+them in raster order of the stored surface, stored tile row by stored tile
+row, each on ``src_`` with its 16 header words on ``srch_``. The sequencer maps
+the window's rotated tile range to the stored tile range with the rotation
+table. The source unpacker decodes every block of each of these tiles, works
+out its rotated block position and writes only the blocks inside the window.
+
+A destination page holds one whole destination tile: the fetch engine sends
+one destination tile for each output tile, in the same order, on ``dst_`` with
+its headers on ``dsth_``. Row y, word x/4 of the tile is at address y*8 + x/4.
+
+Steps above 1.0 (downscaling) are not supported, because a 2:1 window of 65 by
+65 pixels does not fit a page.
+
+Rates
+-----
+
+An aligned unity window has dx = dy = 1.0 and x0 and y0 at a multiple of 32
+plus the padding, so each output tile needs exactly one source tile and each
+row of four output pixels reads one word from each bank. The lanes then take
+one block row per cycle and finish one block every 4 cycles. Both destination
+macros are busy in every cycle there (256 writes by the unpacker into one
+page while the lanes make 256 reads from the other), so no hand-over may cost
+a cycle. Page ownership changes on the cycle of the last write or read, and
+the next owner uses the page on the following cycle.
+
+The sustained rate at unity scale is one output block every 4 cycles. The
+testbench measures it at the ports on a workload of 20 aligned unity tiles of
+compressible content, as the cycles between the ``out_`` beats that carry
+``tlast`` for the first and the last tile, divided by the blocks of the tiles
+after the first, and prints ``FIGURE unity_cycles_per_block N.NN``.
+
+Other windows cost more, and the lanes and the source unpacker run at the
+slower of the two:
+
+* A row whose taps span two words of a bank takes two cycles, so a window
+  whose start column is not a multiple of 4, or whose phase is not zero,
+  takes 8 cycles a block at unity scale.
+* An offset window needs two or four source tiles, each of which crosses
+  ``src_`` once for every output tile whose window it overlaps. The source
+  unpacker takes one beat per cycle, so such a tile costs its beat count
+  (64 to 256) in every window that it feeds.
+* With ``LANES = 2`` every row takes two passes, and every figure above
+  doubles.
+
+Microarchitecture
+-----------------
+
+Clocking and reset in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is clocked on the rising edge. Flops with a reset reset
+synchronously from their domain's ``g2d_reset_sync``, which gives an
+active-high ``rst``. Datapath registers whose contents are qualified by a
+valid bit have no reset. Every register group with an enable is clocked
+through ``g2d_clock_gate``, whose enable includes its domain's reset, so that
+gated flops see clock edges while the reset is asserted. The gate's test
+enable is ``scan_mode``, so the gates pass the clock in test.
+
+.. table:: Wrappers
+
+   =====================  =========================================  ================================================
+   module                 ports                                      contents
+   =====================  =========================================  ================================================
+   ``g2d_sram_256x128``   clk, ce, we, addr[7:0], wdata[127:0],      ``fakeram_256x128``; rdata is valid in the cycle
+                          rdata[127:0]                               after a read and undefined after a cycle without
+                                                                     ce
+   ``g2d_sram_256x32``    as above, 32 bits wide                     ``fakeram7_256x32``
+   ``g2d_clock_gate``     clk, enable, test_enable, gated_clk        ``ICGx1_ASAP7_75t_L``
+   ``g2d_sync``           clk, d, q; parameter WIDTH                 two flops without reset, bypassed (q = d) in
+                                                                     ``scan_mode``
+   ``g2d_reset_sync``     clk, rst_n_in, scan_mode, rst              two flops; rst is high for at least two cycles
+                                                                     after rst_n_in falls and falls two cycles after
+                                                                     it rises; in ``scan_mode`` rst = !rst_n_in
+   =====================  =========================================  ================================================
+
+The SRAM models must write plainly; the kit's model of ``fakeram_256x128``
+ORs written data into the old word.
+
+Source fetch and lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes' pipeline advances as a whole. A single signal, ``advance``, enables
+every stage from the page reads to the encoder's input. It is low when the
+encoder has no room (its registered ``room`` output is low) or when the row in
+the destination read stage has no valid destination data yet. Pipeline bubbles
+are not squeezed out. Because the stages hold together, a held read stage
+must keep its read data: every page macro's address is the next state of the
+read stage's register, so a held stage re-reads its own address in every
+cycle.
+
+.. table:: Lane pipeline
+
+   =====  ==================  ===========================================================
+   stage  where               work
+   =====  ==================  ===========================================================
+   G      ``g2d_src_fetch``   row counters; X and Y of each lane's pixel, exact 16.16
+   F      ``g2d_src_fetch``   taps, clamps, phases, bank addresses, one or two word reads
+   R      ``g2d_src_fetch``   the source page read; rdata of both banks in this cycle
+   C      ``g2d_src_fetch``   page mux, capture of up to two words of each bank (8 pixels)
+   T      ``g2d_src_fetch``   tap selection: four pixels and two phases for each lane
+   V      ``g2d_lane``        vertical pass, left and right column
+   H      ``g2d_lane``        horizontal pass
+   M      ``g2d_lane``        h*alpha; the destination word is read
+   S      ``g2d_lane``        div255; the destination word is registered
+   D      ``g2d_lane``        d*(255 - s_A)
+   O      ``g2d_lane``        div255, add and saturation
+   E      ``g2d_encode``      row assembly into blocks
+   =====  ==================  ===========================================================
+
+The row order within a tile is block by block in raster order, and within a
+block row 0 to 3, so the lanes read a destination page in the order in which
+the unpacker writes it. Lane l takes pixel l of the row (with ``LANES = 2``,
+each row is issued twice, and lane l takes pixel 2*pass + l). A row whose taps
+lie in one word of each bank takes one cycle in F and R. Otherwise F issues
+two reads (the lower word, then the upper one) and C assembles the 8-pixel
+span.
+
+A tile's row operations enter F only when the lanes own the tile's source
+page. The source page is released when the tile's last read leaves R, and the
+destination page when the tile's last row leaves M. A row in M holds the
+pipeline until its destination word was read while the lanes owned the page.
+
+Unpackers
+~~~~~~~~~
+
+Each unpacker keeps a window of words from its data stream and a count of the
+words in it. In one cycle it can take a whole beat (when at most the window's
+size less four words are held) and hand the current block's words to its
+decoder (when the window holds the block's length, from the header entry).
+The count update, count - length + 4, and the decision to take the next beat
+form a one-cycle loop that sets the decode rate. It is never pipelined. After
+the 64th block of a tile the rest of the current beat is dropped.
+
+The decoder finds the four records' word offsets (the G record starts after
+the R record's length, and so on), extracts the residuals for the record's w
+and adds the base. The source unpacker rotates the block with a transpose and
+mirror of its 16 pixels, computes its rotated block position and, when the
+block lies in the window, writes its four rows: two to the even bank and two
+to the odd bank, in two cycles. The destination unpacker writes its blocks
+as four words, one a cycle, at rows 4*by to 4*by+3, word bx.
+
+Each unpacker keeps decoded blocks and input beats in hand, so that page
+writes go on across tile starts. It may write a page only while it owns that
+page, and it reports the page complete in the cycle of the page's last write
+(or, for a source page, the last block of the job when that block is outside
+the window).
+
+Encoder
+~~~~~~~
+
+The encoder assembles four rows into a block, computes each channel's
+residuals and width, the record lengths and the raw fallback, packs the
+records into words, and appends them to a word window that emits one beat
+per cycle whenever four words are held. The append and the window count form
+the encoder's one-cycle loop. After a tile's 64th block the partial beat is
+emitted zero-filled with ``tlast``. The header entries are gathered four to a
+word and written into the output header FIFO, which adds ``tlast`` to every
+16th word on ``outh_``. The encoder's ``room`` output is registered. When it is
+high, the encoder accepts a row at the end of that cycle.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer takes commands from the crossing into a queue of two and runs
+them one after another. For each output tile in raster order it computes the
+window (incrementally: the start of tile tx+1 is that of tile tx plus 32*dx),
+the stored tile range and the window-relative sampling start, and hands jobs
+to the two unpackers and to the source fetch. Jobs are handed out one tile
+ahead of their use, so every unit can start on tile n+1 the cycle after it
+finishes tile n.
+
+Page n mod 2 serves tile n, counted over all commands since reset. Each of the
+four pages has an owner flag, the unpacker or the lanes. The flag turns to the
+lanes on the cycle of the unpacker's last write and back on the cycle of the
+lanes' last read. A command finishes when the encoder reports its last tile
+done: its data beats have been accepted by the ``out_`` slice and its header
+words written into the output header FIFO. The sequencer then counts the
+command done and starts the next.
+
+Register port and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``g2d_regs`` holds the registers in ``cfg_clk`` (see the interface document).
+A write to CMD_PUSH hands the staged command to ``g2d_cmd_cdc``, which carries
+it to ``clk`` as held data with a toggle handshake. The sequencer's status
+(busy, queue level and a count of finished commands) crosses back the same
+way whenever it changes. Each toggle crossing has a sender and a receiver:
+
+* The sender changes its held data and its request toggle only when the
+  receiver's synchronized ready level is high and the acknowledge toggle
+  equals the request toggle. While ready is low, it copies the synchronized
+  acknowledge into its request toggle.
+* The receiver captures the data when the synchronized request differs from
+  its acknowledge toggle, and then sets the acknowledge equal to it.
+* On leaving reset the receiver loads the synchronized request into its
+  acknowledge toggle, so a request in flight is dropped, and two cycles later
+  it raises its ready level.
+
+Each reset is synchronized into the other domain, and both ends of every
+crossing are held in reset while either domain is. The status sender sends
+the current status as soon as the receiver is ready after either reset, so a
+command that finished while ``cfg_clk`` was in reset is seen.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Resets
+
+   ================  =====================================================  =====================================================
+   reset             ``clk`` domain                                         ``cfg_clk`` domain
+   ================  =====================================================  =====================================================
+   ``rst_n`` alone   everything returns to reset: queue emptied, the        registers keep their values; a CMD_PUSH is not
+                     running command and partial tiles dropped, all         acknowledged until the ``clk`` side is ready again;
+                     stream ``tready`` and ``tvalid`` low while in reset    STATUS is updated once after the reset ends
+   ``cfg_rst_n``     the queued and running commands go on; a command       registers, STATUS and IRQ return to their reset
+   alone             still in the crossing is dropped                       values; the register port does not acknowledge while
+                                                                            in reset; STATUS is updated once after the reset
+                                                                            ends, without an interrupt
+   ================  =====================================================  =====================================================
+
+After a ``clk`` reset the fetch and write-back engines restart their streams
+from a tile boundary, and software issues its commands again.
+
+Scan
+~~~~
+
+Every flop is a scan flop. The flow stitches eight chains by placement:
+chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk`` flops, so no
+lockup latch is needed. In the RTL the chain ports are present, ``scan_out``
+is tied low and ``scan_in`` is unused. In ``scan_mode`` the reset and data
+synchronizers are bypassed and the clock gates pass the clock.
+
+Module ports
+~~~~~~~~~~~~
+
+Every ``clk`` module has ``clk``, ``rst`` (active high, synchronous) and
+``scan_mode`` inputs, and every ``cfg_clk`` module ``cfg_clk``, ``rst`` and
+``scan_mode``. A valid/ready pair transfers in a cycle where both are high. A
+pulse is high for one cycle and comes from a register. The command and status
+words are the packed structures ``command_t`` and ``status_t`` of ``g2d_pkg``:
+
+.. table:: command_t (140 bits, most significant field first)
+
+   ============  ======  ======================================
+   field         bits    notes
+   ============  ======  ======================================
+   dy            17      16.16
+   dx            17      16.16
+   y0            28      16.16, rotated surface, without padding
+   x0            28      16.16, rotated surface, without padding
+   src_height    13      pixels
+   src_width     13      pixels
+   height_tiles  7       minus one
+   width_tiles   7       minus one
+   alpha         8
+   rotation      2
+   ============  ======  ======================================
+
+.. table:: status_t (19 bits, most significant field first)
+
+   ============  ======  ==========================================
+   field         bits    notes
+   ============  ======  ==========================================
+   done_count    16      commands finished since the ``clk`` reset
+   queue_level   2       commands waiting, not yet started
+   busy          1       a command running or waiting
+   ============  ======  ==========================================
+
+.. table:: g2d_axis_skid (parameter WIDTH)
+
+   =====================  ===  =================================================
+   port                   dir  notes
+   =====================  ===  =================================================
+   s_valid, s_data        in   upstream side
+   s_ready                out  registered; low in reset
+   m_valid, m_data        out  registered; m_valid low in reset
+   m_ready                in
+   =====================  ===  =================================================
+
+.. table:: g2d_hdr_fifo
+
+   =====================  ===  =================================================
+   port                   dir  notes
+   =====================  ===  =================================================
+   wr_valid, wr_data[31]  in   a header word
+   wr_ready               out
+   rd_valid, rd_data[31]  out  from a two-word prefetch
+   rd_ready               in
+   rd_last                out  with rd_valid, on every 16th word read since reset
+   =====================  ===  =================================================
+
+The FIFO holds 256 words in its ``g2d_sram_256x32`` (instance ``u_ram``). A
+read has priority over a write when the prefetch has a free place.
+
+.. table:: g2d_unpack (parameter SOURCE, 1 or 0)
+
+   ====================================  ===  ===========================================================
+   port                                  dir  notes
+   ====================================  ===  ===========================================================
+   hdr_valid, hdr_ready, hdr_data[31:0]  io   header words from the FIFO
+   data_valid, data_ready,               io   beats from the stream slice
+   data_data[127:0]
+   job_valid, job_ready                  io   one job per page
+   job_page                              in
+   job_rotation[1:0]                     in   SOURCE only
+   job_bx0, job_bx1, job_by0,            in   window in blocks, padded rotated surface, 10 bits each;
+   job_by1                                    SOURCE only
+   job_tx0, job_tx1, job_ty0,            in   stored tile range, 7 bits each; SOURCE only
+   job_ty1
+   job_nbx_m1, job_nby_m1                in   padded stored surface in blocks, minus one, 10 bits each;
+                                              SOURCE only
+   page_writable[1:0]                    in   the unpacker owns the page
+   page_done, page_done_page             out  pulse in the cycle of the page's last write
+   wr_page                               out
+   wr_even_en, wr_even_addr[7:0],        out  even bank (SOURCE) or the destination page (not SOURCE)
+   wr_even_data[127:0]
+   wr_odd_en, wr_odd_addr[7:0],          out  odd bank; SOURCE only, else tied low
+   wr_odd_data[127:0]
+   ====================================  ===  ===========================================================
+
+.. table:: g2d_src_fetch (parameter LANES)
+
+   =======================================  ===  ========================================================
+   port                                     dir  notes
+   =======================================  ===  ========================================================
+   job_valid, job_ready                     io   one job per output tile
+   job_page                                 in
+   job_x_start[21:0], job_y_start[21:0]     in   sampling start of the tile, window-relative, 6.16
+   job_dx[16:0], job_dy[16:0]               in
+   job_x_last[5:0], job_y_last[5:0]         in   last real column and row, window-relative, at most 35
+   job_alpha[7:0]                           in
+   src_owned[1:0], dst_owned[1:0]           in   the lanes own the page
+   src_release, src_release_page            out  pulse as the tile's last read leaves R
+   dst_release, dst_release_page            out  pulse as the tile's last row leaves M
+   src_rd_page                              out  the page that src_rd_* address
+   src_rd_ce[1:0], src_rd_addr_even[7:0],   out  bank 0 (even), bank 1 (odd); next state of stage R
+   src_rd_addr_odd[7:0]
+   src_rdata[511:0]                         in   macro page*2+bank in bits 128*i+127:128*i
+   dst_rd_page, dst_rd_ce,                  out  next state of stage M
+   dst_rd_addr[7:0]
+   dst_rdata[255:0]                         in   page p in bits 128*p+127:128*p
+   enc_room                                 in   from the encoder
+   advance                                  out  enables every lane stage
+   lane_a_left, lane_a_right,               out  LANES*32 bits each, from stage T
+   lane_b_left, lane_b_right
+   lane_px[LANES*6-1:0], lane_py[5:0]       out  phases, from stage T
+   lane_alpha[7:0]                          out  the command's alpha
+   lane_dst[LANES*32-1:0]                   out  destination pixels, valid while the row is in S
+   row_valid                                out  stage O holds a row
+   =======================================  ===  ========================================================
+
+.. table:: g2d_lane
+
+   =====================================  ===  =====================================================
+   port                                   dir  notes
+   =====================================  ===  =====================================================
+   advance                                in
+   a_left, a_right, b_left, b_right       in   32 bits each; rows a and b, left and right column
+   px[5:0], py[5:0], alpha[7:0]           in
+   dst[31:0]                              in   four cycles after the taps
+   out_pixel[31:0]                        out  six cycles after the taps (stage O)
+   =====================================  ===  =====================================================
+
+.. table:: g2d_encode (parameter LANES)
+
+   ====================================  ===  =====================================================
+   port                                  dir  notes
+   ====================================  ===  =====================================================
+   row_valid, row_data[LANES*32-1:0]     in   a row part, taken at the end of the cycle
+   room                                  out  registered
+   out_valid, out_ready,                 io   to the ``out_`` slice
+   out_data[127:0], out_last
+   hdr_valid, hdr_ready, hdr_data[31:0]  io   to the output header FIFO
+   tile_done                             out  pulse when a tile's beats and header words are out
+   ====================================  ===  =====================================================
+
+.. table:: g2d_seq
+
+   ===========================================  ===  ===================================================
+   port                                         dir  notes
+   ===========================================  ===  ===================================================
+   cmd_valid, cmd_ready, cmd_data (command_t)   io   from the crossing
+   status (status_t)                            out
+   src_job_* , dst_job_*                        out  to the unpackers, as their job ports
+   lane_job_*                                   out  to the source fetch, as its job port
+   src_page_done, src_page_done_page,           in   from the unpackers
+   dst_page_done, dst_page_done_page
+   src_release, src_release_page,               in   from the source fetch
+   dst_release, dst_release_page
+   src_owned[1:0], dst_owned[1:0]               out  owner flags, registered; 1 for the lanes
+   tile_done                                    in   from the encoder
+   ===========================================  ===  ===================================================
+
+.. table:: g2d_cmd_cdc
+
+   ===========================================  ===  =====================================================
+   port                                         dir  notes
+   ===========================================  ===  =====================================================
+   cfg_clk, cfg_rst, clk, clk_rst, scan_mode    in   each rst covers both domains' resets
+   cfg_cmd_valid, cfg_cmd_data (command_t)      in   ``cfg_clk``
+   cfg_cmd_ready                                out  ready level high and nothing in flight
+   cfg_cmd_pending                              out  a command sent and not yet taken
+   cfg_clk_ready                                out  the ``clk`` receiver's ready level
+   cfg_status_valid, cfg_status (status_t)      out  pulse with each status received
+   clk_cmd_valid, clk_cmd_data, clk_cmd_ready   io   ``clk``, to the sequencer
+   clk_status (status_t)                        in   sent whenever it differs from the last sent
+   ===========================================  ===  =====================================================
+
+.. table:: g2d_regs
+
+   =========================================  ===  ==================================================
+   port                                       dir  notes
+   =========================================  ===  ==================================================
+   reg_req, reg_we, reg_addr, reg_wdata       in   the register port
+   reg_ack, reg_rdata, reg_irq                out  registered
+   cmd_valid, cmd_data (command_t)            out  to the crossing
+   cmd_ready, cmd_pending, clk_ready          in
+   status_valid, status (status_t)            in
+   =========================================  ===  ==================================================
