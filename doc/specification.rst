@@ -282,8 +282,10 @@ slower of the two:
   takes 8 cycles a block at unity scale.
 * An offset window needs two or four source tiles, each of which crosses
   ``src_`` once for every output tile whose window it overlaps. The source
-  unpacker takes one beat per cycle, so such a tile costs its beat count
-  (64 to 256) in every window that it feeds.
+  unpacker decodes a kept block in 4 cycles and skips a dropped block in one,
+  and takes at most one beat a cycle. A window of 9x9 kept blocks from four
+  tiles of compressible content (about 500 beats) takes about 650 cycles,
+  against 512 for the lanes at 8 cycles a block.
 * With ``LANES = 2`` every row takes two passes, and every figure above
   doubles.
 
@@ -361,24 +363,40 @@ two reads (the lower word, then the upper one) and C assembles the 8-pixel
 span.
 
 A tile's row operations enter F only when the lanes own the tile's source
-page. The source page is released when the tile's last read leaves R, and the
-destination page when the tile's last row leaves M. A row in M holds the
-pipeline until its destination word was read while the lanes owned the page.
+page. The source page is released as the tile's last read leaves R. The
+destination word of a row is read once, in the cycle the row enters M or, if
+the lanes do not own the page yet, in the first cycle they do. A row in M
+holds the pipeline until its word has been read, and a word that arrives
+while M is held is kept in a register of stage M. The destination page is
+therefore released in the cycle of the tile's last destination read, so the
+unpacker can write the page on the next cycle. Releasing it only as the last
+row leaves M would leave the macro idle for at least one cycle at every
+hand-over, 4.01 cycles a block at unity scale.
 
 Unpackers
 ~~~~~~~~~
 
 Each unpacker keeps a window of words from its data stream and a count of the
 words in it. In one cycle it can take a whole beat (when at most the window's
-size less four words are held) and hand the current block's words to its
-decoder (when the window holds the block's length, from the header entry).
-The count update, count - length + 4, and the decision to take the next beat
-form a one-cycle loop that sets the decode rate. It is never pipelined. After
-the 64th block of a tile the rest of the current beat is dropped.
+size less four words are held) and hand one channel record, or one quarter of
+a raw block, to its decoder. A record's length comes from its own width
+field, ceil((12 + 15*w)/32) words. The count update, count - length + 4, and
+the decision to take the next beat form a one-cycle loop that sets the decode
+rate. It is never pipelined. After the 64th block of a tile the rest of the
+current beat is dropped. Blocks that the source unpacker drops because they
+lie outside the window are skipped whole, with the header's length, at up to
+one block a cycle.
 
-The decoder finds the four records' word offsets (the G record starts after
-the R record's length, and so on), extracts the residuals for the record's w
-and adds the base. The source unpacker rotates the block with a transpose and
+Handing out records rather than whole blocks lets one residual extractor and
+fifteen adders serve all four channels, where a whole-block decoder would
+need four record multiplexers and four extractors (about 11,000 cells an
+unpacker instead of about 7,000). A kept block therefore takes exactly 4
+cycles to decode, whatever its length, which is the rate the lanes need.
+Kept compressed blocks advance the window by the lengths of their own records,
+and the header length is used only to skip. A width field above 8 is taken as
+a 5-word record, so a corrupt stream cannot stall the window.
+
+The source unpacker rotates the block with a transpose and
 mirror of its 16 pixels, computes its rotated block position and, when the
 block lies in the window, writes its four rows: two to the even bank and two
 to the odd bank, in two cycles. The destination unpacker writes its blocks
@@ -575,8 +593,9 @@ read has priority over a write when the prefetch has a free place.
    job_x_last[5:0], job_y_last[5:0]         in   last real column and row, window-relative, at most 35
    job_alpha[7:0]                           in
    src_owned[1:0], dst_owned[1:0]           in   the lanes own the page
-   src_release, src_release_page            out  pulse as the tile's last read leaves R
-   dst_release, dst_release_page            out  pulse as the tile's last row leaves M
+   src_release, src_release_page            out  pulse as the tile's last read leaves R (both release
+                                                 pulses come from ``advance`` through a few gates)
+   dst_release, dst_release_page            out  pulse in the cycle of the tile's last destination read
    src_rd_page                              out  the page that src_rd_* address
    src_rd_ce[1:0], src_rd_addr_even[7:0],   out  bank 0 (even), bank 1 (odd); next state of stage R
    src_rd_addr_odd[7:0]
