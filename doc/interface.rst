@@ -8,45 +8,185 @@ and blend rules, are in the specification (Agraffe-G2D specification).
 Ports
 -----
 
-.. table:: Ports
+.. list-table:: Ports
+   :header-rows: 1
 
-   ======================  ===  =========  =====  ==============================================
-   port                    dir  clock      edge   function
-   ======================  ===  =========  =====  ==============================================
-   ``clk``                 in              north  main clock, 1.125 GHz
-   ``cfg_clk``             in              north  register port clock, 250 MHz, asynchronous
-   ``rst_n``               in              north  ``clk`` domain reset, active low, asynchronous
-   ``cfg_rst_n``           in              north  ``cfg_clk`` domain reset, active low, asynchronous
-   ``scan_en``             in              north  scan shift enable
-   ``scan_mode``           in              north  test mode
-   ``scan_in[7:0]``        in              north  scan chain inputs
-   ``scan_out[7:0]``       out             north  scan chain outputs
-   ``src_tdata[127:0]``    in   ``clk``    west   source tile words
-   ``src_tvalid``          in   ``clk``    west
-   ``src_tlast``           in   ``clk``    west   last beat of a tile
-   ``src_tready``          out  ``clk``    west
-   ``srch_tdata[31:0]``    in   ``clk``    west   source header words
-   ``srch_tvalid``         in   ``clk``    west
-   ``srch_tlast``          in   ``clk``    west   16th header word of a tile
-   ``srch_tready``         out  ``clk``    west
-   ``dst_*``               as ``src_*``    west   destination tile words
-   ``dsth_*``              as ``srch_*``   west   destination header words
-   ``out_tdata[127:0]``    out  ``clk``    east   output tile words
-   ``out_tvalid``          out  ``clk``    east
-   ``out_tlast``           out  ``clk``    east
-   ``out_tready``          in   ``clk``    east
-   ``outh_tdata[31:0]``    out  ``clk``    east   output header words
-   ``outh_tvalid``         out  ``clk``    east
-   ``outh_tlast``          out  ``clk``    east
-   ``outh_tready``         in   ``clk``    east
-   ``reg_req``             in   ``cfg_clk``  north  register request
-   ``reg_we``              in   ``cfg_clk``  north  write when high
-   ``reg_addr[11:0]``      in   ``cfg_clk``  north  byte address
-   ``reg_wdata[31:0]``     in   ``cfg_clk``  north
-   ``reg_ack``             out  ``cfg_clk``  north  one-cycle acknowledge
-   ``reg_rdata[31:0]``     out  ``cfg_clk``  north  read data, valid with ``reg_ack``
-   ``reg_irq``             out  ``cfg_clk``  north  interrupt, active high
-   ======================  ===  =========  =====  ==============================================
+   * - port
+     - dir
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     -
+     - north
+     - main clock, 1.125 GHz
+   * - ``cfg_clk``
+     - in
+     -
+     - north
+     - register port clock, 250 MHz, asynchronous
+   * - ``rst_n``
+     - in
+     -
+     - north
+     - ``clk`` domain reset, active low, asynchronous
+   * - ``cfg_rst_n``
+     - in
+     -
+     - north
+     - ``cfg_clk`` domain reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     -
+     - north
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     -
+     - north
+     - test mode
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - north
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - north
+     - scan chain outputs
+   * - ``src_tdata[127:0]``
+     - in
+     - ``clk``
+     - west
+     - source tile words
+   * - ``src_tvalid``
+     - in
+     - ``clk``
+     - west
+     -
+   * - ``src_tlast``
+     - in
+     - ``clk``
+     - west
+     - last beat of a tile
+   * - ``src_tready``
+     - out
+     - ``clk``
+     - west
+     -
+   * - ``srch_tdata[31:0]``
+     - in
+     - ``clk``
+     - west
+     - source header words
+   * - ``srch_tvalid``
+     - in
+     - ``clk``
+     - west
+     -
+   * - ``srch_tlast``
+     - in
+     - ``clk``
+     - west
+     - 16th header word of a tile
+   * - ``srch_tready``
+     - out
+     - ``clk``
+     - west
+     -
+   * - ``dst_*``
+     - as ``src_*``
+     - ``clk``
+     - west
+     - destination tile words
+   * - ``dsth_*``
+     - as ``srch_*``
+     - ``clk``
+     - west
+     - destination header words
+   * - ``out_tdata[127:0]``
+     - out
+     - ``clk``
+     - east
+     - output tile words
+   * - ``out_tvalid``
+     - out
+     - ``clk``
+     - east
+     -
+   * - ``out_tlast``
+     - out
+     - ``clk``
+     - east
+     -
+   * - ``out_tready``
+     - in
+     - ``clk``
+     - east
+     -
+   * - ``outh_tdata[31:0]``
+     - out
+     - ``clk``
+     - east
+     - output header words
+   * - ``outh_tvalid``
+     - out
+     - ``clk``
+     - east
+     -
+   * - ``outh_tlast``
+     - out
+     - ``clk``
+     - east
+     -
+   * - ``outh_tready``
+     - in
+     - ``clk``
+     - east
+     -
+   * - ``reg_req``
+     - in
+     - ``cfg_clk``
+     - north
+     - register request
+   * - ``reg_we``
+     - in
+     - ``cfg_clk``
+     - north
+     - write when high
+   * - ``reg_addr[11:0]``
+     - in
+     - ``cfg_clk``
+     - north
+     - byte address
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``cfg_clk``
+     - north
+     -
+   * - ``reg_ack``
+     - out
+     - ``cfg_clk``
+     - north
+     - one-cycle acknowledge
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``cfg_clk``
+     - north
+     - read data, valid with ``reg_ack``
+   * - ``reg_irq``
+     - out
+     - ``cfg_clk``
+     - north
+     - interrupt, active high
+
+Both resets are asynchronous to the clocks and are synchronized inside the
+block. Each reset pin must be held low for at least four ``cfg_clk`` periods
+(16 ns), with both clocks running. A shorter pulse can release one end of a
+command or status crossing before the other end has seen the reset, and the
+command in flight can then run twice.
 
 Streams
 -------
