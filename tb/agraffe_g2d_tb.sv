@@ -568,17 +568,52 @@ module agraffe_g2d_tb;
     $display("FIGURE unity_cycles_per_block %.2f", cycles_per_block());
   endtask
 
-  // Random stalls, a destination hold at a tile start and a long out_tready hold
+  // Long holds on top of the random stalls
   task automatic stall_events();
     @(posedge clk);
-    while (u_src.tiles_sent < 1 && !streams_done)
-      @(posedge clk);
-    u_dst.hold_at_tile_start(300);
-    while (!(u_out.tiles >= case_tiles / 2 && u_out.beat_in_tile >= 8) && !streams_done)
-      @(posedge clk);
-    u_out.hold_ready(300);
+    fork
+      begin
+        // Source data held after its first tile, so that the header FIFOs run ahead
+        u_src.hold_at_tile_start(1500);
+      end
+      begin
+        // Destination held at a tile start after a source tile has been sent
+        while (u_src.tiles_sent < 1 && !streams_done)
+          @(posedge clk);
+        u_dst.hold_at_tile_start(300);
+      end
+      begin
+        // Output headers held after the source hold, until out_ stops on a full header FIFO
+        int unmoved;
+        int received;
+        int first_tile;
+        while (!(u_src.hold_applied && u_src.hold_left == 0) && !streams_done)
+          @(posedge clk);
+        unmoved = 0;
+        received = u_out.received;
+        first_tile = u_out.tiles;
+        u_outh.hold_ready(1_000_000);
+        while (!streams_done && unmoved < 800 && u_out.tiles < case_tiles - 1) begin
+          @(posedge clk);
+          unmoved = u_out.received == received ? unmoved + 1 : 0;
+          received = u_out.received;
+        end
+        u_outh.release_hold();
+        $display("case %s: outh_tready held low from tile %0d to tile %0d, %0s", case_name, first_tile, u_out.tiles,
+                 unmoved >= 800 ? "until out_ stopped" : "out_ kept moving");
+      end
+      begin
+        // out_tready held mid-tile
+        while (!(u_out.tiles >= case_tiles / 2 && u_out.beat_in_tile >= 8) && !streams_done)
+          @(posedge clk);
+        u_out.hold_ready(300);
+      end
+    join
+
     while (!streams_done)
       @(posedge clk);
+    if (!u_src.hold_applied)
+      fail($sformatf("case %s: the src hold after the first tile was never applied", case_name));
     if (!u_dst.hold_applied)
       fail($sformatf("case %s: the dst hold at a tile start was never applied", case_name));
     if (!u_out.hold_applied)

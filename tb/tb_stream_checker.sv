@@ -79,6 +79,11 @@ module tb_stream_checker #(
     hold_request = cycles;
   endtask
 
+  task automatic release_hold();
+    hold_request = 0;
+    hold_left = 0;
+  endtask
+
   function automatic bit finished();
     return received >= total;
   endfunction
