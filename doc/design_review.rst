@@ -60,8 +60,8 @@ from the second, and R15 to R17 from the design work since.
    * - R9
      - Setting the lane count by cell count could give up the rate if four lanes came out far above 50,000 cells.
      - minor
-     - None. The requirements accept two lanes at one block per 8 cycles, and the throughput goal follows the lane count.
-     - trial synthesis record (cells at 2 and 4 lanes)
+     - Trial synthesis gave 82,095 cells at four lanes and 55,998 at two. Two lanes is nearer 50,000 but gives one block per 8 cycles, which misses the specification's rate limit of 4.00 cycles a block. We keep four lanes, well under the 100,000-cell ceiling, and list the size against the estimate as open.
+     - trial synthesis record in ``runs/`` (cells at 2 and 4 lanes)
    * - R10
      - A 42-pixel-wide surface rotated by 180 degrees puts padding in output columns 0 to 3, since the unpacker can only mirror whole blocks of the padded surface.
      - serious
