@@ -1,0 +1,74 @@
+# Agraffe-G2D settings for OpenROAD-flow-scripts, read by the root Makefile
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+
+export PLATFORM    = asap7
+export DESIGN_NAME = agraffe_g2d
+
+# Libraries
+# LVT comes first, so it gives the flops, ties and clock buffers. SLVT is
+# kept for the paths that need it and must stay under a quarter of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+MACRO_LIBS = $(PLATFORM_LIB)/fakeram_256x128.lib $(PLATFORM_LIB)/fakeram7_256x32.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Constraints
+# SDC_FILE is unset by the time the CTS hook runs, so it reads FLOW_SDC.
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Synthesis
+LANES ?= 4
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/g2d_pkg.sv \
+                       $(filter-out %/g2d_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+
+# Flat synthesis still names each flop after its register's full path (for
+# example u_lane[2].v_left_q[5]), which the slice and scan scripts rely on.
+export SYNTH_HIERARCHICAL = 0
+
+# The stock adder map (FAx1, HAxp5) gives slow multipliers on ASAP7, so the
+# adders are left to ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan/scan_swap.tcl
+
+# Floorplan
+# The floorplan hook sets the real die and core, so this is only a start.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.2
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/floorplan/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/hooks/io_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place.tcl
+
+# Clock tree and repair
+# Timing repair after the tree runs in our own hook, once the port budgets
+# have been measured against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts.tcl
+
+# Sign-off reads hold at the fast corner a few ps worse than the flow, and
+# the top level takes a few more, so hold is repaired to 15 ps.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

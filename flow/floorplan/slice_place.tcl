@@ -1,0 +1,299 @@
+# Lane slice placement: stage registers in bit-slice columns beside the source pages
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# Slice registers
+# One row per register: channel, stage, scope, names and bits per channel.
+# Synthesis may name a register after the port that it drives, so the port
+# name is listed after the register's own. Fetch registers hold the 128-bit
+# lane word directly. Lane registers hold lane l's pixel, whose bit k is lane
+# word bit 32l+k. Products have 16 bits per channel and take two columns,
+# bits 2i and 2i+1 of a channel side by side at the height of its bit i.
+# Columns stand west to east in the order given.
+set slice_registers {
+  channel1 C fetch {c_even_low_q}             8
+  channel1 C fetch {c_even_high_q}            8
+  channel1 T fetch {t_a_left_q lane_a_left}   8
+  channel1 T fetch {t_a_right_q lane_a_right} 8
+  channel1 T fetch {t_b_left_q lane_b_left}   8
+  channel1 T fetch {t_b_right_q lane_b_right} 8
+  channel1 V lane  {v_left_q}                 8
+  channel1 V lane  {v_right_q}                8
+  channel1 c fetch {c_odd_low_q}              8
+  channel1 c fetch {c_odd_high_q}             8
+  channel2 H lane  {h_pixel_q}                8
+  channel2 M lane  {m_product_q}              16
+  channel2 S lane  {s_pixel_q}                8
+  channel2 S fetch {s_dst_q lane_dst}         8
+  channel2 D lane  {d_product_q}              16
+  channel2 D lane  {d_source_q}               8
+  channel2 O lane  {o_pixel_q out_pixel}      8
+}
+
+# Find the flops
+set found [dict create]
+set instances [$block getInsts]
+foreach {channel stage scope names channel_bits} $slice_registers {
+  set key [lindex $names 0]
+  set alternatives [join $names |]
+  if {$scope eq "fetch"} {
+    set pattern "^u_src_fetch\\W+()(?:$alternatives)(?:_reg)?\\\[(\\d+)\\\]"
+  } else {
+    set pattern "^u_lane\\W*(\\d+)\\W+(?:$alternatives)(?:_reg)?\\\[(\\d+)\\\]"
+  }
+  dict set found $key {}
+  foreach inst $instances {
+    if {[regexp $pattern [plain_name $inst] -> lane bit] && [[$inst getMaster] isSequential]} {
+      if {$lane eq ""} {
+        set word_bit $bit
+        set column 0
+      } else {
+        set columns [expr {$channel_bits / 8}]
+        set channel_index [expr {$bit / $channel_bits}]
+        set within [expr {$bit % $channel_bits}]
+        set word_bit [expr {32 * $lane + 8 * $channel_index + $within / $columns}]
+        set column [expr {$within % $columns}]
+      }
+      dict lappend found $key [list $inst $word_bit $column]
+    }
+  }
+}
+
+set missing {}
+set total 0
+foreach {channel stage scope names channel_bits} $slice_registers {
+  set count [llength [dict get $found [lindex $names 0]]]
+  if {$count == 0} {
+    lappend missing [lindex $names 0]
+  }
+  incr total $count
+}
+if {$total == 0} {
+  error "slice placement: the netlist holds none of the lane slice registers"
+}
+if {[llength $missing] > 0} {
+  error "slice placement: no flops found for [join $missing {, }]"
+}
+
+# Source page 0
+# Slots follow the read data pins of the page 0 even bank. The odd bank of
+# page 0 stands level with it, so its pins are at the same heights.
+set page0 {}
+foreach inst $instances {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_src_buf\W*0\W} [plain_name $inst]]} {
+    set page0 $inst
+  }
+}
+set odd0 {}
+set destination0 {}
+foreach inst $instances {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_src_buf\W*1\W} [plain_name $inst]]} {
+    set odd0 $inst
+  }
+  if {[[$inst getMaster] isBlock] && [regexp {^u_dst_buf\W*0\W} [plain_name $inst]]} {
+    set destination0 $inst
+  }
+}
+if {$page0 eq "" || $odd0 eq "" || $destination0 eq ""} {
+  error "slice placement: source page 0 or destination page 0 macros not found"
+}
+if {[[$page0 getBBox] yMin] != [[$odd0 getBBox] yMin]} {
+  error "slice placement: the two banks of source page 0 are not level"
+}
+
+# Channels
+# Channel 1 lies between the pin edges of columns A and B, channel 2 between
+# column B's back and column C's pin edge, each inside the macro halos.
+set halo_x 2.0
+if {[info exists ::env(MACRO_ROWS_HALO_X)]} {
+  set halo_x $::env(MACRO_ROWS_HALO_X)
+}
+set halo [expr {round($halo_x * $dbu)}]
+set bounds [dict create \
+  channel1 [list [expr {[[$page0 getBBox] xMax] + $halo}] [expr {[[$odd0 getBBox] xMin] - $halo}]] \
+  channel2 [list [expr {[[$odd0 getBBox] xMax] + $halo}] [expr {[[$destination0 getBBox] xMin] - $halo}]]]
+
+# Column widths
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set column_width [dict create]
+foreach {channel stage scope names channel_bits} $slice_registers {
+  set key [lindex $names 0]
+  set widest 0
+  foreach entry [dict get $found $key] {
+    set widest [expr {max($widest, [[[lindex $entry 0] getMaster] getWidth])}]
+  }
+  dict set column_width $key [expr {$widest + $site_width}]
+}
+
+# Column positions
+# Stages are spread evenly across their channel, with the registers of one
+# stage side by side.
+set column_x [dict create]
+foreach channel {channel1 channel2} {
+  set stages {}
+  set stage_width [dict create]
+  foreach {register_channel stage scope names channel_bits} $slice_registers {
+    if {$register_channel ne $channel} {
+      continue
+    }
+    if {$stage ni $stages} {
+      lappend stages $stage
+      dict set stage_width $stage 0
+    }
+    set columns [expr {$channel_bits / 8}]
+    dict set stage_width $stage [expr {[dict get $stage_width $stage] + $columns * [dict get $column_width [lindex $names 0]]}]
+  }
+  lassign [dict get $bounds $channel] left right
+  set used 0
+  foreach stage $stages {
+    incr used [dict get $stage_width $stage]
+  }
+  set gap [expr {($right - $left - $used) / double([llength $stages] + 1)}]
+  if {$gap < 0} {
+    error "slice placement: $channel is [expr {($right - $left) / double($dbu)}] um wide, the slices need [expr {$used / double($dbu)}] um"
+  }
+  set x [expr {$left + $gap}]
+  foreach stage $stages {
+    foreach {register_channel register_stage scope names channel_bits} $slice_registers {
+      if {$register_channel ne $channel || $register_stage ne $stage} {
+        continue
+      }
+      set key [lindex $names 0]
+      set width [dict get $column_width $key]
+      set positions {}
+      for {set column 0} {$column < $channel_bits / 8} {incr column} {
+        lappend positions [expr {round($x / double($site_width)) * $site_width}]
+        set x [expr {$x + $width}]
+      }
+      dict set column_x $key $positions
+    }
+    set x [expr {$x + $gap}]
+  }
+}
+
+# Rows and blockers
+# Every row segment and every fixed cell in it (taps, end caps) is listed, so
+# that a slot can step aside from a tap by a few sites.
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst $instances {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc free_x {segments taken x width} {
+  for {set step 0} {$step < 40} {incr step} {
+    foreach candidate [list [expr {$x + $step * 54}] [expr {$x - $step * 54}]] {
+      set inside 0
+      foreach segment $segments {
+        if {$candidate >= [lindex $segment 0] && $candidate + $width <= [lindex $segment 1]} {
+          set inside 1
+          set orientation [lindex $segment 2]
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      set clear 1
+      foreach span $taken {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $candidate $orientation]
+      }
+    }
+  }
+  return {}
+}
+
+# Slots
+set slots {}
+set row_bottoms [lsort -integer [dict keys $row_segments]]
+foreach {channel stage scope names channel_bits} $slice_registers {
+  set key [lindex $names 0]
+  foreach entry [dict get $found $key] {
+    lassign $entry inst word_bit column
+    set pin [$page0 findITerm "rd_out\[$word_bit\]"]
+    if {$pin eq "NULL"} {
+      error "slice placement: [plain_name $inst] maps to lane word bit $word_bit, which page 0 does not have"
+    }
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    set nearest [lindex $row_bottoms 0]
+    foreach bottom $row_bottoms {
+      if {abs($bottom + $row_height / 2 - $pin_y) < abs($nearest + $row_height / 2 - $pin_y)} {
+        set nearest $bottom
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [lindex [dict get $column_x $key] $column]
+    set taken {}
+    if {[dict exists $occupied $nearest]} {
+      set taken [dict get $occupied $nearest]
+    }
+    set spot [free_x [dict get $row_segments $nearest] $taken $x $width]
+    if {$spot eq ""} {
+      error "slice placement: no free site for [plain_name $inst] near ([expr {$x / double($dbu)}], [expr {$nearest / double($dbu)}])"
+    }
+    lassign $spot x orientation
+    $inst setOrient $orientation
+    $inst setLocation $x $nearest
+    $inst setPlacementStatus FIRM
+    dict lappend occupied $nearest [list $x [expr {$x + $width}]]
+    lappend slots [list [plain_name $inst] $x $nearest $width $inst]
+  }
+}
+
+# The rest around them
+# Global placement runs again with the slice registers fixed in their slots,
+# so that the lane logic gathers around the columns. An incremental run does
+# not serve here: it leaves a fully placed design alone, and the logic cones
+# that we released for it ended up wherever room was left, 100 um away.
+set density $::env(PLACE_DENSITY)
+if {[info procs place_density_with_lb_addon] ne ""} {
+  set density [place_density_with_lb_addon]
+}
+set placement_options {}
+if {[info exists ::env(SLICE_TIMING_DRIVEN)] && $::env(SLICE_TIMING_DRIVEN)} {
+  lappend placement_options -timing_driven
+}
+global_placement -density $density {*}$placement_options \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+# Slot table
+if {[info exists ::env(SLICE_SLOTS)]} {
+  set table_path $::env(SLICE_SLOTS)
+} else {
+  set table_path $::env(RESULTS_DIR)/slice_slots.tsv
+}
+set table [open $table_path w]
+puts $table "register\tx_um\ty_um"
+foreach slot $slots {
+  lassign $slot name x y width
+  puts $table [format "%s\t%.3f\t%.3f" $name \
+    [expr {($x + $width / 2.0) / $dbu}] [expr {($y + $row_height / 2.0) / $dbu}]]
+}
+close $table
+
+foreach {channel stage scope names channel_bits} $slice_registers {
+  set key [lindex $names 0]
+  puts [format "Slice placement: %-8s %s %-14s %4d flops in columns at %s um" $channel $stage $key \
+    [llength [dict get $found $key]] [join [lmap x [dict get $column_x $key] {format %.3f [expr {$x / double($dbu)}]}] ", "]]
+}
+puts "Slice placement: [llength $slots] registers fixed, slot table in $table_path"

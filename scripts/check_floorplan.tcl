@@ -1,0 +1,553 @@
+# Floorplan check for CI: a placed database and the flow's settings against the floorplan targets
+
+set utilization_target 53.0
+set utilization_tolerance 0.5
+set aspect_target 1.2
+set aspect_tolerance 0.005
+set top_signal_layer M7
+
+set failures 0
+proc verdict {item ok message} {
+  upvar #0 failures failures
+  if {$ok} {
+    puts "PASS $item: $message"
+  } else {
+    puts "FAIL $item: $message"
+    incr failures
+  }
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# Inside the flow (make run) the databases default to the flow's results.
+if {[info exists ::env(RESULTS_DIR)]} {
+  foreach {name file} {FLOORPLAN_DB 3_3_place_gp.odb FLOORPLAN_SYNTH_DB 1_synth.odb} {
+    if {![info exists ::env($name)]} {
+      set ::env($name) $::env(RESULTS_DIR)/$file
+    }
+  }
+}
+foreach name {FLOORPLAN_DB FLOORPLAN_SYNTH_DB} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "FAIL setup: $name must name a readable database"
+    puts "Floorplan check: FAIL"
+    exit 1
+  }
+}
+read_db $::env(FLOORPLAN_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# Flow settings
+set settings {
+  MAX_ROUTING_LAYER M7
+  PDN_TCL flow/floorplan/pdn.tcl
+}
+foreach {name wanted} $settings {
+  if {![info exists ::env($name)]} {
+    verdict "setting $name" 0 "not set in the flow"
+  } else {
+    verdict "setting $name" [string match "*$wanted" $::env($name)] "$::env($name) (wanted $wanted)"
+  }
+}
+set floorplan_hook ""
+foreach name {FOOTPRINT_TCL POST_FLOORPLAN_TCL} {
+  if {[info exists ::env($name)] && [string match "*flow/floorplan/floorplan.tcl" $::env($name)]} {
+    set floorplan_hook $name
+  }
+}
+verdict "setting floorplan hook" [expr {$floorplan_hook ne ""}] \
+  "flow/floorplan/floorplan.tcl [expr {$floorplan_hook ne "" ? "is $floorplan_hook" : "is neither FOOTPRINT_TCL nor POST_FLOORPLAN_TCL"}]"
+foreach {name wanted} [list CORE_UTILIZATION $utilization_target CORE_ASPECT_RATIO $aspect_target] {
+  if {[info exists ::env($name)]} {
+    verdict "setting $name" [expr {abs($::env($name) - $wanted) < 1e-6}] "$::env($name) (wanted $wanted)"
+  }
+}
+
+# Outline
+verdict outline [[$block getDieAreaPolygon] isRect] \
+  [format "%.3f x %.3f um die, %.3f x %.3f um core" $die_width $die_height \
+    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+set aspect [expr {$die_height / $die_width}]
+verdict aspect [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+  [format "height / width = %.4f (target %.1f, taller than wide)" $aspect $aspect_target]
+
+# Starting utilization
+# The synthesized netlist's cells and the macros over the placed core.
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(FLOORPLAN_SYNTH_DB)
+set synth_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + [$master getWidth] * double([$master getHeight])}]
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {100.0 * $synth_area / $core_area}]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.2f%% of the core (target %.0f%%)" $utilization $utilization_target]
+
+# Macros
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain_name $inst]
+  if {[regexp {^u_src_buf\W*(\d+)\W} $name -> index]} {
+    dict set macros src$index $inst
+  } elseif {[regexp {^u_dst_buf\W*(\d+)\W} $name -> index]} {
+    dict set macros dst$index $inst
+  } elseif {[regexp {^u_hdr_(src|dst|out)\W} $name -> fifo]} {
+    dict set macros hdr_$fifo $inst
+  } else {
+    verdict "macro $name" 0 "not part of the floorplan"
+  }
+}
+set orientations {
+  src0 R180 src2 MY src1 MX src3 R0 dst0 MX dst1 R0 hdr_dst R180 hdr_src MY hdr_out R0
+}
+set roles_found 1
+foreach {role orientation} $orientations {
+  if {![dict exists $macros $role]} {
+    verdict "macro $role" 0 "missing"
+    set roles_found 0
+    continue
+  }
+  set inst [dict get $macros $role]
+  verdict "orientation $role" [expr {[$inst getOrient] eq $orientation}] \
+    "[plain_name $inst] is [$inst getOrient] (wanted $orientation)"
+}
+
+if {$roles_found} {
+  set box [dict create]
+  foreach role [dict keys $macros] {
+    dict set box $role [[dict get $macros $role] getBBox]
+  }
+  proc left {boxes role} { return [[dict get $boxes $role] xMin] }
+  proc bottom {boxes role} { return [[dict get $boxes $role] yMin] }
+  verdict "macro columns" [expr {
+    [left $box hdr_src] < [left $box src0] && [left $box src0] < [left $box src1] &&
+    [left $box src1] < [left $box dst0] && [left $box dst0] < [left $box hdr_out] &&
+    [left $box src0] == [left $box src2] && [left $box src1] == [left $box src3] &&
+    [left $box dst0] == [left $box dst1] && [left $box hdr_src] == [left $box hdr_dst]}] \
+    "header RAMs, column A (even banks), column B (odd banks), column C (destination), output header RAM from west to east"
+  verdict "macro rows" [expr {
+    [bottom $box src0] == [bottom $box src1] && [bottom $box src1] == [bottom $box dst0] &&
+    [bottom $box src2] == [bottom $box src3] && [bottom $box src3] == [bottom $box dst1] &&
+    [bottom $box src2] > [bottom $box src0] && [bottom $box hdr_src] > [bottom $box hdr_dst]}] \
+    "page 0 level in the lower row, page 1 level in the upper row"
+}
+
+# Every macro inside the core, on the manufacturing grid, with its signal
+# pins on the tracks of their layer.
+set grid [expr {round([$tech getManufacturingGrid])}]
+foreach role [lsort [dict keys $macros]] {
+  set inst [dict get $macros $role]
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+                    [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        set layer [$pin_box getTechLayer]
+        set track_grid [$block findTrackGrid $layer]
+        if {$track_grid eq "NULL"} {
+          incr off_track
+          continue
+        }
+        set pin_rect [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set centre [expr {([$pin_rect yMin] + [$pin_rect yMax]) / 2}]
+          set tracks [$track_grid getGridY]
+        } else {
+          set centre [expr {([$pin_rect xMin] + [$pin_rect xMax]) / 2}]
+          set tracks [$track_grid getGridX]
+        }
+        if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+          incr off_track
+        }
+      }
+    }
+  }
+  verdict "placement $role" [expr {$inside && $on_grid && $off_track == 0}] \
+    [format "(%.3f, %.3f), inside the core %s, on the %.3f um grid %s, %d pins off track" \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {$inside ? "yes" : "no"}] [expr {$grid / double($dbu)}] \
+      [expr {$on_grid ? "yes" : "no"}] $off_track]
+}
+
+# Keep-outs
+# Rows stop at the halo around every macro, and no cell lies in a halo.
+set halo_x 2.0
+set halo_y 2.0
+if {[info exists ::env(MACRO_ROWS_HALO_X)]} {
+  set halo_x $::env(MACRO_ROWS_HALO_X)
+}
+if {[info exists ::env(MACRO_ROWS_HALO_Y)]} {
+  set halo_y $::env(MACRO_ROWS_HALO_Y)
+}
+set keep_outs {}
+foreach role [dict keys $macros] {
+  set box [[dict get $macros $role] getBBox]
+  lappend keep_outs [list $role \
+    [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
+}
+proc overlaps {box keep_out} {
+  lassign $keep_out role xlo ylo xhi yhi
+  return [expr {[$box xMin] < $xhi && [$box xMax] > $xlo && [$box yMin] < $yhi && [$box yMax] > $ylo}]
+}
+set rows_in_halo 0
+foreach row [$block getRows] {
+  foreach keep_out $keep_outs {
+    if {[overlaps [$row getBBox] $keep_out]} {
+      incr rows_in_halo
+    }
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set legalized 1
+set cells_in_halo 0
+set example ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {($x - [$core xMin]) % [$site getWidth] != 0 || ($y - [$core yMin]) % [$site getHeight] != 0} {
+    set legalized 0
+  }
+  foreach keep_out $keep_outs {
+    if {[overlaps [$inst getBBox] $keep_out]} {
+      incr cells_in_halo
+      set example " (for example [plain_name $inst] by [lindex $keep_out 0])"
+    }
+  }
+}
+set macros_apart 1
+foreach first $keep_outs {
+  foreach second $keep_outs {
+    if {[lindex $first 0] ne [lindex $second 0] &&
+        [overlaps [[dict get $macros [lindex $first 0]] getBBox] $second]} {
+      set macros_apart 0
+    }
+  }
+}
+set uncovered 0
+foreach keep_out $keep_outs {
+  lassign $keep_out role xlo ylo xhi yhi
+  set xlo [expr {max($xlo, [$core xMin])}]
+  set ylo [expr {max($ylo, [$core yMin])}]
+  set xhi [expr {min($xhi, [$core xMax])}]
+  set yhi [expr {min($yhi, [$core yMax])}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $xlo && [$box yMin] <= $ylo && [$box xMax] >= $xhi && [$box yMax] >= $yhi} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    incr uncovered
+  }
+}
+
+# Global placement is not legal yet and may still reach into a halo, where
+# legalization finds no row. Cells are judged once the database is legalized.
+if {$legalized} {
+  set cell_note "$cells_in_halo cells inside a halo$example"
+  set cells_ok [expr {$cells_in_halo == 0}]
+} else {
+  set cell_note "cells not judged before legalization ($cells_in_halo reach into a halo$example)"
+  set cells_ok 1
+}
+verdict keep-outs [expr {$rows_in_halo == 0 && $uncovered == 0 && $cells_ok && $macros_apart}] \
+  "halo $halo_x x $halo_y um: $rows_in_halo row segments inside a halo, $uncovered halos without a placement blockage, $cell_note, macros [expr {$macros_apart ? "clear of" : "inside"}] each other's halos"
+
+# Pins
+set sides {
+  {^(src|srch|dst|dsth)_} west  M4
+  {^(out|outh)_}          east  M4
+  {^(reg_|clk$|cfg_clk$|rst_n$|cfg_rst_n$|scan_)} north M5
+}
+set wrong {}
+set placed_ports 0
+set orders [dict create]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern wanted_side wanted_layer} $sides {
+    if {[regexp $pattern $name]} {
+      set side $wanted_side
+      set layer $wanted_layer
+      break
+    }
+  }
+  set pins [$bterm getBPins]
+  if {$side eq "" || [llength $pins] != 1} {
+    lappend wrong "$name has no side or [llength $pins] pins"
+    continue
+  }
+  set boxes [[lindex $pins 0] getBoxes]
+  set pin_box [lindex $boxes 0]
+  set pin_layer [[$pin_box getTechLayer] getName]
+  switch $side {
+    west  { set on_edge [expr {[$pin_box xMin] == [$die xMin]}] }
+    east  { set on_edge [expr {[$pin_box xMax] == [$die xMax]}] }
+    north { set on_edge [expr {[$pin_box yMax] == [$die yMax]}] }
+  }
+  if {!$on_edge || $pin_layer ne $layer} {
+    lappend wrong "$name is on $pin_layer at ([expr {[$pin_box xMin] / double($dbu)}], [expr {[$pin_box yMin] / double($dbu)}]), wanted $layer on the $side edge"
+    continue
+  }
+  incr placed_ports
+  if {[regexp {^(.*_tdata|reg_addr|reg_wdata|reg_rdata|scan_in|scan_out)\[(\d+)\]$} $name -> bus bit]} {
+    set position [expr {$side eq "north" ? [$pin_box xMin] : [$pin_box yMin]}]
+    dict lappend orders $bus [list $bit $position]
+  }
+}
+verdict "pin sides" [expr {[llength $wrong] == 0}] \
+  "$placed_ports ports on their edge and layer[expr {[llength $wrong] > 0 ? ", [llength $wrong] not: [join [lrange $wrong 0 4] {; }]" : ""}]"
+set unordered {}
+dict for {bus bits} $orders {
+  set positions {}
+  foreach entry [lsort -integer -index 0 $bits] {
+    lappend positions [lindex $entry 1]
+  }
+  if {$positions ne [lsort -integer $positions]} {
+    lappend unordered $bus
+  }
+}
+verdict "pin order" [expr {[llength $unordered] == 0}] \
+  "[dict size $orders] buses with their bits in order along the edge[expr {[llength $unordered] > 0 ? ", out of order: [join $unordered {, }]" : ""}]"
+
+# Routing layers
+# Signal pins and wires stay on M7 and below, supplies may use M8 and M9.
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set high 0
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[[$pin_box getTechLayer] getRoutingLevel] > $top_level} {
+          set high 1
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode <= 7 && [$decoder getLayer] ne "NULL" &&
+          [[$decoder getLayer] getRoutingLevel] > $top_level} {
+        set high 1
+      }
+    }
+  }
+  if {$high} {
+    lappend high_nets [plain_name $net]
+  }
+}
+verdict "routing layers" [expr {[llength $high_nets] == 0}] \
+  "[llength $high_nets] signal nets with pins or wires above $top_signal_layer[expr {[llength $high_nets] > 0 ? " ([join [lrange $high_nets 0 4] {, }])" : ""}]"
+
+# M7 reservation
+# Full-height M7 blockages, one centred on each macro column, each at least a
+# ninth of the die width, together at least a third of the M7 tracks. No M7
+# supply shape and no via to or from M7 may stand inside them.
+set m7 [$tech findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_pitch [$m7 getPitchX]
+set strips {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    lappend strips [list [$box xMin] [$box xMax]]
+  }
+}
+set reserved 0
+set strip_notes {}
+set strips_ok [expr {[llength $strips] == 3}]
+foreach strip [lsort -integer -index 0 $strips] role {src0 src1 dst0} {
+  if {$strip eq "" || ![dict exists $macros $role]} {
+    set strips_ok 0
+    continue
+  }
+  lassign $strip xlo xhi
+  set count 0
+  foreach track $m7_tracks {
+    if {$track >= $xlo && $track <= $xhi} {
+      incr count
+    }
+  }
+  incr reserved $count
+  set macro_box [[dict get $macros $role] getBBox]
+  set offset [expr {abs(($xlo + $xhi) / 2.0 - ([$macro_box xMin] + [$macro_box xMax]) / 2.0)}]
+  if {$count * $m7_pitch < [$die dx] / 9.0 || $offset > $m7_pitch} {
+    set strips_ok 0
+  }
+  lappend strip_notes [format "%d tracks (%.3f um) off %s's centre by %.3f um" \
+    $count [expr {$count * $m7_pitch / double($dbu)}] $role [expr {$offset / $dbu}]]
+}
+set share [expr {double($reserved) / [llength $m7_tracks]}]
+verdict "M7 reservation" [expr {$strips_ok && $share >= 1.0 / 3.0}] \
+  [format "%d of %d tracks (%.1f%%), strips of %s against a ninth of the die width (%.3f um)" \
+    $reserved [llength $m7_tracks] [expr {100 * $share}] [join $strip_notes ", "] [expr {$die_width / 9.0}]]
+
+set stacks_in_strips 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        set touches_m7 [expr {"M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+      } else {
+        set touches_m7 [expr {[[$shape getTechLayer] getName] eq "M7"}]
+      }
+      if {!$touches_m7} {
+        continue
+      }
+      foreach strip $strips {
+        if {[$shape xMax] > [lindex $strip 0] && [$shape xMin] < [lindex $strip 1]} {
+          incr stacks_in_strips
+        }
+      }
+    }
+  }
+}
+verdict "M7 strips clear" [expr {$stacks_in_strips == 0}] \
+  "$stacks_in_strips supply shapes or vias on M7 inside the strips"
+
+# Scan chains
+# Each chain from scan_in[k] to scan_out[k] must stay in one clock domain. A
+# chain is followed through the scan flops' SI and QN (or Q) pins, across
+# buffers and inverters that the flow may have put between them.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "unclocked"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return "[plain_name $inst]"
+    }
+    set iterm $next
+  }
+  return "too deep"
+}
+
+proc next_in_chain {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          return [list end [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list lost ""]
+}
+
+set chains 0
+set chain_notes {}
+set chains_ok 1
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set step [next_in_chain [$bterm getNet]]
+  if {[lindex $step 0] ne "flop"} {
+    continue
+  }
+  incr chains
+  set domains [dict create]
+  set length 0
+  while {[lindex $step 0] eq "flop" && $length < 100000} {
+    set flop [lindex $step 1]
+    incr length
+    dict incr domains [clock_source [$flop findITerm CLK]]
+    set output [$flop findITerm QN]
+    if {$output eq "NULL"} {
+      set output [$flop findITerm Q]
+    }
+    set step [next_in_chain [$output getNet]]
+  }
+  set ending [expr {[lindex $step 0] eq "end" ? "ends at [lindex $step 1]" : "is broken after $length flops"}]
+  if {[dict size $domains] != 1 || [lindex $step 0] ne "end"} {
+    set chains_ok 0
+  }
+  lappend chain_notes "chain $index: $length flops on [join [dict keys $domains] {, }], $ending"
+}
+if {$chains == 0} {
+  if {[info exists ::env(FLOORPLAN_SCAN)] && $::env(FLOORPLAN_SCAN)} {
+    verdict "scan chains" 0 "no scan_in port drives a scan flop, although the scan step has run"
+  } else {
+    puts "NOTE scan chains: not stitched in this database, so not judged"
+  }
+} else {
+  verdict "scan chains" $chains_ok "$chains chains: [join $chain_notes {; }]"
+}
+
+if {$failures > 0} {
+  puts "Floorplan check: FAIL ($failures)"
+  exit 1
+}
+puts "Floorplan check: PASS"
