@@ -67,12 +67,14 @@
       "+test=rotations",
       "+test=offsets",
       "+test=edges",
+      "+test=random",
       "+test=formats",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=reset_clk",
       "+test=reset_cfg",
-      "+test=regs"
+      "+test=regs",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

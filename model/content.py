@@ -37,6 +37,18 @@ class SmoothPixels:
         return pack(*colors, alpha)
 
 
+class BusyPixels:
+    """Premultiplied noise with mostly high alpha, so neighbouring pixels differ by large steps."""
+
+    def __init__(self, rng, lowest_alpha=160):
+        self.rng = rng
+        self.lowest_alpha = lowest_alpha
+
+    def __call__(self, x, y):
+        alpha = self.rng.randint(self.lowest_alpha, 255)
+        return pack(*(self.rng.randint(0, alpha) for _ in range(3)), alpha)
+
+
 def coordinate_pixel(x, y):
     """Red follows x and green follows y, so a wrong rotation or offset shows in the output."""
     return pack((6 * x) & 0xFF, (3 * y) & 0xFF, (2 * x + 5 * y) & 0xFF, 0xFF)

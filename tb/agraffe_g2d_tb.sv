@@ -48,6 +48,7 @@ module agraffe_g2d_tb;
   logic cfg_clk = 0;
   logic rst_n = 0;
   logic cfg_rst_n = 0;
+  logic scan_mode = 0;
 
   // Design ports
   logic [127:0] src_tdata;
@@ -91,7 +92,7 @@ module agraffe_g2d_tb;
     .rst_n       (rst_n),
     .cfg_rst_n   (cfg_rst_n),
     .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_in     (8'h00),
     .scan_out    (scan_out),
     .src_tdata   (src_tdata),
@@ -206,7 +207,7 @@ module agraffe_g2d_tb;
       clk_reset_cycles = 0;
       reset_reported = 0;
     end
-    if (clk_reset_cycles > 4 && !reset_reported &&
+    if (clk_reset_cycles > (scan_mode ? 0 : 4) && !reset_reported &&
         (src_tready || srch_tready || dst_tready || dsth_tready || out_tvalid || outh_tvalid)) begin
       reset_reported = 1;
       fail($sformatf("stream handshake high in clk reset: src_tready %0b srch_tready %0b dst_tready %0b dsth_tready %0b out_tvalid %0b outh_tvalid %0b",
@@ -229,7 +230,7 @@ module agraffe_g2d_tb;
     if (cfg_reset_cycles > 3)
       cfg_reset_acted = 1;
     if (reg_ack && cfg_reset_acted) begin
-      if (cfg_reset_cycles > 3)
+      if (cfg_reset_cycles > (scan_mode ? 0 : 3))
         fail("reg_ack while cfg_clk is in reset");
       else if (ack_before)
         fail("reg_ack high for two cycles");
@@ -800,6 +801,44 @@ module agraffe_g2d_tb;
     run_case("small");
   endtask
 
+  // Test mode, where each reset pin acts at once and bypasses its synchronizer
+  task automatic test_scan();
+    repeat (20) @(negedge clk);
+    if (!(src_tready && srch_tready && dst_tready && dsth_tready))
+      fail($sformatf("scan: idle design with src_tready %0b srch_tready %0b dst_tready %0b dsth_tready %0b before test mode",
+                     src_tready, srch_tready, dst_tready, dsth_tready));
+    scan_mode = 1;
+    repeat (20) @(negedge clk);
+
+    // Stream handshakes are checked from the first clk edge of rst_n
+    #0.1;
+    rst_n = 0;
+    repeat (24) @(negedge clk);
+    #0.1;
+    rst_n = 1;
+    repeat (20) @(negedge clk);
+
+    // A read held while cfg_rst_n is low must never be acknowledged
+    @(negedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 0;
+    @(negedge cfg_clk);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = ADDR_ID;
+    repeat (16) @(negedge cfg_clk);
+    reg_req = 0;
+    @(negedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1;
+    repeat (4) @(negedge cfg_clk);
+
+    // Back to function, which needs a full reset
+    scan_mode = 0;
+    power_on_reset();
+    run_case("small");
+  endtask
+
   // Register map, rejects, interrupts and the command queue
   task automatic push_expect_reject(input string what);
     reg_write(ADDR_PUSH, 32'h1);
@@ -1042,12 +1081,17 @@ module agraffe_g2d_tb;
         run_case("offsets");
         run_case("rot90_quad");
       end
-      "edges":     run_case("edges");
+      "edges": begin
+        run_case("edges");
+        run_case("tall");
+      end
+      "random":    run_case("random");
       "formats":   run_case("formats");
       "stalls":    test_stalls();
       "reset_clk": test_reset_clk();
       "reset_cfg": test_reset_cfg();
       "regs":      test_regs();
+      "scan":      test_scan();
       default:     fatal($sformatf("unknown test %s", test_name));
     endcase
 
