@@ -35,11 +35,10 @@ module g2d_lane (
     return sum[13:6];
   endfunction
 
-  // Rounded division by 255, exact for 0 to 65025
-  function automatic logic [7:0] divide_255(input logic [15:0] value);
-    logic [16:0] biased;
-    logic [16:0] total;
-    biased = {1'b0, value} + 17'd128;
+  // Rounded division by 255 of a product that already carries the +128 bias.
+  // The sum stays below 2^16 for every product up to 255*255.
+  function automatic logic [7:0] divide_255(input logic [15:0] biased);
+    logic [15:0] total;
     total = biased + (biased >> 8);
     return total[15:8];
   endfunction
@@ -59,7 +58,6 @@ module g2d_lane (
   logic [31:0] o_pixel_q;
 
   logic [7:0]  s_inverse_alpha;
-  logic [16:0] o_biased [4];
   logic [16:0] o_sum [4];
 
   g2d_clock_gate u_gate (
@@ -75,8 +73,7 @@ module g2d_lane (
   // (x + s*256) >> 8 equals (x >> 8) + s
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      o_biased[channel] = {1'b0, d_product_q[16*channel +: 16]} + 17'd128;
-      o_sum[channel] = o_biased[channel] + (o_biased[channel] >> 8) + {1'b0, d_source_q[8*channel +: 8], 8'h00};
+      o_sum[channel] = 17'(d_product_q[16*channel +: 16]) + 17'(d_product_q[16*channel + 8 +: 8]) + {1'b0, d_source_q[8*channel +: 8], 8'h00};
     end
   end
 
@@ -97,7 +94,7 @@ module g2d_lane (
 
     // plane alpha
     for (int channel = 0; channel < 4; channel++) begin
-      m_product_q[16*channel +: 16] <= h_pixel_q[8*channel +: 8] * h_alpha_q;
+      m_product_q[16*channel +: 16] <= h_pixel_q[8*channel +: 8] * h_alpha_q + 16'd128;
     end
 
     for (int channel = 0; channel < 4; channel++) begin
@@ -106,7 +103,7 @@ module g2d_lane (
 
     // destination weight
     for (int channel = 0; channel < 4; channel++) begin
-      d_product_q[16*channel +: 16] <= dst[8*channel +: 8] * s_inverse_alpha;
+      d_product_q[16*channel +: 16] <= dst[8*channel +: 8] * s_inverse_alpha + 16'd128;
     end
     d_source_q <= s_pixel_q;
 

@@ -71,4 +71,14 @@ Next
 * The slice placement keeps the timing-driven placement of the rest.
 * ``scan_mode`` gets its buffer tree.
 
-Not run here: clock tree, routing, and any sign-off check beyond ``--early``.
+Sign-off's early run on this database (``signoff run --early``, ideal clocks,
+no parasitics) passed every check it makes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 19 s
+   PASS  exceptions   3 of 3 items passed, 179 s
+   PASS  constrained  19 of 19 items passed, 179 s
+   PASS  sdc          21 of 21 items passed, 180 s
+   figures: timed_endpoints=48383 exceptions=16 excepted_endpoints=1272 max_delays_ns=10.889
+
+Not run here: clock tree, routing, and the rest of the sign-off checks.

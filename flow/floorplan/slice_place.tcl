@@ -255,24 +255,20 @@ foreach {channel stage scope names channel_bits} $slice_registers {
     $inst setLocation $x $nearest
     $inst setPlacementStatus FIRM
     dict lappend occupied $nearest [list $x [expr {$x + $width}]]
-    lappend slots [list [plain_name $inst] $x $nearest $width $inst]
+    lappend slots [list [plain_name $inst] $x $nearest $width]
   }
 }
 
 # The rest around them
-# Global placement runs again with the slice registers fixed in their slots,
-# so that the lane logic gathers around the columns. An incremental run does
-# not serve here: it leaves a fully placed design alone, and the logic cones
-# that we released for it ended up wherever room was left, 100 um away.
+# Global placement runs again in full, with the slice registers fixed in
+# their slots, so that the lane logic gathers around the columns. The
+# incremental mode does not serve: it leaves a fully placed design as it is,
+# and cells taken out of the placement for it came back far from the columns.
 set density $::env(PLACE_DENSITY)
 if {[info procs place_density_with_lb_addon] ne ""} {
   set density [place_density_with_lb_addon]
 }
-set placement_options {}
-if {[info exists ::env(SLICE_TIMING_DRIVEN)] && $::env(SLICE_TIMING_DRIVEN)} {
-  lappend placement_options -timing_driven
-}
-global_placement -density $density {*}$placement_options \
+global_placement -density $density \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
