@@ -289,6 +289,111 @@ slower of the two:
 * With ``LANES = 2`` every row takes two passes, and every figure above
   doubles.
 
+Floorplan
+---------
+
+The block is laid out in vertical strips that follow the data from west to
+east, as the document Agraffe-G2D floorplan gives in full. Tiles come in on
+the west edge, are unpacked into the source pages in columns A and B, are
+scaled and blended in the two channels between the columns, and leave from
+the encoder on the east edge. Every SRAM has all its pins on one edge (M4),
+so each macro is turned to face the channel that writes and reads it, and the
+lower row of each column is mirrored so that both pages' read data meet at
+the middle.
+
+.. table:: Strips, west to east
+
+   =========  =====================================================  ============================
+   strip      contents                                               macros
+   =========  =====================================================  ============================
+   west       input slices, ``u_hdr_src`` and ``u_hdr_dst``,         two 256x32
+              sequencer and register port toward the north edge
+   column A   even-row source banks, pins east                       ``u_src_buf[0]``, ``[2]``
+   channel 1  source unpacker, source fetch, capture, taps, stage V
+   column B   odd-row source banks, pins west                        ``u_src_buf[1]``, ``[3]``
+   channel 2  stages H to O, destination unpacker
+   column C   destination pages, pins west                           ``u_dst_buf[0]``, ``[1]``
+   east       encoder, ``u_hdr_out``, output slices                  one 256x32
+   =========  =====================================================  ============================
+
+The die is a rectangle 1.2 times as tall as wide, and the core is sized for
+53% utilization by the cells and the nine macros. With 10,741 um2 of cells
+after the scan swap and 9,480 um2 of macros the core must hold 38,153 um2,
+which gives a core of 178.146 x 214.380 um in a die of 180.306 x 216.540 um
+(a 1.08 um margin for the pins, since the grid is fed from its M9 straps and
+has no ring). These figures follow the synthesized netlist until the outline
+is fixed at RTL freeze.
+
+Pins are on M4 on the west edge (``src_``, ``srch_``, ``dst_``, ``dsth_``) and
+the east edge (``out_``, ``outh_``), and on M5 on the north edge (register
+port, clocks, resets and scan). Signals route on M2 to M7. A third of the M7
+tracks belong to the top level's display bus: three vertical strips, one
+centred on each macro column, each at least a ninth of the die width. Inside
+the block they are routing blockages with no power via in them, and the
+abstract obstructs M7 everywhere else.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. Each SRAM is strapped on M5 onto
+its M4 supply pins. The static drop must stay within 3% of the supply on each
+rail at the workload's power with 4 mW for each 256x128 macro and 1 mW for
+each 256x32 macro. Because a top level's drop adds to ours, the block keeps to
+its share of the chip's budget.
+
+The lanes' pipeline registers stand in bit-slice columns, one for each stage,
+with bit b of the 128-bit lane word at the height of data pin b of the page-0
+macro that feeds it. Lane 0 is so nearest the middle and each channel's bits
+are in order. A script places these registers after global placement and
+writes their slots, and a report compares the slots with any later database.
+Every scripted register must lie within 2 um of its slot in the routed
+database.
+
+Clocking
+--------
+
+``clk`` and ``cfg_clk`` enter on the north edge and each drives its own tree.
+The SRAMs' clock pins hang on the register tree of ``clk``, so the RAMs are
+clocked with the flops that feed and read them. Clock gates stand ahead of
+the register groups they gate, and the tree builder balances the gated
+branches with the free ones.
+
+A stage has 889 ps. At SS, 0.63 V and 100 C the scan flop's clock-to-output
+is about 115 ps and its setup about 40 ps, the uncertainty is 27 ps and the
+5% derate takes about 40 ps, which leaves about 650 ps of logic and wire for
+a stage with a balanced tree. The SRAM's clock-to-output is 218 ps in its
+typical-only model, and 240 ps with the 10% derate for such a view, so a
+stage that starts at a RAM takes only a 2:1 multiplexer and short wires.
+Every RAM input needs about 58 ps of hold at FF against the RAM's 50 ps hold
+constraint, so paths from flops into a RAM keep about 110 ps of setup slack
+at SS for the hold buffers. Timing figures that rest on the RAMs'
+typical-only views are estimates.
+
+Ports and budgets
+~~~~~~~~~~~~~~~~~
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 4 fF,
+the input of such a buffer (0.53 fF) at the end of about 20 um of top-level
+M4 or M5 wire (0.18 to 0.19 fF per um). The port budgets count from the mean
+clock arrival at the port registers.
+
+.. table:: Port budgets in func
+
+   ============================  ============  ============
+   ports                         input         output
+   ============================  ============  ============
+   ``src_*``, ``dst_*``          400 ps        400 ps
+   ``srch_*``, ``dsth_*``        360 ps        360 ps
+   ``out_*``, ``outh_*``         445 ps        445 ps
+   ``reg_*``                     2.0 ns        2.0 ns
+   ``scan_in*``, ``scan_out*``   40% of clock  40% of clock
+   ============================  ============  ============
+
+A stream's budget holds in both directions, so ``src_tready`` has a 400 ps
+output delay and ``out_tready`` a 445 ps input delay. In shift both clocks run
+at 100 MHz and every port gets 40% of the period. The crossings between
+``clk`` and ``cfg_clk`` and the two reset inputs are bounded at one ``clk``
+period with their hold checks cut, since each goes only into a synchronizer
+or is held data that is stable while its request toggle crosses.
+
 Microarchitecture
 -----------------
 
