@@ -119,10 +119,12 @@ trial:
 		grep -E 'Chip area|cells$$' $(FLOW_WORK)/reports/asap7/agraffe_g2d/lanes$$lanes/synth_stat.txt | tail -n 2; \
 	done
 
-# CI: the bench, the flow through global placement, and the early sign-off
+# CI: the bench and its mutants, the four-state reset check, the flow through
+# global placement, and the early sign-off
 .PHONY: test
 test:
-	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/test_bench
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/test_bench
+	sh scripts/xcheck.sh $(BUILD)/xcheck
 	$(MAKE) globalplace
 	signoff run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
 
