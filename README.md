@@ -54,6 +54,11 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 * Clock tree, routing, GDS, the full sign-off run and the hand-off views.
 * The size against the 50,000-cell estimate (the plan's lane count rule and
   the rate limit disagree, see the design review, R9).
+* The floorplan check in CI (utilization, keep-outs, pin sides, macro
+  orientation, routing layers, M7 share, chains): the script exists but
+  does not yet run inside `make test`.
+* Gate-level simulation, equivalence, crossings, the scan shift simulation
+  on the final netlist, and power and IR drop by sign-off.
 
 ## Running
 
@@ -61,9 +66,14 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the flow
-through global placement, and the sign-off `--early` checks on the placed
-database. Other targets:
+It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
+four-state reset check, the flow through global placement, and the sign-off
+`--early` checks (lock, taps, sdc, constrained, exceptions) on the placed
+database. On a clean checkout of commit 6a18b49 the bench, the flow and the
+early checks passed in 50 minutes on four threads, and the mutants (323 s)
+and the four-state check of the next commit passed on their own. The
+floorplan check (`scripts/check_floorplan.tcl`) is not part of it yet. Other
+targets:
 
 | target | what it builds |
 |---|---|
