@@ -69,9 +69,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
 four-state reset check, the flow through global placement, and the sign-off
 `--early` checks (lock, taps, sdc, constrained, exceptions) on the placed
-database. On a clean checkout of commit 6a18b49 the bench, the flow and the
+database. On a clean checkout of commit ba06804 the bench, the flow and the
 early checks passed in 50 minutes on four threads, and the mutants (323 s)
-and the four-state check of the next commit passed on their own. The
+and the four-state check of commit 6dab4ee passed on their own. The
 floorplan check (`scripts/check_floorplan.tcl`) is not part of it yet. Other
 targets:
 
