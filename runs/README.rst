@@ -13,6 +13,7 @@ sign-off's extraction. A dash means the run did not reach that stage.
    trial, LANES=4  synthesis  -               -     -         -    82,095  19,877      ``trial_synthesis.rst``
    trial, LANES=2  synthesis  -               -     -         -    55,998  16,783      ``trial_synthesis.rst``
    ``base``        placement  -0.480 / -72.8  -     -         -    77,235  20,457      ``placement_base.rst``
+   ``base``        CTS        -0.079 / -21.9  -114  -         -    -       -           ``cts_base.rst``
    ==============  =========  ==============  ====  ========  ===  ======  ==========  =======================
 
 Area is cells and macros. The placed cell count leaves out the 6,629 tap
