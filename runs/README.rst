@@ -7,14 +7,14 @@ sign-off's extraction. A dash means the run did not reach that stage.
 
 .. table:: Runs
 
-   ==============  =========  ==============  ====  ========  ===  ======  ==========  =======================
-   run             stage      WNS / TNS (ns)  hold  overflow  DRC  cells   area (um2)  record
-   ==============  =========  ==============  ====  ========  ===  ======  ==========  =======================
-   trial, LANES=4  synthesis  -               -     -         -    82,095  19,877      ``trial_synthesis.rst``
-   trial, LANES=2  synthesis  -               -     -         -    55,998  16,783      ``trial_synthesis.rst``
-   ``base``        placement  -0.480 / -72.8  -     -         -    77,235  20,457      ``placement_base.rst``
-   ``base``        CTS        -0.079 / -21.9  -114  -         -    -       -           ``cts_base.rst``
-   ==============  =========  ==============  ====  ========  ===  ======  ==========  =======================
+   ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
+   run             stage      WNS / TNS (ns)  hold    overflow  DRC  cells   area (um2)  record
+   ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
+   trial, LANES=4  synthesis  -               -       -         -    82,095  19,877      ``trial_synthesis.rst``
+   trial, LANES=2  synthesis  -               -       -         -    55,998  16,783      ``trial_synthesis.rst``
+   ``base``        placement  -0.480 / -72.8  -       -         -    77,235  20,457      ``placement_base.rst``
+   ``base``        CTS        -0.079 / -21.9  -0.114  -         -    -       -           ``cts_base.rst``
+   ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
-Area is cells and macros. The placed cell count leaves out the 6,629 tap
+Times are in ns. Area is cells and macros. The placed cell count leaves out the 6,629 tap
 cells.
