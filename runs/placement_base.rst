@@ -81,4 +81,9 @@ no parasitics) passed every check it makes::
    PASS  sdc          21 of 21 items passed, 180 s
    figures: timed_endpoints=48383 exceptions=16 excepted_endpoints=1272 max_delays_ns=10.889
 
+The scan shift simulation (``flow/scan/scan_shift.sh``, Icarus, on the
+netlist of ``3_place.odb``) shifted a pattern through all eight chains::
+
+   SCAN PASS 1838 edges, chains 1581 1581 1581 1582 1581 1581 1582 370
+
 Not run here: clock tree, routing, and the rest of the sign-off checks.

@@ -29,7 +29,7 @@ Figures come from the RTL of commit 578f51e and the flow of commit f23722e
 | hold at FF | 8 ps uncertainty | not measured | | open |
 | configuration clock | 4 ns | met after placement | `base` | open until sign-off |
 | modes | func and shift at 100 MHz | constraints written, shift not timed | | open |
-| full scan | every flop | 11,439 flops in 8 chains | `base` | open until the shift simulation on the final netlist |
+| full scan | every flop | 11,439 flops in 8 chains; shift simulation passes on the placed netlist | `base` | open until the final netlist |
 | port budgets | 400, 360, 445 ps; 2.0 ns | in the SDC against the mean clock arrival; sign-off `--early` sdc, constrained and exceptions pass | `base` | open until sign-off |
 | SLVT share | at most 25% of cells | 11.6% | `base` | met at placement |
 | outline | rectangle 1:1.2, 53% utilization | 180.306 x 216.540 um, 1.201, 53.6% | `base` | met |
