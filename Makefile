@@ -126,6 +126,7 @@ test:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/test_bench
 	sh scripts/xcheck.sh $(BUILD)/xcheck
 	$(MAKE) globalplace
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl FLOORPLAN_SCAN=1
 	signoff run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
 
 # Full sign-off from the routed design

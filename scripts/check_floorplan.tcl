@@ -476,7 +476,7 @@ proc clock_source {iterm} {
 
 proc next_in_chain {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
     set further {}
     foreach current $nets {
       foreach bterm [$current getBTerms] {
@@ -492,7 +492,7 @@ proc next_in_chain {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list flop $inst]
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
@@ -507,6 +507,7 @@ proc next_in_chain {net} {
 }
 
 set chains 0
+set unstitched {}
 set chain_notes {}
 set chains_ok 1
 foreach bterm [$block getBTerms] {
@@ -515,6 +516,7 @@ foreach bterm [$block getBTerms] {
   }
   set step [next_in_chain [$bterm getNet]]
   if {[lindex $step 0] ne "flop"} {
+    lappend unstitched [$bterm getName]
     continue
   }
   incr chains
@@ -536,6 +538,9 @@ foreach bterm [$block getBTerms] {
   }
   lappend chain_notes "chain $index: $length flops on [join [dict keys $domains] {, }], $ending"
 }
+
+# A chain counts from its scan_in port. When no port reaches a scan flop,
+# the chains are not stitched yet; once one does, every port must.
 if {$chains == 0} {
   if {[info exists ::env(FLOORPLAN_SCAN)] && $::env(FLOORPLAN_SCAN)} {
     verdict "scan chains" 0 "no scan_in port drives a scan flop, although the scan step has run"
@@ -543,6 +548,10 @@ if {$chains == 0} {
     puts "NOTE scan chains: not stitched in this database, so not judged"
   }
 } else {
+  if {[llength $unstitched] > 0} {
+    set chains_ok 0
+    lappend chain_notes "[join $unstitched {, }] reach no scan flop"
+  }
   verdict "scan chains" $chains_ok "$chains chains: [join $chain_notes {; }]"
 }
 

@@ -401,6 +401,7 @@ set m7_tracks [lsort -integer [$m7_grid getGridX]]
 set m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
 set strip_tracks [expr {int(ceil(max([llength $m7_tracks] / 9.0, $die_width / 9.0 / $m7_pitch)))}]
+set die [$block getDieArea]
 set reserved 0
 foreach role {src0 src1 dst0} {
   set box [[dict get $macros $role] getBBox]
@@ -413,7 +414,6 @@ foreach role {src0 src1 dst0} {
   }
   set first [expr {$nearest - $strip_tracks / 2}]
   set last [expr {$first + $strip_tracks - 1}]
-  set die [$block getDieArea]
   odb::dbObstruction_create $block $m7 \
     [expr {[lindex $m7_tracks $first] - $m7_half_width}] [$die yMin] \
     [expr {[lindex $m7_tracks $last] + $m7_half_width}] [$die yMax]

@@ -16,23 +16,23 @@ proc plain_name {object} {
 # bits 2i and 2i+1 of a channel side by side at the height of its bit i.
 # Columns stand west to east in the order given.
 set slice_registers {
-  channel1 C fetch {c_even_low_q}             8
-  channel1 C fetch {c_even_high_q}            8
-  channel1 T fetch {t_a_left_q lane_a_left}   8
-  channel1 T fetch {t_a_right_q lane_a_right} 8
-  channel1 T fetch {t_b_left_q lane_b_left}   8
-  channel1 T fetch {t_b_right_q lane_b_right} 8
-  channel1 V lane  {v_left_q}                 8
-  channel1 V lane  {v_right_q}                8
-  channel1 c fetch {c_odd_low_q}              8
-  channel1 c fetch {c_odd_high_q}             8
-  channel2 H lane  {h_pixel_q}                8
-  channel2 M lane  {m_product_q}              16
-  channel2 S lane  {s_pixel_q}                8
-  channel2 S fetch {s_dst_q lane_dst}         8
-  channel2 D lane  {d_product_q}              16
-  channel2 D lane  {d_source_q}               8
-  channel2 O lane  {o_pixel_q out_pixel}      8
+  channel1 C_even fetch {c_even_low_q}             8
+  channel1 C_even fetch {c_even_high_q}            8
+  channel1 T      fetch {t_a_left_q lane_a_left}   8
+  channel1 T      fetch {t_a_right_q lane_a_right} 8
+  channel1 T      fetch {t_b_left_q lane_b_left}   8
+  channel1 T      fetch {t_b_right_q lane_b_right} 8
+  channel1 V      lane  {v_left_q}                 8
+  channel1 V      lane  {v_right_q}                8
+  channel1 C_odd  fetch {c_odd_low_q}              8
+  channel1 C_odd  fetch {c_odd_high_q}             8
+  channel2 H      lane  {h_pixel_q}                8
+  channel2 M      lane  {m_product_q}              16
+  channel2 S      lane  {s_pixel_q}                8
+  channel2 S      fetch {s_dst_q lane_dst}         8
+  channel2 D      lane  {d_product_q}              16
+  channel2 D      lane  {d_source_q}               8
+  channel2 O      lane  {o_pixel_q out_pixel}      8
 }
 
 # Find the flops
@@ -84,18 +84,18 @@ if {[llength $missing] > 0} {
 # Slots follow the read data pins of the page 0 even bank. The odd bank of
 # page 0 stands level with it, so its pins are at the same heights.
 set page0 {}
-foreach inst $instances {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_src_buf\W*0\W} [plain_name $inst]]} {
-    set page0 $inst
-  }
-}
 set odd0 {}
 set destination0 {}
 foreach inst $instances {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_src_buf\W*1\W} [plain_name $inst]]} {
-    set odd0 $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  if {[[$inst getMaster] isBlock] && [regexp {^u_dst_buf\W*0\W} [plain_name $inst]]} {
+  set name [plain_name $inst]
+  if {[regexp {^u_src_buf\W*0\W} $name]} {
+    set page0 $inst
+  } elseif {[regexp {^u_src_buf\W*1\W} $name]} {
+    set odd0 $inst
+  } elseif {[regexp {^u_dst_buf\W*0\W} $name]} {
     set destination0 $inst
   }
 }
@@ -119,15 +119,37 @@ set bounds [dict create \
   channel2 [list [expr {[[$odd0 getBBox] xMax] + $halo}] [expr {[[$destination0 getBBox] xMin] - $halo}]]]
 
 # Column widths
+# Timing repair may upsize a fixed slice register. Every slot therefore keeps
+# room for the widest drive strength of its cell, or the wider cell would
+# overlap its fixed neighbour in the next column.
+proc widest_variant {master} {
+  set widest [$master getWidth]
+  if {[regexp {^(.*?)x\d+(_.*)$} [$master getName] -> stem tail]} {
+    foreach library [[ord::get_db] getLibs] {
+      foreach other [$library getMasters] {
+        if {[string match "${stem}x*${tail}" [$other getName]]} {
+          set widest [expr {max($widest, [$other getWidth])}]
+        }
+      }
+    }
+  }
+  return $widest
+}
+
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
+set reserved_width [dict create]
 set column_width [dict create]
 foreach {channel stage scope names channel_bits} $slice_registers {
   set key [lindex $names 0]
   set widest 0
   foreach entry [dict get $found $key] {
-    set widest [expr {max($widest, [[[lindex $entry 0] getMaster] getWidth])}]
+    set master [[lindex $entry 0] getMaster]
+    if {![dict exists $reserved_width [$master getName]]} {
+      dict set reserved_width [$master getName] [widest_variant $master]
+    }
+    set widest [expr {max($widest, [dict get $reserved_width [$master getName]])}]
   }
   dict set column_width $key [expr {$widest + $site_width}]
 }
@@ -194,9 +216,9 @@ foreach inst $instances {
   }
 }
 
-proc free_x {segments taken x width} {
+proc free_x {segments taken x width site_width} {
   for {set step 0} {$step < 40} {incr step} {
-    foreach candidate [list [expr {$x + $step * 54}] [expr {$x - $step * 54}]] {
+    foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
       set inside 0
       foreach segment $segments {
         if {$candidate >= [lindex $segment 0] && $candidate + $width <= [lindex $segment 1]} {
@@ -241,12 +263,13 @@ foreach {channel stage scope names channel_bits} $slice_registers {
       }
     }
     set width [[$inst getMaster] getWidth]
+    set room [dict get $reserved_width [[$inst getMaster] getName]]
     set x [lindex [dict get $column_x $key] $column]
     set taken {}
     if {[dict exists $occupied $nearest]} {
       set taken [dict get $occupied $nearest]
     }
-    set spot [free_x [dict get $row_segments $nearest] $taken $x $width]
+    set spot [free_x [dict get $row_segments $nearest] $taken $x $room $site_width]
     if {$spot eq ""} {
       error "slice placement: no free site for [plain_name $inst] near ([expr {$x / double($dbu)}], [expr {$nearest / double($dbu)}])"
     }
@@ -254,7 +277,7 @@ foreach {channel stage scope names channel_bits} $slice_registers {
     $inst setOrient $orientation
     $inst setLocation $x $nearest
     $inst setPlacementStatus FIRM
-    dict lappend occupied $nearest [list $x [expr {$x + $width}]]
+    dict lappend occupied $nearest [list $x [expr {$x + $room}]]
     lappend slots [list [plain_name $inst] $x $nearest $width]
   }
 }
@@ -264,11 +287,24 @@ foreach {channel stage scope names channel_bits} $slice_registers {
 # their slots, so that the lane logic gathers around the columns. The
 # incremental mode does not serve: it leaves a fully placed design as it is,
 # and cells taken out of the placement for it came back far from the columns.
+# The timing-driven mode follows the first run unless SLICE_TIMING_DRIVEN
+# says otherwise. It takes about five minutes in the flow, a plain run one
+# and a half, but the plain run left the worst slack 140 ps lower.
 set density $::env(PLACE_DENSITY)
 if {[info procs place_density_with_lb_addon] ne ""} {
   set density [place_density_with_lb_addon]
 }
-global_placement -density $density \
+set timing_driven 0
+foreach name {GPL_TIMING_DRIVEN SLICE_TIMING_DRIVEN} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set timing_driven $::env($name)
+  }
+}
+set placement_options {}
+if {$timing_driven} {
+  lappend placement_options -timing_driven
+}
+global_placement -density $density {*}$placement_options \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
@@ -289,7 +325,7 @@ close $table
 
 foreach {channel stage scope names channel_bits} $slice_registers {
   set key [lindex $names 0]
-  puts [format "Slice placement: %-8s %s %-14s %4d flops in columns at %s um" $channel $stage $key \
+  puts [format "Slice placement: %-8s %-6s %-14s %4d flops in columns at %s um" $channel $stage $key \
     [llength [dict get $found $key]] [join [lmap x [dict get $column_x $key] {format %.3f [expr {$x / double($dbu)}]}] ", "]]
 }
 puts "Slice placement: [llength $slots] registers fixed, slot table in $table_path"

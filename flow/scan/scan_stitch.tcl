@@ -80,31 +80,58 @@ proc port_buffer {name master port} {
   return $buffer
 }
 
-# Scan flops by clock domain
+# Scan flops by clock domain and leaf clock net
 set domains [dict create clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set port [clock_port $clock_pin]
   if {![dict exists $domains $port]} {
     utl::error FLW 911 "Scan flop [$inst getName] is clocked from '$port', not from clk or cfg_clk."
   }
   lassign [centre $inst] x y
-  dict lappend domains $port [list $inst $x $y]
+  dict lappend domains $port [list $inst $x $y [[$clock_pin getNet] getName]]
+}
+
+# Nearest-neighbour walk through a group of flops from a given point
+proc walk {entries x y} {
+  set order {}
+  while {[llength $entries]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lappend order [lindex $entry 0]
+    set x [lindex $entry 1]
+    set y [lindex $entry 2]
+  }
+  return $order
 }
 
 # Strips by scan_in pin order
-# Each domain is cut into strips of equal flop count, west to east. A chain
-# runs south through the west half of its strip and back north through the
-# east half, so that both ends lie near the north edge, where the scan pins
-# are.
+# Each domain is cut into strips of equal flop count, west to east. Within a
+# strip the flops behind one clock gate follow one another, because a hop
+# between two gates sees their skew and needs hold buffers. The gates' groups
+# run south through the west half of the strip and back north through the
+# east half, so that both ends of a chain lie near the north edge, where the
+# scan pins are.
 set chains [dict create]
 foreach {domain indices} {clk {0 1 2 3 4 5 6} cfg_clk {7}} {
   set ranked {}
   foreach index $indices {
     set pin [[$block findBTerm "scan_in\[$index\]"] getBBox]
-    lappend ranked [list $index [$pin xMin]]
+    lappend ranked [list $index [$pin xMin] [$pin yMin]]
   }
   set ranked [lsort -integer -index 1 $ranked]
 
@@ -115,12 +142,36 @@ foreach {domain indices} {clk {0 1 2 3 4 5 6} cfg_clk {7}} {
     set first [expr {$strip * $count / $strips}]
     set last [expr {($strip + 1) * $count / $strips - 1}]
     set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
+    set middle [lindex $members [expr {[llength $members] / 2}] 1]
+
+    set groups [dict create]
+    foreach entry $members {
+      dict lappend groups [lindex $entry 3] $entry
+    }
+    set down {}
+    set up {}
+    dict for {net entries} $groups {
+      set x_sum 0
+      set y_sum 0
+      foreach entry $entries {
+        incr x_sum [lindex $entry 1]
+        incr y_sum [lindex $entry 2]
+      }
+      set x_mean [expr {$x_sum / [llength $entries]}]
+      set y_mean [expr {$y_sum / [llength $entries]}]
+      if {$x_mean < $middle} {
+        lappend down [list $net $y_mean]
+      } else {
+        lappend up [list $net $y_mean]
+      }
+    }
+
+    lassign [lindex $ranked $strip] index x y
     set order {}
-    foreach entry [concat $down $up] {
-      lappend order [lindex $entry 0]
+    foreach group [concat [lsort -integer -decreasing -index 1 $down] [lsort -integer -increasing -index 1 $up]] {
+      set part [walk [dict get $groups [lindex $group 0]] $x $y]
+      set order [concat $order $part]
+      lassign [centre [lindex $part end]] x y
     }
 
     # A chain must not end on a synchronizer's first stage, whose output
@@ -131,7 +182,7 @@ foreach {domain indices} {clk {0 1 2 3 4 5 6} cfg_clk {7}} {
       }
     }
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
-    dict set chains [lindex $ranked $strip 0] $order
+    dict set chains $index $order
   }
 }
 

@@ -9,34 +9,35 @@ compresses the result again. A register port on its own 250 MHz clock takes
 the commands. The design is about 77,000 cells and nine SRAM macros, in
 SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 
-<img src="runs/pictures/placed_base.png" width="300" alt="placed design">
+<img src="runs/pictures/placed_fp.png" width="300" alt="placed design">
 
-The picture is the placed design of run `base` (cell density grey, macros
+The picture is the placed design of run `fp` (cell density grey, macros
 blue, lane slice registers red).
 
-**The design is not signed off.** It has been placed, not routed, and the
-sign-off command has judged only the bench, coverage, mutants and the
-early constraint checks.
+**The design is not signed off.** It has been placed and given a clock
+tree, not routed, and the sign-off command has judged only the bench,
+coverage, mutants and the early constraint checks.
 
 ## Targets
 
-Figures come from the RTL of commit 578f51e and the flow of commit f23722e
-(run `base`), and the verification figures from commit c8fa775.
+Placement figures come from run `fp` (RTL of commit 6a18b49, with the slice
+and floorplan scripts of the commit that adds `runs/placement_slices.rst`),
+and the verification figures from commit c8fa775.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | WNS -480 ps after placement | `base` | open |
-| hold at FF | 8 ps uncertainty | not measured | | open |
+| main clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | WNS -50 ps after placement, +0.14 ps after the tree's repair (flow estimate) | `fp` | open until routed and signed off |
+| hold at FF | 8 ps uncertainty | -35 ps on scan-in pins after the tree (flow estimate) | `fp` | open |
 | configuration clock | 4 ns | met after placement | `base` | open until sign-off |
 | modes | func and shift at 100 MHz | constraints written, shift not timed | | open |
 | full scan | every flop | 11,439 flops in 8 chains; shift simulation passes on the placed netlist | `base` | open until the final netlist |
 | port budgets | 400, 360, 445 ps; 2.0 ns | in the SDC against the mean clock arrival; sign-off `--early` sdc, constrained and exceptions pass | `base` | open until sign-off |
-| SLVT share | at most 25% of cells | 11.6% | `base` | met at placement |
-| outline | rectangle 1:1.2, 53% utilization | 180.306 x 216.540 um, 1.201, 53.6% | `base` | met |
-| pins | streams west and east, control north | placed by the floorplan script | `base` | open until the floorplan check passes in CI |
-| layers | signals M1 to M7, a third of M7 reserved | flow limited to M7, three strips | `base` | open until routed |
-| static IR drop | 3% per rail | 1.4% estimate on a trial grid | | open |
-| slice placement | every scripted register within 2 um | 2,432 registers, worst 0.027 um (placed) | `base` | open until routed |
+| SLVT share | at most 25% of cells | 15.7% | `fp` | met at placement |
+| outline | rectangle 1:1.2, 53% utilization | 179.658 x 215.730 um, 1.201, 53.2% | `fp` | met |
+| pins | streams west and east, control north | floorplan check passes (pin sides and layers) | `fp`, CI | met at placement |
+| layers | signals M1 to M7, a third of M7 reserved | 936 of 2,807 M7 tracks (33.3%) in three strips | `fp` | open until routed |
+| static IR drop | 3% per rail | 1.35% VDD, 1.67% VSS, flow estimate at 135 mW | `fp` | open until sign-off |
+| slice placement | every scripted register within 2 um | 2,432 registers, worst 0.027 um after the tree | `fp` | open until routed |
 | sustained rate at unity scale | at most 4.00 cycles a block | 4.00 | bench `test=workload` | met |
 | size | about 50,000 cells, ceiling 100,000 | 82,095 synthesized | trial | within the ceiling, above the estimate |
 | bench | every run passes | 12 of 12 | sign-off `bench` | met |
@@ -48,15 +49,12 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 ## What is open
 
-* Setup timing after placement. The lane multiply stages and the
-  non-timing-driven placement around the slice columns cost about 400 ps
-  (see `runs/placement_base.rst`).
+* Setup timing after placement, 50 ps short (5.6% of the period) before the
+  tree's repair closes it (see `runs/placement_slices.rst`), and hold on the
+  scan-in pins.
 * Clock tree, routing, GDS, the full sign-off run and the hand-off views.
 * The size against the 50,000-cell estimate (the plan's lane count rule and
   the rate limit disagree, see the design review, R9).
-* The floorplan check in CI (utilization, keep-outs, pin sides, macro
-  orientation, routing layers, M7 share, chains): the script exists but
-  does not yet run inside `make test`.
 * Gate-level simulation, equivalence, crossings, the scan shift simulation
   on the final netlist, and power and IR drop by sign-off.
 
@@ -69,10 +67,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
 four-state reset check, the flow through global placement, and the sign-off
 `--early` checks (lock, taps, sdc, constrained, exceptions) on the placed
-database. On a clean checkout of commit ba06804 the bench, the flow and the
-early checks passed in 50 minutes on four threads, and the mutants (323 s)
-and the four-state check of commit 6dab4ee passed on their own. The
-floorplan check (`scripts/check_floorplan.tcl`) is not part of it yet. Other
+database, and the floorplan check (`scripts/check_floorplan.tcl`:
+utilization, aspect, keep-outs, pin sides and layers, macro orientation,
+routing layers, the M7 share and the scan chains). It passed on a clean
+checkout of the commit that adds `runs/placement_slices.rst`. Other
 targets:
 
 | target | what it builds |
