@@ -449,7 +449,9 @@ cycle.
    F      ``g2d_src_fetch``   taps, clamps, phases, bank addresses, one or two word reads
    R      ``g2d_src_fetch``   the source page read; rdata of both banks in this cycle
    C      ``g2d_src_fetch``   page mux, capture of up to two words of each bank (8 pixels)
-   T      ``g2d_src_fetch``   tap selection: four pixels and two phases for each lane
+   T      ``g2d_src_fetch``   tap selection: four pixels and the horizontal phase for each
+                             lane, whose own copy of the vertical phase is registered in
+                             ``g2d_lane``
    V      ``g2d_lane``        vertical pass, left and right column
    H      ``g2d_lane``        horizontal pass
    M      ``g2d_lane``        h*alpha; the destination word is read
@@ -712,7 +714,8 @@ read has priority over a write when the prefetch has a free place.
    advance                                  out  enables every lane stage
    lane_a_left, lane_a_right,               out  LANES*32 bits each, from stage T
    lane_b_left, lane_b_right
-   lane_px[LANES*6-1:0], lane_py[5:0]       out  phases, from stage T
+   lane_px[LANES*6-1:0]                     out  horizontal phases, from stage T
+   lane_py[5:0]                             out  vertical phase, from stage C
    lane_alpha[7:0]                          out  the command's alpha
    lane_dst[LANES*32-1:0]                   out  destination pixels, valid while the row is in S
    row_valid                                out  stage O holds a row
@@ -725,7 +728,8 @@ read has priority over a write when the prefetch has a free place.
    =====================================  ===  =====================================================
    advance                                in
    a_left, a_right, b_left, b_right       in   32 bits each; rows a and b, left and right column
-   px[5:0], py[5:0], alpha[7:0]           in
+   px[5:0], alpha[7:0]                    in
+   py[5:0]                                in   one cycle ahead of the taps, registered in the lane
    dst[31:0]                              in   four cycles after the taps
    out_pixel[31:0]                        out  six cycles after the taps (stage O)
    =====================================  ===  =====================================================

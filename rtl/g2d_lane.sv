@@ -2,7 +2,8 @@
 // four taps bilinearly, M and S apply the plane alpha, D scales the destination
 // by 255 - s_A and O adds the two with saturation. The lane has no valid bits
 // of its own: every stage moves on advance, and the source fetch tracks which
-// stages hold rows.
+// stages hold rows. The vertical phase arrives one cycle ahead of the taps and
+// is registered here in stage T.
 module g2d_lane (
   input  logic        clk,
   input  logic        rst,
@@ -45,6 +46,7 @@ module g2d_lane (
 
   logic lane_clk;
 
+  logic [5:0]  t_py_q;
   logic [31:0] v_left_q;
   logic [31:0] v_right_q;
   logic [5:0]  v_px_q;
@@ -78,10 +80,13 @@ module g2d_lane (
   end
 
   always_ff @(posedge lane_clk) begin
+    // vertical phase of the row in stage T
+    t_py_q <= py;
+
     // vertical pass
     for (int channel = 0; channel < 4; channel++) begin
-      v_left_q[8*channel +: 8] <= interpolate(a_left[8*channel +: 8], b_left[8*channel +: 8], py);
-      v_right_q[8*channel +: 8] <= interpolate(a_right[8*channel +: 8], b_right[8*channel +: 8], py);
+      v_left_q[8*channel +: 8] <= interpolate(a_left[8*channel +: 8], b_left[8*channel +: 8], t_py_q);
+      v_right_q[8*channel +: 8] <= interpolate(a_right[8*channel +: 8], b_right[8*channel +: 8], t_py_q);
     end
     v_px_q <= px;
     v_alpha_q <= alpha;

@@ -577,7 +577,6 @@ module g2d_src_fetch #(
   logic [LANES-1:0][31:0] t_b_left_q;
   logic [LANES-1:0][31:0] t_b_right_q;
   logic [LANES-1:0][5:0]  t_px_q;
-  logic [5:0]             t_py_q;
   logic [7:0]             t_alpha_q;
   logic                   t_page_q;
   logic                   t_clk;
@@ -595,7 +594,6 @@ module g2d_src_fetch #(
     t_b_left_q <= b_left;
     t_b_right_q <= b_right;
     t_px_q <= c_px_q;
-    t_py_q <= c_py_q;
     t_alpha_q <= c_alpha_q;
     t_page_q <= c_page_q;
   end
@@ -605,7 +603,9 @@ module g2d_src_fetch #(
   assign lane_b_left = t_b_left_q;
   assign lane_b_right = t_b_right_q;
   assign lane_px = t_px_q;
-  assign lane_py = t_py_q;
+  // Each lane registers the vertical phase in its own stage T, so that no
+  // single register drives the phase select of every lane.
+  assign lane_py = c_py_q;
   assign lane_alpha = t_alpha_q;
 
   // Valid bits of R to O
