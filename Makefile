@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LANES=$(LANES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan globalplace place cts route finish gds
+.PHONY: all synth floorplan globalplace place cts globalroute route finish gds
 all: finish
 
 synth: $(RESULTS)/1_synth.odb
@@ -34,6 +34,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 globalplace: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+globalroute: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
@@ -48,7 +49,7 @@ INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl
 INPUTS_place :=
-INPUTS_cts := flow/hooks/cts.tcl
+INPUTS_cts := $(sort $(wildcard flow/cts/*))
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
 
@@ -91,9 +92,13 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	rm -f $@
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.hash | $(RESULTS)/5_route.odb
 	rm -f $@
@@ -109,6 +114,33 @@ SCAN_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 scan-sim:
 	sh flow/scan/scan_shift.sh $(SCAN_DATABASE) $(RESULTS)/scan_chains.tsv $(BUILD)/scan/$(VARIANT)
 
+# Layout checks that sign-off does not make, on a finished database: the
+# floorplan targets and SLVT share, both clock trees at SS and at FF, the
+# slice registers against their slots, the scan shift and the four-state
+# reset check. The flow's make run gives them its settings and libraries,
+# with a work folder of their own so that nothing is written to the flow's.
+CHECK_DATABASE ?= $(RESULTS)/6_final.odb
+CHECK_WORK ?= $(BUILD)/checks
+CHECKS := $(CHECK_WORK)/$(VARIANT)
+CHECK_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(CHECK_WORK) run
+
+.PHONY: checks
+checks:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan FLOORPLAN_SCAN=1 \
+		FLOORPLAN_DB=$(CURDIR)/$(CHECK_DATABASE) FLOORPLAN_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ss CLOCK_CORNER=SS \
+		CLOCK_DB=$(CURDIR)/$(CHECK_DATABASE) CLOCK_SPEF=$(wildcard $(CURDIR)/$(CHECK_DATABASE:.odb=.spef)) \
+		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ss.tsv
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ff CLOCK_CORNER=FF \
+		CLOCK_DB=$(CURDIR)/$(CHECK_DATABASE) CLOCK_SPEF=$(wildcard $(CURDIR)/$(CHECK_DATABASE:.odb=.spef)) \
+		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ff.tsv
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/floorplan/slice_report.tcl RUN_LOG_NAME_STEM=slices \
+		SLICE_DB=$(CURDIR)/$(CHECK_DATABASE) SLICE_SLOTS=$(CURDIR)/$(RESULTS)/slice_slots.tsv \
+		SLICE_REPORT=$(CURDIR)/$(CHECKS)/slice_report.tsv
+	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
+	sh scripts/xcheck.sh $(CHECKS)/xcheck
+
 # Trial synthesis at both lane counts
 .PHONY: trial
 trial:
@@ -119,11 +151,11 @@ trial:
 		grep -E 'Chip area|cells$$' $(FLOW_WORK)/reports/asap7/agraffe_g2d/lanes$$lanes/synth_stat.txt | tail -n 2; \
 	done
 
-# CI: the bench and its mutants, the four-state reset check, the flow through
-# global placement, and the early sign-off
+# CI: the bench with its coverage and mutants, the four-state reset check, the
+# flow through global placement, and the early sign-off
 .PHONY: test
 test:
-	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/test_bench
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench
 	sh scripts/xcheck.sh $(BUILD)/xcheck
 	$(MAKE) globalplace
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl FLOORPLAN_SCAN=1
@@ -132,22 +164,51 @@ test:
 # Full sign-off from the routed design
 .PHONY: signoff
 signoff: gds
-	$(MAKE) scan-sim SCAN_DATABASE=$(RESULTS)/6_final.odb
+	$(MAKE) checks
 	signoff run $(CONFIG) -j $(NUM_CORES)
 
 # Hand-off views
-# These follow the routed block once its flow is complete: the GDS and the
-# netlist from the final database, LEF and Liberty written one corner to a
-# session, SPEF from sign-off's extraction and the functional SDC.
+# Each view is written from the routed database in an OpenROAD session of its
+# own, by the scripts in flow/views. The kit's extraction rules have a single
+# model, so one SPEF serves both Liberty corners. The abstract is kept only
+# when it passes its check against the database.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v .spef .sdc)
+VIEW_DATABASE ?= $(RESULTS)/6_final.odb
+VIEW_GDS ?= $(RESULTS)/6_final.gds
+VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v .spef .sdc _shift.sdc)
+VIEW_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS))/logs \
+	VIEW_DB=$(abspath $(VIEW_DATABASE)) VIEW_FILE=$(abspath $@)
 
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(VIEW_FILES):
-	@echo "views: $@ is not built yet; the hand-off steps follow the routed block"
-	@false
+$(VIEWS)/agraffe_g2d.gds: $(VIEW_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/agraffe_g2d.lef: $(VIEW_DATABASE) flow/views/abstract.tcl flow/views/check_abstract.tcl flow/views/load.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract \
+		|| { rm -f $@; false; }
+
+$(VIEWS)/agraffe_g2d.spef: $(VIEW_DATABASE) flow/views/parasitics.tcl flow/views/load.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/parasitics.tcl RUN_LOG_NAME_STEM=parasitics
+
+$(VIEWS)/agraffe_g2d_ss.lib: VIEW_CORNER := slow
+$(VIEWS)/agraffe_g2d_ff.lib: VIEW_CORNER := fast
+$(VIEWS)/agraffe_g2d_%.lib: $(VIEW_DATABASE) $(VIEWS)/agraffe_g2d.spef flow/sdc/func.sdc \
+		flow/views/timing_model.tcl flow/views/load.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$* \
+		VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d.spef VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc
+
+$(VIEWS)/agraffe_g2d.v: $(VIEW_DATABASE) flow/views/netlist.tcl flow/views/load.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=netlist
+
+$(VIEWS)/agraffe_g2d.sdc: flow/sdc/func.sdc
+$(VIEWS)/agraffe_g2d_shift.sdc: flow/sdc/shift.sdc
+$(VIEWS)/agraffe_g2d.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) flow/views/constraints.tcl flow/views/load.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/constraints.tcl RUN_LOG_NAME_STEM=constraints_$(basename $(notdir $(filter flow/sdc/%,$^))) \
+		VIEW_SDC=$(CURDIR)/$(filter flow/sdc/%,$^)
 
 .PHONY: clean
 clean:

@@ -59,16 +59,13 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/hooks/io_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place.tcl
 
-# Clock tree and repair
-# Timing repair after the tree runs in our own hook, once the port budgets
-# have been measured against the built tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts.tcl
-
-# Sign-off reads hold at the fast corner a few ps worse than the flow, and
-# the top level takes a few more, so hold is repaired to 15 ps.
-export HOLD_SLACK_MARGIN = 15
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Later stages
+# The clock tree, routing and finishing stages keep their settings in files
+# of their own, so that a change there restarts the flow from that stage.
+include $(PROJECT_DIR)/flow/cts/settings.mk
+include $(PROJECT_DIR)/flow/route/settings.mk
+include $(PROJECT_DIR)/flow/finish/settings.mk

@@ -7,3 +7,9 @@ source $::env(PROJECT_DIR)/flow/sdc/func.sdc
 unset_case_analysis [get_ports scan_en]
 # scan_en is held constant in both sign-off modes, so its own fan-out is not timed here.
 set_false_path -from [get_ports scan_en]
+
+# Scan mode
+# scan_mode is left free too, so that repair buffers its net to the clock gates and the reset and synchronizer bypasses.
+# It is held constant in both sign-off modes, so its fan-out is not timed here either.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
