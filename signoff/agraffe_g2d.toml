@@ -2,10 +2,14 @@
 include = "signoff/agraffe_g2d.limits.toml"
 design = "design.json"
 
+# The flow variant whose results are judged (make VARIANT=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/agraffe_g2d/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/agraffe_g2d/base/6_final.odb"
-gds = "build/flow/results/asap7/agraffe_g2d/base/6_final.gds"
+synth = "build/flow/results/asap7/agraffe_g2d/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/agraffe_g2d/$variant/6_final.odb"
+gds = "build/flow/results/asap7/agraffe_g2d/$variant/6_final.gds"
 
 # Modes
 [[mode]]
