@@ -18,3 +18,9 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 
 # Worst paths in full
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+# Registers to RAM inputs and RAM outputs to registers
+set rams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+report_checks -path_delay max -to [get_pins -of_objects $rams -filter "direction == input"] -format end -group_path_count 3
+report_checks -path_delay max -from [get_pins -of_objects $rams -filter "direction == output"] -format end -group_path_count 3
+report_checks -path_delay min -to [get_pins -of_objects $rams -filter "direction == input"] -format end -group_path_count 3
