@@ -16,7 +16,11 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``base``        CTS        -0.079 / -21.9  -0.114  -         -    -       -           ``cts_base.rst``
    ``fp``          placement  -0.050 / -0.45  -       -         -    74,770  20,162      ``placement_slices.rst``
    ``fp``          CTS        +0.000 / 0      -0.035  -         -    -       -           ``placement_slices.rst``
+   ``first``       placement  -0.059 / -0.92  -       -         -    74,764  20,353      ``first_pass.rst``
+   ``first``       global rt  -0.023 / -0.09  +0.015  0         -    82,511  21,231      ``first_pass.rst``
+   ``freeze``      placement  -0.015 / -0.07  -       -         -    74,074  20,320      ``rtl_freeze.rst``
+   ``freeze``      global rt  -0.002 / -0.00  +0.015  0         -    83,113  21,282      ``rtl_freeze.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
-Times are in ns. Area is cells and macros. The placed cell count leaves out the 6,629 tap
+Times are in ns. Area is cells and macros. The cell counts leave out the 6,600 or so tap
 cells.
