@@ -13,6 +13,12 @@ This document is the specification that the RTL, the reference model under
 registers is given in the interface document (Agraffe-G2D interface), and the
 review of the plan in the design review (Agraffe-G2D design review).
 
+The RTL is frozen at commit 5a730d6. A later change to ``rtl/`` needs a reason
+from a report, a review row or a failing test, and goes to the design review
+with that reason. The outline is fixed with it: a die of 179.874 x 216.000 um
+(38,852.8 um2, aspect 1.2008), derived by the floorplan script from 53%
+utilization of the frozen RTL's synthesized cells and macros.
+
 Data flow
 ---------
 
