@@ -128,15 +128,15 @@ CHECK_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(CHECK_WORK) run
 checks:
 	@mkdir -p $(CHECKS)
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan FLOORPLAN_SCAN=1 \
-		FLOORPLAN_DB=$(CURDIR)/$(CHECK_DATABASE) FLOORPLAN_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb
+		FLOORPLAN_DB=$(abspath $(CHECK_DATABASE)) FLOORPLAN_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ss CLOCK_CORNER=SS \
-		CLOCK_DB=$(CURDIR)/$(CHECK_DATABASE) CLOCK_SPEF=$(wildcard $(CURDIR)/$(CHECK_DATABASE:.odb=.spef)) \
+		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(wildcard $(abspath $(CHECK_DATABASE:.odb=.spef))) \
 		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ss.tsv
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ff CLOCK_CORNER=FF \
-		CLOCK_DB=$(CURDIR)/$(CHECK_DATABASE) CLOCK_SPEF=$(wildcard $(CURDIR)/$(CHECK_DATABASE:.odb=.spef)) \
+		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(wildcard $(abspath $(CHECK_DATABASE:.odb=.spef))) \
 		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ff.tsv
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/floorplan/slice_report.tcl RUN_LOG_NAME_STEM=slices \
-		SLICE_DB=$(CURDIR)/$(CHECK_DATABASE) SLICE_SLOTS=$(CURDIR)/$(RESULTS)/slice_slots.tsv \
+		SLICE_DB=$(abspath $(CHECK_DATABASE)) SLICE_SLOTS=$(CURDIR)/$(RESULTS)/slice_slots.tsv \
 		SLICE_REPORT=$(CURDIR)/$(CHECKS)/slice_report.tsv
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck
@@ -153,13 +153,32 @@ trial:
 
 # CI: the bench with its coverage and mutants, the four-state reset check, the
 # flow through global placement, and the early sign-off
-.PHONY: test
+# Synthesis and the floorplan keep one core busy, so the bench runs beside
+# them on the others. The placed database then gets its floorplan check and
+# the early sign-off side by side.
+TEST_JOBS := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )))
+
+.PHONY: test test-bench test-xcheck test-flow test-floorplan test-early
 test:
-	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench
+	$(MAKE) --no-print-directory -j 3 test-bench test-xcheck test-flow
+	$(MAKE) --no-print-directory -j 2 test-floorplan test-early
+
+test-bench:
+	signoff run $(CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench
+
+test-xcheck:
 	sh scripts/xcheck.sh $(BUILD)/xcheck
-	$(MAKE) globalplace
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl FLOORPLAN_SCAN=1
-	signoff run $(CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
+
+# The flow makes get -j 1 because the stock Makefile would otherwise take
+# the goals of one stage (do-yosys-canonicalize do-yosys ...) in parallel.
+test-flow:
+	$(MAKE) --no-print-directory -j 1 globalplace
+
+test-floorplan:
+	$(ORFS) -j 1 run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl FLOORPLAN_SCAN=1
+
+test-early:
+	signoff run $(CONFIG) -j $(TEST_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
 
 # Full sign-off from the routed design
 .PHONY: signoff

@@ -1,10 +1,11 @@
-# Floorplan check for CI: a placed database and the flow's settings against the floorplan targets
+# Floorplan check: a placed or routed database and the flow's settings against the floorplan targets
 
 set utilization_target 53.0
 set utilization_tolerance 0.5
 set aspect_target 1.2
 set aspect_tolerance 0.005
 set top_signal_layer M7
+set slvt_limit 25.0
 
 set failures 0
 proc verdict {item ok message} {
@@ -92,6 +93,60 @@ set core_area [expr {[$core dx] * double([$core dy])}]
 set utilization [expr {100.0 * $synth_area / $core_area}]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
   [format "%.2f%% of the core (target %.0f%%)" $utilization $utilization_target]
+
+# Utilization now
+# Repair and the clock tree add cells, so a later database lies above the
+# starting target. Its cells must still fit within the placement density over
+# the rows, which stop at the macro halos. Fill and decap cells only take up
+# the space that is left and are not counted.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {![info exists ::env(PLACE_DENSITY)] || $row_area == 0} {
+  verdict "utilization now" 0 "PLACE_DENSITY is not set or the block has no rows"
+} else {
+  set density [expr {$cell_area / $row_area}]
+  verdict "utilization now" [expr {$density <= $::env(PLACE_DENSITY)}] \
+    [format "%.2f%% of the core with the macros, cells over the rows %.3f (at most PLACE_DENSITY %s)" \
+      [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $density $::env(PLACE_DENSITY)]
+}
+
+# Threshold voltages
+# The share counts standard cells by their master's name (_SL for SLVT).
+# Fill, decap, taps and macros are left out. A cell of no known flavour
+# fails the check.
+set vt_counts [dict create L 0 R 0 SL 0]
+set unknown_vt {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr vt_counts $flavour
+  } else {
+    lappend unknown_vt [$master getName]
+  }
+}
+set vt_cells [expr {[dict get $vt_counts L] + [dict get $vt_counts R] + [dict get $vt_counts SL]}]
+set slvt_share [expr {$vt_cells > 0 ? 100.0 * [dict get $vt_counts SL] / $vt_cells : 100.0}]
+verdict "SLVT share" [expr {$vt_cells > 0 && $slvt_share <= $slvt_limit && [llength $unknown_vt] == 0}] \
+  [format "%d of %d standard cells (%.1f%%, at most %.0f%%), LVT %d, RVT %d%s" \
+    [dict get $vt_counts SL] $vt_cells $slvt_share $slvt_limit [dict get $vt_counts L] [dict get $vt_counts R] \
+    [expr {[llength $unknown_vt] > 0 ? ", [llength $unknown_vt] of no known flavour ([join [lrange [lsort -unique $unknown_vt] 0 4] {, }])" : ""}]]
 
 # Macros
 set macros [dict create]
@@ -439,8 +494,56 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict "M7 strips clear" [expr {$stacks_in_strips == 0}] \
-  "$stacks_in_strips supply shapes or vias on M7 inside the strips"
+
+# Signal wires and vias on M7 inside the strips, once the block is routed
+set routed_nets 0
+set wires_in_strips 0
+set strip_nets {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set inside 0
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set touches_m7 [expr {"M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+      } else {
+        set touches_m7 [expr {[[$shape getTechLayer] getName] eq "M7"}]
+      }
+      if {!$touches_m7} {
+        continue
+      }
+      foreach strip $strips {
+        if {[$shape xMax] > [lindex $strip 0] && [$shape xMin] < [lindex $strip 1]} {
+          incr inside
+        }
+      }
+    }
+  }
+  if {$inside > 0} {
+    incr wires_in_strips $inside
+    lappend strip_nets [plain_name $net]
+  }
+}
+if {$routed_nets == 0} {
+  set signal_note "no signal net routed yet"
+} else {
+  set signal_note "$wires_in_strips signal wires or vias on M7 inside the strips in [llength $strip_nets] of $routed_nets routed nets[expr {[llength $strip_nets] > 0 ? " ([join [lrange $strip_nets 0 4] {, }])" : ""}]"
+}
+verdict "M7 strips clear" [expr {$stacks_in_strips == 0 && $wires_in_strips == 0}] \
+  "$stacks_in_strips supply shapes or vias on M7 inside the strips, $signal_note"
 
 # Scan chains
 # Each chain from scan_in[k] to scan_out[k] must stay in one clock domain. A

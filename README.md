@@ -64,21 +64,24 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
-four-state reset check, the flow through global placement, and the sign-off
-`--early` checks (lock, taps, sdc, constrained, exceptions) on the placed
-database, and the floorplan check (`scripts/check_floorplan.tcl`:
-utilization, aspect, keep-outs, pin sides and layers, macro orientation,
-routing layers, the M7 share and the scan chains). It passed on a clean
-checkout of the commit that adds `runs/placement_slices.rst`. Other
-targets:
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
+`mutants`, the four-state reset check, the flow through global placement,
+and the sign-off `--early` checks (lock, taps, sdc, constrained, exceptions)
+on the placed database, and the floorplan check
+(`scripts/check_floorplan.tcl`: utilization, aspect, keep-outs, pin sides
+and layers, macro orientation, routing layers, the M7 share and the scan
+chains). The bench checks run on `NUM_CORES` less one beside synthesis and
+the floorplan, which need one. On a clean checkout of commit da5ab77 with
+this test target, `.ci/run` passed in 45 minutes with `NUM_CORES=4`, of
+which global placement took 31. Other targets:
 
 | target | what it builds |
 |---|---|
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `finish`, `gds` | each flow stage under `build/flow`, rerun when the content of its inputs changes |
 | `make trial` | synthesis at two and four lanes |
 | `make scan-sim` | scan shift through every chain of a netlist |
-| `make signoff` | the whole flow, the scan shift simulation and the full sign-off run |
+| `make checks` | the layout checks on the final database: floorplan targets and SLVT share, clock trees at SS and FF (`scripts/clock_report.tcl`), slice registers against their slots, scan shift and the reset check |
+| `make signoff` | the whole flow, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
 | `python3 -m model.selftest`, `python3 -m model.gen_cases` | reference model checks, and the generated cases in `tests/cases` |
 
