@@ -20,7 +20,12 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``first``       global rt  -0.023 / -0.09  +0.015  0         -    82,511  21,231      ``first_pass.rst``
    ``freeze``      placement  -0.015 / -0.07  -       -         -    74,074  20,320      ``rtl_freeze.rst``
    ``freeze``      global rt  -0.002 / -0.00  +0.015  0         -    83,113  21,282      ``rtl_freeze.rst``
+   ``freeze``      routed     -0.009 / -0.01  -0.002  0         0    83,113  21,282      ``rtl_freeze.rst``
+   ``freeze``      sign-off   -0.009 / -0.01  -0.001  0         0    83,113  21,282      ``rtl_freeze.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
-Times are in ns. Area is cells and macros. The cell counts leave out the 6,600 or so tap
+Times are in ns. Area is cells and macros. The routed row is the flow's
+final report; the sign-off row is the sign-off command's, with hold at FF,
+and its DRC column is the deck's count outside the rules that stock blocks
+break too. The cell counts leave out the 6,600 or so tap
 cells.

@@ -6,57 +6,70 @@ source and destination tiles from 128-bit AXI4-Stream ports, rotates and
 scales the source bilinearly in four pixel lanes, blends it over the
 destination (premultiplied source-over with a plane alpha, bit-exact), and
 compresses the result again. A register port on its own 250 MHz clock takes
-the commands. The design is about 77,000 cells and nine SRAM macros, in
+the commands. The routed design has 83,113 cells and nine SRAM macros, in
 SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 
-<img src="runs/pictures/placed_fp.png" width="300" alt="placed design">
+<img src="runs/pictures/routed_freeze.png" width="300" alt="routed design">
 
-The picture is the placed design of run `fp` (cell density grey, macros
-blue, lane slice registers red).
+The picture is the routed block of run `freeze`, drawn by the flow's final
+report.
 
-**The design is not signed off.** It has been placed and given a clock
-tree, not routed, and the sign-off command has judged only the bench,
-coverage, mutants and the early constraint checks.
+**The design is not signed off.** It has been through the whole flow to GDS
+and the full sign-off run, whose verdict was SIGNOFF FAIL with 26 checks
+passed and two failed, slack and clocks. Their misses are listed in
+`signoff/pending`: setup and hold short by a few picoseconds on four
+endpoints, and the clock checks (slew on 29 clock pins behind small clock
+gates, skew at two port registers). The RTL is frozen at commit 5a730d6.
 
 ## Targets
 
-Placement figures come from run `fp` (RTL of commit 6a18b49, with the slice
-and floorplan scripts of the commit that adds `runs/placement_slices.rst`),
-and the verification figures from commit c8fa775.
+The layout figures come from run `freeze` (RTL 5a730d6, flow of commit
+21c734d) and its full sign-off run; the verification figures from the same
+sign-off run. Sign-off times every mode at SS and FF with extracted
+parasitics and 5% OCV.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS with 5% OCV | 889 ps, 27 ps uncertainty | WNS -50 ps after placement, +0.14 ps after the tree's repair (flow estimate) | `fp` | open until routed and signed off |
-| hold at FF | 8 ps uncertainty | -35 ps on scan-in pins after the tree (flow estimate) | `fp` | open |
-| configuration clock | 4 ns | met after placement | `base` | open until sign-off |
-| modes | func and shift at 100 MHz | constraints written, shift not timed | | open |
-| full scan | every flop | 11,439 flops in 8 chains; shift simulation passes on the placed netlist | `base` | open until the final netlist |
-| port budgets | 400, 360, 445 ps; 2.0 ns | in the SDC against the mean clock arrival; sign-off `--early` sdc, constrained and exceptions pass | `base` | open until sign-off |
-| SLVT share | at most 25% of cells | 15.7% | `fp` | met at placement |
-| outline | rectangle 1:1.2, 53% utilization | 179.658 x 215.730 um, 1.201, 53.2% | `fp` | met |
-| pins | streams west and east, control north | floorplan check passes (pin sides and layers) | `fp`, CI | met at placement |
-| layers | signals M1 to M7, a third of M7 reserved | 936 of 2,807 M7 tracks (33.3%) in three strips | `fp` | open until routed |
-| static IR drop | 3% per rail | 1.35% VDD, 1.67% VSS, flow estimate at 135 mW | `fp` | open until sign-off |
-| slice placement | every scripted register within 2 um | 2,432 registers, worst 0.027 um after the tree | `fp` | open until routed |
+| main clock, setup at SS | 889 ps, 27 ps uncertainty | WNS -8.9 ps, 3 of 24,022 endpoints, TNS -0.012 ns (func) | sign-off `slack` | open, in `signoff/pending` |
+| hold at FF | 8 ps uncertainty | -0.6 ps on 1 endpoint in func and in shift | sign-off `slack` | open, in `signoff/pending` |
+| configuration clock | 4 ns | met | sign-off `slack` | met |
+| modes | func, and shift at 100 MHz | both timed at SS and FF; shift setup met | sign-off `slack`, `sdc` | met but for the hold miss above |
+| full scan | every flop | 11,457 flops in 8 chains; scan shift simulation passes on the final netlist | `make checks` | met |
+| port budgets | 400, 360, 445 ps; 2.0 ns | sdc, constrained and exceptions pass; 2 of 834 port registers 55 ps from the mean clock arrival (limit 44.5 ps) | sign-off `clocks` | open, in `signoff/pending` |
+| clock slew | 60 ps at TT | 132.8 ps at 29 of 11,457 clock pins | sign-off `clocks` | open, in `signoff/pending` |
+| SLVT share | at most 25% of cells | 14.3% | `make checks` | met |
+| outline | rectangle 1:1.2, 53% utilization | 179.874 x 216.000 um (1.2008), 52.96% at the floorplan, 56.0% routed | `freeze` | met, fixed at RTL freeze |
+| pins | streams west and east, control north | 600 ports on their edges | `make checks` | met |
+| layers | signals M1 to M7, a third of M7 reserved | 939 of 2,811 M7 tracks (33.4%) in three strips, no signal wire in them | `make checks` | met |
+| static IR drop | 3% per rail | 0.66% VDD, 0.87% VSS at 82.0 mW (workload, SS) | sign-off `ir` | met (SRAM power as stated in the limits) |
+| slice placement | every scripted register within 2 um | 2,432 registers, worst 0.162 um | `make checks`, `runs/slice_report.tsv` | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 80 of 396 windows drawn by the command, with 75,071 markers in 16 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | sign-off `drc`, `lvs`, `routing` | met as judged |
 | sustained rate at unity scale | at most 4.00 cycles a block | 4.00 | bench `test=workload` | met |
-| size | about 50,000 cells, ceiling 100,000 | 82,095 synthesized | trial | within the ceiling, above the estimate |
-| bench | every run passes | 12 of 12 | sign-off `bench` | met |
+| size | about 50,000 cells, ceiling 100,000 | 75,189 synthesized, 83,113 routed | sign-off `size` | within the ceiling, above the estimate |
+| bench, gate level | every run on RTL and both netlists | 12 of 12 runs; 24 of 24 gate-level items | sign-off `bench`, `gatesim` | met |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass (383 of 35,569 compare points by 20,000 random cycles) | sign-off `equiv`, `rtl` | met |
 | coverage | 90% of lines and branches | 99.9% and 99.7% | sign-off `coverage` | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` | met |
-| DRC, LVS, antennas | no marker beyond a stock block's | not run | | open |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors in `runs/verification_rtl.rst`) | sign-off `mutants` | met |
 
 The run records are in `runs/`, with their table in `runs/README.rst`.
 
 ## What is open
 
-* Setup timing after placement, 50 ps short (5.6% of the period) before the
-  tree's repair closes it (see `runs/placement_slices.rst`), and hold on the
-  scan-in pins.
-* Clock tree, routing, GDS, the full sign-off run and the hand-off views.
+In the order that closure should take them:
+
+* Setup (-8.9 ps, lane 0 from stage S into the destination product) and hold
+  (-0.6 ps, an encoder word into the output skid buffer): an ECO stage on the
+  routed database, resizing and one delay cell.
+* Clock slew on 29 clock pins: gated nets that the tree builder left on an
+  ICGx1 with up to about 20 registers. The gates need a larger drive or a
+  buffer on those nets, in the tree hook and then as an ECO.
+* Clock skew at two port registers of lane 0 (55 ps early against 44.5 ps).
+* The 6,437 hold buffers, nearly all on scan-in pins between flops of one
+  chain on different clock leaves: chain order by clock leaf would remove most.
 * The size against the 50,000-cell estimate (the plan's lane count rule and
   the rate limit disagree, see the design review, R9).
-* Gate-level simulation, equivalence, crossings, the scan shift simulation
-  on the final netlist, and power and IR drop by sign-off.
+* CI takes about 45 minutes, most of it in global placement, whose
+  routability loop runs its full count without reaching its target.
 
 ## Running
 
@@ -77,10 +90,11 @@ which global placement took 31. Other targets:
 
 | target | what it builds |
 |---|---|
-| `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `route`, `finish`, `gds` | each flow stage under `build/flow`, rerun when the content of its inputs changes |
+| `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`, `route`, `finish`, `gds` | each flow stage under `build/flow`, rerun when the content of its inputs changes |
 | `make trial` | synthesis at two and four lanes |
 | `make scan-sim` | scan shift through every chain of a netlist |
 | `make checks` | the layout checks on the final database: floorplan targets and SLVT share, clock trees at SS and FF (`scripts/clock_report.tcl`), slice registers against their slots, scan shift and the reset check |
+| `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty at SS and FF, netlist, SPEF and SDC (see the integration document) |
 | `make signoff` | the whole flow, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
 | `python3 -m model.selftest`, `python3 -m model.gen_cases` | reference model checks, and the generated cases in `tests/cases` |
@@ -102,6 +116,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
 | `tests/cases/` | generated test cases; `tests/xcheck/` the four-state check |
 | `flow/` | ORFS settings, constraints by mode, scan, floorplan, power grid and placement hooks |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration |
 | `runs/` | run records and pictures |
 | `scripts/` | simulation models, checks and pictures |
