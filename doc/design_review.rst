@@ -6,7 +6,7 @@ by reviewers who had no part in it, and a second time by reading the plan
 against the requirements alone. Each finding below is a case worked through
 the plan that fails, with the fix now in the specification and the test or
 run that covers it. Findings R1 to R9 come from the first review, R10 to R14
-from the second, and R15 to R17 from the design work since.
+from the second, and R15 to R18 from the design work since.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -68,10 +68,10 @@ from the second, and R15 to R17 from the design work since.
      - The sequencer adds the padding up to a whole tile to the start and the last pixel on every axis that the rotation reverses.
      - bench run ``test=rotations`` (case ``rotations``)
    * - R11
-     - The destination unpacker stalls two words before the end   s of a page while the lanes already read it, so old pixels are blended, or a late write collides with a read.
-     - erious   A
-     - row in the destination read stage holds the lanes until   b its word was read while the lanes owned the page, and ownership passes only with the page's last write.
-     - ench runs ``test=stalls`` (destination stream held off at a tile start)
+     - The destination unpacker stalls two words before the end of a page while the lanes already read it, so old pixels are blended, or a late write collides with a read.
+     - serious
+     - A row in the destination read stage holds the lanes until its word was read while the lanes owned the page, and ownership passes only with the page's last write.
+     - bench runs ``test=stalls`` (destination stream held off at a tile start)
    * - R12
      - An output tile wholly beyond a 32x32 surface has a window that overlaps no source tile, so no tile is sent and the command hangs.
      - serious
@@ -93,12 +93,17 @@ from the second, and R15 to R17 from the design work since.
      - Each reset pin must be held low for at least four ``cfg_clk`` periods (16 ns), as the interface document states.
      - unit runs of the crossings with random resets (16 ns pulses passed 260 of 260); the bench's reset runs hold 16 ns or more
    * - R16
-     - Releasing the destination page only as the last row        s leaves stage M leaves the macro idle for a cycle at every hand-over: 5,129 cycles for 5,120 rows, 4.01 a block.
-     - erious   T
-     - he destination word is read once and kept in stage M       b while the pipeline is held, and the page is released in the cycle of the tile's last destination read.
-     - ench run ``test=workload``
+     - Releasing the destination page only as the last row leaves stage M leaves the macro idle for a cycle at every hand-over: 5,129 cycles for 5,120 rows, 4.01 a block.
+     - serious
+     - The destination word is read once and kept in stage M while the pipeline is held, and the page is released in the cycle of the tile's last destination read.
+     - bench run ``test=workload``
    * - R17
      - A source unpacker that decodes one record a cycle fills an aligned page in 254 cycles against the lanes' 256, so a source stream gap of more than two cycles in a tile costs rate.
      - minor
-     - None at the rate target, which is measured with full-rate  b inputs. A second held block in the writer (about 600 cells) would add four cycles of margin if needed.
-     - ench run ``test=workload`` (4.00); ``test=stalls`` checks the data under gaps, not the rate
+     - None at the rate target, which is measured with full-rate inputs. A second held block in the writer (about 600 cells) would add four cycles of margin if needed.
+     - bench run ``test=workload`` (4.00); ``test=stalls`` checks the data under gaps, not the rate
+   * - R18
+     - The vertical phase of a row is one register in the source fetch's stage T, and its six bits select between rows a and b in every interpolation row of all four lanes (256 loads each). Placed, the V stage missed setup by 58.5 ps at SS, 285 ps of it in the phase's buffer tree.
+     - major
+     - Each lane takes the phase from stage C and registers its own copy in stage T on the lane's gated clock, so synthesis keeps the four copies apart (commit 5a730d6). Placed, the worst slack is now -15.5 ps.
+     - runs ``first`` and ``freeze`` (``runs/first_pass.rst``, ``runs/rtl_freeze.rst``); bench, all runs
