@@ -19,7 +19,8 @@ and the full sign-off run, whose verdict was SIGNOFF FAIL with 26 checks
 passed and two failed, slack and clocks. Their misses are listed in
 `signoff/pending`: setup and hold short by a few picoseconds on four
 endpoints, and the clock checks (slew on 29 clock pins behind small clock
-gates, skew at two port registers). The RTL is frozen at commit 5a730d6.
+gates, skew at two port registers); with that list, both read OPEN. The
+RTL is frozen at commit 5a730d6.
 
 ## Targets
 
