@@ -85,9 +85,9 @@ on the placed database, and the floorplan check
 (`scripts/check_floorplan.tcl`: utilization, aspect, keep-outs, pin sides
 and layers, macro orientation, routing layers, the M7 share and the scan
 chains). The bench checks run on `NUM_CORES` less one beside synthesis and
-the floorplan, which need one. On a clean checkout of commit da5ab77 with
-this test target, `.ci/run` passed in 45 minutes with `NUM_CORES=4`, of
-which global placement took 31. Other targets:
+the floorplan, which need one. On a clean checkout of commit fc5073d with
+an empty HOME, `.ci/run` passed in 40 minutes with `NUM_CORES=4`, most of
+it in global placement. Other targets:
 
 | target | what it builds |
 |---|---|
