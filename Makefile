@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-LANES ?= 4
+LANES ?= 2
 VARIANT ?= base
 
 BUILD := build
@@ -46,7 +46,7 @@ gds: $(RESULTS)/6_final.gds
 INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/sdc/*.sdc)) \
 	$(sort $(wildcard flow/synth/*)) flow/scan/scan_swap.tcl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
-INPUTS_globalplace := flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
+INPUTS_globalplace := flow/place/settings.mk flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl
 INPUTS_place :=
 INPUTS_cts := $(sort $(wildcard flow/cts/*))

@@ -29,7 +29,7 @@ export SDC_FILE = $(PROJECT_DIR)/flow/sdc/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Synthesis
-LANES ?= 4
+LANES ?= 2
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/g2d_pkg.sv \
                        $(filter-out %/g2d_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
@@ -54,18 +54,14 @@ export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/floorplan/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.62
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/hooks/io_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/global_place.tcl
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Later stages
-# The clock tree, routing and finishing stages keep their settings in files
+# Placement, the clock tree, routing and finishing keep their settings in files
 # of their own, so that a change there restarts the flow from that stage.
+include $(PROJECT_DIR)/flow/place/settings.mk
 include $(PROJECT_DIR)/flow/cts/settings.mk
 include $(PROJECT_DIR)/flow/route/settings.mk
 include $(PROJECT_DIR)/flow/finish/settings.mk

@@ -2,7 +2,7 @@
 module agraffe_g2d
   import g2d_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         cfg_clk,

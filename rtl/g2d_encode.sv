@@ -5,7 +5,7 @@
 // entry on its first cycle. The record is packed behind its register on the
 // way into the word window.
 module g2d_encode #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -5,7 +5,7 @@
 // makes the lanes' advance, tracks which lane stages hold rows and reads the
 // destination word for the row in M.
 module g2d_src_fetch #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
