@@ -18,12 +18,12 @@ from the second, and R15 to R18 from the design work since.
      - fix
      - covered by
    * - R1
-     - At unity scale each destination macro takes 256 writes and 256 reads per tile. A registered page-full hand-over with the destination word read six cycles after the source word gives 4.06 cycles per block, and two one-cycle handshakes alone give 4.02.
+     - At unity scale with four lanes each destination macro takes 256 writes and 256 reads per tile. A registered page-full hand-over with the destination word read six cycles after the source word gives 4.06 cycles per block, and two one-cycle handshakes alone give 4.02. With two lanes the page that the lanes own is read in every cycle, so the same losses would put the rate above 8.0.
      - serious
      - Ownership of a page changes on the cycle of its last write or read, and the next owner uses it on the following cycle. Jobs are handed out one tile ahead, and the unpackers keep decoded blocks and beats in hand.
-     - bench run ``test=workload`` (``unity_cycles_per_block``, at most 4.00) and ``test=stalls``, which holds the destination stream off at a tile start
+     - bench run ``test=workload`` (``unity_cycles_per_block``, at most 8.0 with two lanes, 4.00 while four lanes were built) and ``test=stalls``, which holds the destination stream off at a tile start
    * - R2
-     - With x0 = 16 and unity steps every page needs two source tiles, and the middle tile crosses ``src_`` twice: 5.0 to 8.0 cycles per block.
+     - With x0 = 16 and unity steps every page needs two source tiles, and the middle tile crosses ``src_`` twice: 5.0 to 8.0 cycles per block with four lanes.
      - serious
      - The rate target is measured on aligned windows, where one source tile serves one output tile. Offset windows take up to four tiles, and the specification states their cost.
      - bench run ``test=offsets`` (case ``offsets``), exact against the model
@@ -60,8 +60,8 @@ from the second, and R15 to R18 from the design work since.
    * - R9
      - Setting the lane count by cell count could give up the rate if four lanes came out far above 50,000 cells.
      - minor
-     - Trial synthesis gave 82,095 cells at four lanes and 55,998 at two. Two lanes is nearer 50,000 but gives one block per 8 cycles, which misses the specification's rate limit of 4.00 cycles a block. We keep four lanes, well under the 100,000-cell ceiling, and list the size against the estimate as open.
-     - trial synthesis record in ``runs/`` (cells at 2 and 4 lanes)
+     - Trial synthesis gave 82,095 cells at four lanes and 55,998 at two. Four lanes were kept at first, because two missed the rate limit of 4.00 cycles a block then in the specification. The requirements accept two to four lanes after trial synthesis, at one block per 8 cycles with two, so the rate limit is now 8.0 cycles a block and the block has two lanes (``LANES = 2``, the top's default), the count nearest 50,000. The parameter keeps 4 as its other value, and ``make trial`` still builds both.
+     - run record Trial synthesis at two and four lanes (cells at 2 and 4 lanes); Agraffe-G2D specification, Size (cells by unit); bench run ``test=workload`` at two lanes (at most 8.0, figure pending)
    * - R10
      - A 42-pixel-wide surface rotated by 180 degrees puts padding in output columns 0 to 3, since the unpacker can only mirror whole blocks of the padded surface.
      - serious
@@ -93,15 +93,15 @@ from the second, and R15 to R18 from the design work since.
      - Each reset pin must be held low for at least four ``cfg_clk`` periods (16 ns), as the interface document states.
      - unit runs of the crossings with random resets (16 ns pulses passed 260 of 260); the bench's reset runs hold 16 ns or more
    * - R16
-     - Releasing the destination page only as the last row leaves stage M leaves the macro idle for a cycle at every hand-over: 5,129 cycles for 5,120 rows, 4.01 a block.
+     - Releasing the destination page only as the last row leaves stage M leaves the macro idle for a cycle at every hand-over: 5,129 cycles for 5,120 rows, 4.01 a block, with four lanes. With two lanes the same cycle would give about 8.02 against the limit of 8.0.
      - serious
      - The destination word is read once and kept in stage M while the pipeline is held, and the page is released in the cycle of the tile's last destination read.
      - bench run ``test=workload``
    * - R17
-     - A source unpacker that decodes one record a cycle fills an aligned page in 254 cycles against the lanes' 256, so a source stream gap of more than two cycles in a tile costs rate.
+     - A source unpacker that decodes one record a cycle fills an aligned page in 254 cycles against the 256 of four lanes, so a source stream gap of more than two cycles in a tile costs rate.
      - minor
-     - None at the rate target, which is measured with full-rate inputs. A second held block in the writer (about 600 cells) would add four cycles of margin if needed.
-     - bench run ``test=workload`` (4.00); ``test=stalls`` checks the data under gaps, not the rate
+     - None. Two lanes take 512 cycles a tile, which leaves the unpacker more than 250 cycles of margin. With four lanes the rate target, which is measured with full-rate inputs, was met (4.00), and a second held block in the writer (about 600 cells) would add four cycles of margin.
+     - bench run ``test=workload`` (4.00 with four lanes; the two-lane figure is pending); ``test=stalls`` checks the data under gaps, not the rate
    * - R18
      - The vertical phase of a row is one register in the source fetch's stage T, and its six bits select between rows a and b in every interpolation row of all four lanes (256 loads each). Placed, the V stage missed setup by 58.5 ps at SS, 285 ps of it in the phase's buffer tree.
      - major

@@ -56,8 +56,10 @@ pages of tile n+1 while the lanes work on tile n.
                      ``g2d_reset_sync``
    ================  ======================  ==========================================================
 
-The lane count is the parameter ``LANES`` of the top, 4 or 2. At 4 the lanes
-finish one block every 4 cycles, at 2 every 8 cycles.
+The block has two lanes. The count is the parameter ``LANES`` of the top,
+which defaults to 2 and may also be 4, and it was set by the size rule (see
+Size). Two lanes finish one block every 8 cycles at unity scale, and four
+would finish one every 4 cycles.
 
 Tile format
 -----------
@@ -267,33 +269,109 @@ Rates
 
 An aligned unity window has dx = dy = 1.0 and x0 and y0 at a multiple of 32
 plus the padding, so each output tile needs exactly one source tile and each
-row of four output pixels reads one word from each bank. The lanes then take
-one block row per cycle and finish one block every 4 cycles. Both destination
-macros are busy in every cycle there (256 writes by the unpacker into one
-page while the lanes make 256 reads from the other), so no hand-over may cost
-a cycle. Page ownership changes on the cycle of the last write or read, and
-the next owner uses the page on the following cycle.
+row of four output pixels reads one word from each bank. The two lanes take a
+row in two passes of two pixels, one pass a cycle, and both passes read the
+same words. They finish one block every 8 cycles. The pages that the lanes
+own are then read in every cycle (512 reads of the destination page a tile),
+so no hand-over may cost a cycle, while the unpackers fill the other pages in
+about half that time. Page ownership changes on the cycle of the last write
+or read, and the next owner uses the page on the following cycle.
 
-The sustained rate at unity scale is one output block every 4 cycles. The
+The sustained rate at unity scale is one output block every 8 cycles. The
 testbench measures it at the ports on a workload of 20 aligned unity tiles of
 compressible content, as the cycles between the ``out_`` beats that carry
 ``tlast`` for the first and the last tile, divided by the blocks of the tiles
-after the first, and prints ``FIGURE unity_cycles_per_block N.NN``.
+after the first, and prints ``FIGURE unity_cycles_per_block N.NN``. The
+figure must not exceed 8.0.
 
 Other windows cost more, and the lanes and the source unpacker run at the
 slower of the two:
 
-* A row whose taps span two words of a bank takes two cycles, so a window
-  whose start column is not a multiple of 4, or whose phase is not zero,
-  takes 8 cycles a block at unity scale.
+* A pass whose taps span two words of a bank takes two cycles. At unity scale
+  one pass of every row does so when the phase is not zero or the start column
+  is odd, and such a window takes 12 cycles a block. For example, with a start
+  column of 1 and a zero phase the second pass reads columns 3 and 4. With a
+  zero phase and an even start column every pass stays in one word.
 * An offset window needs two or four source tiles, each of which crosses
   ``src_`` once for every output tile whose window it overlaps. The source
   unpacker decodes a kept block in 4 cycles and skips a dropped block in one,
   and takes at most one beat a cycle. A window of 9x9 kept blocks from four
-  tiles of compressible content (about 500 beats) takes about 650 cycles,
-  against 512 for the lanes at 8 cycles a block.
-* With ``LANES = 2`` every row takes two passes, and every figure above
-  doubles.
+  tiles of compressible content (about 500 beats) takes it about 650 cycles,
+  against 512 for the lanes at 8 cycles a block and 768 at 12.
+
+With ``LANES = 4`` a row takes a single pass. An aligned unity window then
+takes 4 cycles a block, a row whose taps span two words takes two cycles (8 a
+block), and the source unpacker sets the pace of most offset windows.
+
+Size
+----
+
+The plan put the block at about 50,000 cells with four lanes and left the
+lane count to the first synthesis, with the rule that ``LANES`` takes the
+value whose synthesized cell count comes nearest that estimate. The block
+must hold at most 100,000 cells, and its synthesized netlist at most 150,000.
+Trial synthesis gave 55,998 cells at two lanes and 82,095 at four (run record
+Trial synthesis at two and four lanes), so the rule picks two. The
+requirements accept two to four lanes after trial synthesis, at one block per
+8 cycles with two, and the rate limit in Rates follows from that.
+``make trial`` repeats the trial at both counts, and only two lanes go
+through the flow.
+
+The table gives the cells of each unit in the synthesis of the RTL at commit
+cc6a70c (``make synth``, after the scan swap), as counted by
+``scripts/unit_cells.tcl``, beside the plan's figures. Synthesis is flat, so
+only the registers keep their unit's name. The script gives each unit its
+registers and the logic that feeds them, back to the previous registers.
+Logic that feeds only the page RAMs or the output ports goes to the unit
+whose registers feed it, and logic in the cones of two or more units is
+counted as shared. The trial ran on an earlier RTL (commit 578f51e), so its
+count at two lanes differs from the total here.
+
+.. table:: Cells by unit, two lanes
+
+   +----------------------+------------------------+--------+--------+
+   | unit                 | planned                | cells  | flops  |
+   +======================+========================+========+========+
+   | lane 0               | 14,000                 | 7,400  | 348    |
+   +----------------------+                        +--------+--------+
+   | lane 1               | (7,000 a lane)         | 8,044  | 348    |
+   +----------------------+------------------------+--------+--------+
+   | source fetch         | 3,000                  | 5,956  | 1,172  |
+   +----------------------+------------------------+--------+--------+
+   | source unpacker      | 8,000                  | 9,520  | 2,063  |
+   +----------------------+                        +--------+--------+
+   | destination unpacker |                        | 7,992  | 1,885  |
+   +----------------------+------------------------+--------+--------+
+   | encoder              | 5,000                  | 7,550  | 1,773  |
+   +----------------------+------------------------+--------+--------+
+   | sequencer            | 3,000                  | 3,387  | 963    |
+   +----------------------+                        +--------+--------+
+   | register port        |                        | 537    | 198    |
+   +----------------------+                        +--------+--------+
+   | crossings            |                        | 458    | 206    |
+   +----------------------+------------------------+--------+--------+
+   | stream slices        | not itemized           | 2,614  | 982    |
+   +----------------------+                        +--------+--------+
+   | header FIFOs         |                        | 814    | 208    |
+   +----------------------+------------------------+--------+--------+
+   | shared               |                        | 548    | 0      |
+   +----------------------+------------------------+--------+--------+
+   | fed by no register   |                        | 8      | 0      |
+   +----------------------+------------------------+--------+--------+
+   | total                | about 36,000           | 54,828 | 10,146 |
+   |                      | (50,000 at four lanes) |        |        |
+   +----------------------+------------------------+--------+--------+
+
+The lanes come out close to the plan, and the rest of the block is larger
+than planned because of wide registers that the plan did not count. The
+source fetch holds 384 capture flops in stage C (the lower word of each bank,
+and the two pixels of each bank's upper word that two lanes can reach) and
+256 tap flops in stage T. Each unpacker holds about 1,800 flops in its
+four-beat word window (512), its decoded block (512), its held block (512)
+and the record and residual registers of its decoder (260). Outside the
+lanes the plan has about 22,000 cells and the synthesis 39,384. The eight
+cells fed by no register are the buffers of ``scan_out``, which the RTL ties
+low.
 
 Floorplan
 ---------
@@ -346,12 +424,12 @@ each 256x32 macro. Because a top level's drop adds to ours, the block keeps to
 its share of the chip's budget.
 
 The lanes' pipeline registers stand in bit-slice columns, one for each stage,
-with bit b of the 128-bit lane word at the height of data pin b of the page-0
-macro that feeds it. Lane 0 is so nearest the middle and each channel's bits
-are in order. A script places these registers after global placement and
-writes their slots, and a report compares the slots with any later database.
-Every scripted register must lie within 2 um of its slot in the routed
-database.
+with bit b of a stage's word (128 bits in stage C, 64 in the later stages
+with two lanes) at the height of data pin b of the page-0 macro that feeds
+it. Lane 0 is so nearest the middle and each channel's bits are in order. A
+script places these registers after global placement and writes their slots,
+and a report compares the slots with any later database. Every scripted
+register must lie within 2 um of its slot in the routed database.
 
 Clocking
 --------
@@ -456,8 +534,8 @@ cycle.
    R      ``g2d_src_fetch``   the source page read; rdata of both banks in this cycle
    C      ``g2d_src_fetch``   page mux, capture of up to two words of each bank (8 pixels)
    T      ``g2d_src_fetch``   tap selection: four pixels and the horizontal phase for each
-                             lane, whose own copy of the vertical phase is registered in
-                             ``g2d_lane``
+                              lane, whose own copy of the vertical phase is registered in
+                              ``g2d_lane``
    V      ``g2d_lane``        vertical pass, left and right column
    H      ``g2d_lane``        horizontal pass
    M      ``g2d_lane``        h*alpha; the destination word is read
@@ -469,11 +547,11 @@ cycle.
 
 The row order within a tile is block by block in raster order, and within a
 block row 0 to 3, so the lanes read a destination page in the order in which
-the unpacker writes it. Lane l takes pixel l of the row (with ``LANES = 2``,
-each row is issued twice, and lane l takes pixel 2*pass + l). A row whose taps
-lie in one word of each bank takes one cycle in F and R. Otherwise F issues
-two reads (the lower word, then the upper one) and C assembles the 8-pixel
-span.
+the unpacker writes it. Each row is issued twice, and in pass 0 or 1 lane l
+takes pixel 2*pass + l (with ``LANES = 4`` a row is issued once and lane l
+takes pixel l). A pass whose taps lie in one word of each bank takes one cycle
+in F and R. Otherwise F issues two reads (the lower word, then the upper one)
+and C assembles the 8-pixel span.
 
 A tile's row operations enter F only when the lanes own the tile's source
 page. The source page is released as the tile's last read leaves R. The
@@ -484,7 +562,7 @@ while M is held is kept in a register of stage M. The destination page is
 therefore released in the cycle of the tile's last destination read, so the
 unpacker can write the page on the next cycle. Releasing it only as the last
 row leaves M would leave the macro idle for at least one cycle at every
-hand-over, 4.01 cycles a block at unity scale.
+hand-over, about 8.02 cycles a block at unity scale (4.01 with four lanes).
 
 Unpackers
 ~~~~~~~~~
@@ -504,7 +582,8 @@ Handing out records rather than whole blocks lets one residual extractor and
 fifteen adders serve all four channels, where a whole-block decoder would
 need four record multiplexers and four extractors (about 11,000 cells an
 unpacker instead of about 7,000). A kept block therefore takes exactly 4
-cycles to decode, whatever its length, which is the rate the lanes need.
+cycles to decode, whatever its length, which is twice the rate of two lanes
+and the rate that four lanes would need.
 Kept compressed blocks advance the window by the lengths of their own records,
 and the header length is used only to skip. A width field above 8 is taken as
 a 5-word record, so a corrupt stream cannot stall the window.

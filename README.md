@@ -3,11 +3,13 @@
 Agraffe-G2D is the 2D blit and composition engine of a mobile application
 processor, built as an ASAP7 hard macro at 1.125 GHz. It decodes compressed
 source and destination tiles from 128-bit AXI4-Stream ports, rotates and
-scales the source bilinearly in four pixel lanes, blends it over the
+scales the source bilinearly in two pixel lanes, blends it over the
 destination (premultiplied source-over with a plane alpha, bit-exact), and
 compresses the result again. A register port on its own 250 MHz clock takes
-the commands. The routed design has 83,113 cells and nine SRAM macros, in
-SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
+the commands. The two-lane RTL synthesizes to 54,828 cells and nine SRAM
+macros (the last routed design, run `freeze`, had four lanes and 83,113
+cells). It is written in SystemVerilog, with an OpenROAD-flow-scripts flow
+and our own Tcl hooks.
 
 <img src="runs/pictures/routed_freeze.png" width="300" alt="routed design">
 
@@ -45,7 +47,7 @@ parasitics and 5% OCV.
 | static IR drop | 3% per rail | 0.66% VDD, 0.87% VSS at 82.0 mW (workload, SS) | sign-off `ir` | met (SRAM power as stated in the limits) |
 | slice placement | every scripted register within 2 um | 2,432 registers, worst 0.162 um | `make checks`, `runs/slice_report.tsv` | met |
 | DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 80 of 396 windows drawn by the command, with 75,071 markers in 16 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | sign-off `drc`, `lvs`, `routing` | met as judged |
-| sustained rate at unity scale | at most 4.00 cycles a block | 4.00 | bench `test=workload` | met |
+| sustained rate at unity scale | at most 8.00 cycles a block | pending | bench `test=workload` | pending |
 | size | about 50,000 cells, ceiling 100,000 | 75,189 synthesized, 83,113 routed | sign-off `size` | within the ceiling, above the estimate |
 | bench, gate level | every run on RTL and both netlists | 12 of 12 runs; 24 of 24 gate-level items | sign-off `bench`, `gatesim` | met |
 | equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass (383 of 35,569 compare points by 20,000 random cycles) | sign-off `equiv`, `rtl` | met |
