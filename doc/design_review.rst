@@ -6,7 +6,7 @@ by reviewers who had no part in it, and a second time by reading the plan
 against the requirements alone. Each finding below is a case worked through
 the plan that fails, with the fix now in the specification and the test or
 run that covers it. Findings R1 to R9 come from the first review, R10 to R14
-from the second, and R15 to R18 from the design work since.
+from the second, and R15 to R19 from the design work since.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -106,4 +106,9 @@ from the second, and R15 to R18 from the design work since.
      - The vertical phase of a row is one register in the source fetch's stage T, and its six bits select between rows a and b in every interpolation row of all four lanes (256 loads each). Placed, the V stage missed setup by 58.5 ps at SS, 285 ps of it in the phase's buffer tree.
      - major
      - Each lane takes the phase from stage C and registers its own copy in stage T on the lane's gated clock, so synthesis keeps the four copies apart (commit 5a730d6). Placed, the worst slack is now -15.5 ps.
-     - runs ``first`` and ``freeze`` (``runs/first_pass.rst``, ``runs/rtl_freeze.rst``); bench, all runs
+     - runs ``first`` and ``freeze`` (run records First pass with the clock tree hooks, and Full pass on the frozen RTL); bench, all runs
+   * - R19
+     - The destination weight 255 - s_A was the inverse of one register, ``s_pixel_q[31:24]``, whose bits fed every row of all four 8x8 products of stage D (44 to 97 loads a bit in the synthesized netlist). Run ``freeze`` missed setup at SS by 8.9 ps on lane 0, from ``s_pixel_q[30]`` to ``d_product_q[46]``.
+     - major
+     - Stage S registers 255 - s_A once for each destination channel (``s_inverse_alpha_q``), from the same div255 result. The copies carry a keep attribute, because flat synthesis merges equal registers. Synthesized at two lanes, each copy bit drives 8 to 30 loads, and ``s_pixel_q[31:24]`` drives only ``d_source_q``.
+     - bench, all runs; sign-off mutants and coverage; slack in run ``two_lanes`` (run record Two lanes to sign-off)

@@ -264,7 +264,9 @@ is out of reset and can take commands.
 IRQ.DONE is set by a status update whose DONE_COUNT differs from that of the
 previous update. The first update after a ``cfg_clk`` reset sets nothing.
 IRQ.REJECT is set by a rejected PUSH. ``reg_irq`` is high while a bit of IRQ
-and the matching bit of CTRL are both set.
+and the matching bit of CTRL are both set. With DONE_IE set and the queue
+otherwise idle, ``reg_irq`` rises at most 5 ``cfg_clk`` cycles after the last
+output beat of a command.
 
 Command push
 ~~~~~~~~~~~~

@@ -539,11 +539,18 @@ cycle.
    V      ``g2d_lane``        vertical pass, left and right column
    H      ``g2d_lane``        horizontal pass
    M      ``g2d_lane``        h*alpha; the destination word is read
-   S      ``g2d_lane``        div255; the destination word is registered
-   D      ``g2d_lane``        d*(255 - s_A)
+   S      ``g2d_lane``        div255; the destination word and one copy of 255 - s_A for
+                              each channel are registered
+   D      ``g2d_lane``        d*(255 - s_A), each channel from its own copy
    O      ``g2d_lane``        div255, add and saturation
    E      ``g2d_encode``      row assembly into blocks
    =====  ==================  ===========================================================
+
+Stage S registers 255 - s_A four times, once for each channel's product in
+stage D, so that no register drives all four multipliers. The copies
+(``s_inverse_alpha_q``) carry a keep attribute, since flat synthesis would
+otherwise merge them into one, and global placement puts them beside their
+products rather than in a slice column.
 
 The row order within a tile is block by block in raster order, and within a
 block row 0 to 3, so the lanes read a destination page in the order in which

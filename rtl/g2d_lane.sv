@@ -3,7 +3,8 @@
 // by 255 - s_A and O adds the two with saturation. The lane has no valid bits
 // of its own: every stage moves on advance, and the source fetch tracks which
 // stages hold rows. The vertical phase arrives one cycle ahead of the taps and
-// is registered here in stage T.
+// is registered here in stage T, and stage S registers 255 - s_A once for each
+// destination channel.
 module g2d_lane (
   input  logic        clk,
   input  logic        rst,
@@ -55,11 +56,11 @@ module g2d_lane (
   logic [7:0]  h_alpha_q;
   logic [63:0] m_product_q;
   logic [31:0] s_pixel_q;
+  logic [31:0] s_inverse_alpha_q;
   logic [63:0] d_product_q;
   logic [31:0] d_source_q;
   logic [31:0] o_pixel_q;
 
-  logic [7:0]  s_inverse_alpha;
   logic [16:0] o_sum [4];
 
   g2d_clock_gate u_gate (
@@ -68,8 +69,6 @@ module g2d_lane (
     .test_enable (scan_mode),
     .gated_clk   (lane_clk)
   );
-
-  assign s_inverse_alpha = ~s_pixel_q[31:24];
 
   // div255 of the product and the source added in one carry-save sum, since
   // (x + s*256) >> 8 equals (x >> 8) + s
@@ -108,13 +107,24 @@ module g2d_lane (
 
     // destination weight
     for (int channel = 0; channel < 4; channel++) begin
-      d_product_q[16*channel +: 16] <= dst[8*channel +: 8] * s_inverse_alpha + 16'd128;
+      d_product_q[16*channel +: 16] <= dst[8*channel +: 8] * s_inverse_alpha_q[8*channel +: 8] + 16'd128;
     end
     d_source_q <= s_pixel_q;
 
     // sum and saturation
     for (int channel = 0; channel < 4; channel++) begin
       o_pixel_q[8*channel +: 8] <= o_sum[channel][16] ? 8'hff : o_sum[channel][15:8];
+    end
+  end
+
+  // One copy of 255 - s_A for each channel's multiplier in stage D. A single
+  // register would drive every row of all four products and set the worst
+  // setup path of the lane. The keep stops synthesis from merging the equal
+  // copies back into one.
+  (* keep *)
+  always_ff @(posedge lane_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      s_inverse_alpha_q[8*channel +: 8] <= ~divide_255(m_product_q[63:48]);
     end
   end
 

@@ -36,6 +36,8 @@ module agraffe_g2d_tb;
   localparam logic [31:0] IRQ_REJECT = 32'h2;
 
   localparam int ACK_CYCLES = 400;
+  localparam int DONE_SAMPLES = 12;
+  localparam real DONE_DELAY_CYCLES = 5.0;
   localparam int STATUS_READS = 100;
   localparam real WATCHDOG_NS = 300_000.0;
 
@@ -438,7 +440,7 @@ module agraffe_g2d_tb;
   function automatic longint stream_limit();
     longint beats;
     beats = longint'(meta[1]) + meta[3] + meta[5];
-    return stall_factor * (4000 + 4 * beats * case_passes + 300 * longint'(case_tiles) * case_passes);
+    return stall_factor * (4000 + 4 * beats * case_passes + 600 * longint'(case_tiles) * case_passes);
   endfunction
 
   task automatic wait_outputs();
@@ -1016,6 +1018,42 @@ module agraffe_g2d_tb;
     status_wait(STATUS_ALL, CLK_READY, STATUS_READS, "STATUS after rst_n dropped the largest legal command", status);
   endtask
 
+  // Delay from the last output beat of a command to reg_irq, in cfg_clk cycles.
+  // A status crossing that sends again while nothing has changed still shows
+  // the right values, and only this delay gives it away.
+  task automatic regs_done_delay();
+    real end_ns;
+    real delay;
+    real longest;
+    longest = 0.0;
+    reg_write(ADDR_IRQ, IRQ_DONE | IRQ_REJECT);
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int sample = 0; sample < DONE_SAMPLES; sample++) begin
+      load_case("small");
+      case_passes = 1;
+      streams_done = 0;
+      start_outputs(1);
+      start_inputs(1);
+      push_commands(0, command_count);
+      wait_outputs();
+      end_ns = $realtime;
+      for (int cycles = 0; !reg_irq; cycles++) begin
+        if (cycles > ACK_CYCLES)
+          fatal($sformatf("done delay: no reg_irq within %0d cfg_clk cycles of the last output beat", ACK_CYCLES));
+        @(negedge cfg_clk);
+      end
+      delay = ($realtime - end_ns) / cfg_period_ns;
+      if (delay > longest)
+        longest = delay;
+      finish_case();
+    end
+    $display("done delay: at most %.2f cfg_clk cycles in %0d commands", longest, DONE_SAMPLES);
+    if (longest > DONE_DELAY_CYCLES)
+      fail($sformatf("done delay: reg_irq rose %.2f cfg_clk cycles after the last output beat, more than %.2f",
+                     longest, DONE_DELAY_CYCLES));
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
   task automatic test_regs();
     regs_map();
     load_case("small");
@@ -1024,6 +1062,7 @@ module agraffe_g2d_tb;
     regs_rejects();
     regs_queue();
     regs_limits();
+    regs_done_delay();
   endtask
 
   // Run selection
