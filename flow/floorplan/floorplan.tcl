@@ -44,17 +44,29 @@ foreach role {src0 src1 src2 src3 dst0 dst1 hdr_src hdr_dst hdr_out} {
 }
 
 # Cell and macro area
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+# The floorplan step has resized cells before this hook runs, so the outline
+# is sized from the synthesized netlist, which the floorplan check measures.
+proc netlist_area {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
   }
+  return [list $cells $macros]
 }
+
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
+lassign [netlist_area [[$synth_db getChip] getBlock]] cell_area macro_area
+odb::dbDatabase_destroy $synth_db
+lassign [netlist_area $block] current_area
 
 # Core and die from 53% utilization at aspect 1:1.2
 # There is no power ring: the grid is fed from the M9 straps, so the margin
@@ -96,50 +108,61 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # Combinational cell names carry no hierarchy after flattening, so each
 # strip takes its registers by name and then the logic cones that feed them
 # and its macros, walked back to the previous register. Cones are claimed in
-# the order below, and logic that no cone reaches is shared out in proportion.
+# the order of the owners list, and logic that no cone reaches is shared out
+# in proportion. The destination pixel register of the fetch stands in
+# channel 2 with the lane slices. The sequencer, which feeds the fetch, and
+# the register file, whose port spreads over the north edge above channel 1,
+# stand in channel 1. The unpackers carry their streams from the west edge
+# to the macro columns and stand across two strips, so they count half to
+# each.
 set strip_patterns {
-  {^u_lane\W*\d+\W*[./]v_} channel1
-  {^u_src_unpack\W}        channel1
-  {^u_src_fetch\W}         channel1
-  {^u_src_buf\W}           channel1
-  {^u_lane\W}              channel2
-  {^u_dst_unpack\W}        channel2
-  {^u_dst_buf\W}           channel2
-  {^u_encode\W}            east
-  {^u_out_skid\W}          east
-  {^u_outh_skid\W}         east
-  {^u_hdr_out\W}           east
-  {^u_src_skid\W}          west
-  {^u_srch_skid\W}         west
-  {^u_dst_skid\W}          west
-  {^u_dsth_skid\W}         west
-  {^u_hdr_src\W}           west
-  {^u_hdr_dst\W}           west
-  {^u_seq\W}               west
-  {^u_regs\W}              west
-  {^u_cmd_cdc\W}           west
-  {reset_sync\W}           west
+  {^u_lane\W*\d+\W*[./]v_}                  channel1
+  {^u_src_fetch\W+(s_dst_q|lane_dst)\W}     channel2
+  {^u_src_unpack\W}                         {west channel1}
+  {^u_src_fetch\W}                          channel1
+  {^u_src_buf\W}                            channel1
+  {^u_seq\W}                                channel1
+  {^u_regs\W}                               channel1
+  {^u_cmd_cdc\W}                            channel1
+  {^u_lane\W}                               channel2
+  {^u_dst_unpack\W}                         {channel1 channel2}
+  {^u_dst_buf\W}                            channel2
+  {^u_encode\W}                             east
+  {^u_out_skid\W}                           east
+  {^u_outh_skid\W}                          east
+  {^u_hdr_out\W}                            east
+  {^u_src_skid\W}                           west
+  {^u_srch_skid\W}                          west
+  {^u_dst_skid\W}                           west
+  {^u_dsth_skid\W}                          west
+  {^u_hdr_src\W}                            west
+  {^u_hdr_dst\W}                            west
+  {reset_sync\W}                            west
 }
 set strips {channel1 channel2 east west}
+set owners {channel1 channel2 east west {west channel1} {channel1 channel2}}
 set owner [dict create]
-set seeds [dict create channel1 {} channel2 {} east {} west {}]
+set seeds [dict create]
+foreach key $owners {
+  dict set seeds $key {}
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] && ![$master isBlock]} {
     continue
   }
   set name [plain_name $inst]
-  foreach {pattern strip} $strip_patterns {
+  foreach {pattern key} $strip_patterns {
     if {[regexp $pattern $name]} {
-      dict set owner $inst $strip
-      dict lappend seeds $strip $inst
+      dict set owner $inst $key
+      dict lappend seeds $key $inst
       break
     }
   }
 }
-foreach strip $strips {
+foreach key $owners {
   set nets {}
-  foreach inst [dict get $seeds $strip] {
+  foreach inst [dict get $seeds $key] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
@@ -157,7 +180,7 @@ foreach strip $strips {
     if {[dict exists $owner $inst] || [[$inst getMaster] isSequential]} {
       continue
     }
-    dict set owner $inst $strip
+    dict set owner $inst $key
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
@@ -165,6 +188,51 @@ foreach strip $strips {
     }
   }
 }
+
+# Logic between strips
+# A cone that starts at the registers of one strip and ends in another is
+# placed between the two. At four lanes about a quarter of channel 2's lane
+# logic stood in channel 1, beside the V registers that feed it. A cone fed
+# by exactly one other strip, and not by its own, therefore counts half to
+# the strip where it starts.
+set sources [dict create]
+foreach strip $strips {
+  set nets {}
+  foreach inst [dict get $seeds $strip] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen $inst 1
+      dict lappend sources $inst $strip
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+proc add_area {areas strip area} {
+  upvar $areas table
+  dict set table $strip [expr {[dict get $table $strip] + $area}]
+}
+
 set strip_area [dict create channel1 0.0 channel2 0.0 east 0.0 west 0.0]
 set shared_area 0.0
 foreach inst [$block getInsts] {
@@ -173,13 +241,27 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  if {[dict exists $owner $inst]} {
-    dict set strip_area [dict get $owner $inst] [expr {[dict get $strip_area [dict get $owner $inst]] + $area}]
-  } else {
+  if {![dict exists $owner $inst]} {
     set shared_area [expr {$shared_area + $area}]
+    continue
+  }
+  set strip [dict get $owner $inst]
+  set others {}
+  if {[dict exists $sources $inst] && $strip ni [dict get $sources $inst]} {
+    set others [dict get $sources $inst]
+  }
+  if {[llength $strip] > 1} {
+    foreach part $strip {
+      add_area strip_area $part [expr {$area / [llength $strip]}]
+    }
+  } elseif {[llength $others] == 1} {
+    add_area strip_area $strip [expr {$area / 2.0}]
+    add_area strip_area [lindex $others 0] [expr {$area / 2.0}]
+  } else {
+    add_area strip_area $strip $area
   }
 }
-set owned_area [expr {$cell_area - $shared_area}]
+set owned_area [expr {$current_area - $shared_area}]
 foreach strip $strips {
   dict set strip_area $strip [expr {[dict get $strip_area $strip] * $cell_area / $owned_area}]
 }
@@ -230,9 +312,27 @@ set channel_minimum [dict create \
 # east strip, output header RAM on the core edge. Halos stand on both sides
 # of every column and on the inner side of the edge RAMs.
 set free_width [expr {$core_width - 2 * $narrow_width - 3 * $wide_width - 8 * $halo_x}]
+
+# Strip widths
+# The header RAM columns are free above and below their RAMs, and the cells
+# of the west and east strips spread into that room. At four lanes it was
+# left out, and both strips had about 40% more room than their share. Each
+# strip now gets room in proportion to its cells, spare area included.
+set edge_column [expr {$narrow_width + $halo_x}]
+set spare_area [dict create channel1 0.0 channel2 0.0 \
+  west [expr {$edge_column * ($core_height - 2 * $narrow_height - 4 * $halo_y)}] \
+  east [expr {$edge_column * ($core_height - $narrow_height - 2 * $halo_y)}]]
+set room_per_area [expr {($free_width * $core_height + [dict get $spare_area west] + [dict get $spare_area east]) / $cell_area}]
 set widths [dict create]
 foreach strip $strips {
-  dict set widths $strip [expr {$free_width * [dict get $strip_area $strip] / $cell_area}]
+  dict set widths $strip [expr {max(0.0, $room_per_area * [dict get $strip_area $strip] - [dict get $spare_area $strip]) / $core_height}]
+}
+set total_width 0.0
+foreach strip $strips {
+  set total_width [expr {$total_width + [dict get $widths $strip]}]
+}
+foreach strip $strips {
+  dict set widths $strip [expr {[dict get $widths $strip] * $free_width / $total_width}]
 }
 foreach strip {channel1 channel2} {
   set shortfall [expr {[dict get $channel_minimum $strip] - [dict get $widths $strip]}]
@@ -421,13 +521,16 @@ foreach role {src0 src1 dst0} {
 }
 
 # Summary
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set die_x [expr {([$die xMax] - [$die xMin]) / double($dbu)}]
+set die_y [expr {([$die yMax] - [$die yMin]) / double($dbu)}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.3f um2" \
+  $cell_area $macro_area [expr {([$core xMax] - [$core xMin]) / double($dbu)}] [expr {([$core yMax] - [$core yMin]) / double($dbu)}] \
+  $die_x $die_y [expr {$die_x * $die_y}]]
 puts [format "Floorplan: utilization %.2f%%, aspect %.4f" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_height / $die_width}]]
 foreach strip {west channel1 channel2 east} {
-  puts [format "Floorplan: %-8s %8.0f um2 of cells, width %6.2f um (routing minimum %5.2f um)" \
-    $strip [dict get $strip_area $strip] [dict get $widths $strip] [dict get $channel_minimum $strip]]
+  puts [format "Floorplan: %-8s %8.0f um2 of cells, width %6.2f um, spare %6.0f um2 (routing minimum %5.2f um)" \
+    $strip [dict get $strip_area $strip] [dict get $widths $strip] [dict get $spare_area $strip] [dict get $channel_minimum $strip]]
 }
 foreach role [lsort [dict keys $macros]] {
   set inst [dict get $macros $role]

@@ -10,56 +10,49 @@ proc plain_name {object} {
 # Slice registers
 # One row per register: channel, stage, scope, names and bits per channel.
 # Synthesis may name a register after the port that it drives, so the port
-# name is listed after the register's own. Fetch registers hold the 128-bit
-# lane word directly. Lane registers hold lane l's pixel, whose bit k is lane
-# word bit 32l+k. Products have 16 bits per channel and take two columns,
-# bits 2i and 2i+1 of a channel side by side at the height of its bit i.
-# Columns stand west to east in the order given.
+# name is listed after the register's own. Capture registers (page) hold a
+# whole 128-bit page word and tap and destination registers (word) the lane
+# word, LANES x 32 bits. Lane registers hold lane l's pixel, whose bit k is
+# lane word bit 32l+k. Products have 16 bits per channel and take two
+# columns, bits 2i and 2i+1 of a channel side by side at the height of its
+# bit i. Columns stand west to east in the order given.
 set slice_registers {
-  channel1 C_even fetch {c_even_low_q}             8
-  channel1 C_even fetch {c_even_high_q}            8
-  channel1 T      fetch {t_a_left_q lane_a_left}   8
-  channel1 T      fetch {t_a_right_q lane_a_right} 8
-  channel1 T      fetch {t_b_left_q lane_b_left}   8
-  channel1 T      fetch {t_b_right_q lane_b_right} 8
-  channel1 V      lane  {v_left_q}                 8
-  channel1 V      lane  {v_right_q}                8
-  channel1 C_odd  fetch {c_odd_low_q}              8
-  channel1 C_odd  fetch {c_odd_high_q}             8
-  channel2 H      lane  {h_pixel_q}                8
-  channel2 M      lane  {m_product_q}              16
-  channel2 S      lane  {s_pixel_q}                8
-  channel2 S      fetch {s_dst_q lane_dst}         8
-  channel2 D      lane  {d_product_q}              16
-  channel2 D      lane  {d_source_q}               8
-  channel2 O      lane  {o_pixel_q out_pixel}      8
+  channel1 C_even page {c_even_low_q}             8
+  channel1 C_even page {c_even_high_q}            8
+  channel1 T      word {t_a_left_q lane_a_left}   8
+  channel1 T      word {t_a_right_q lane_a_right} 8
+  channel1 T      word {t_b_left_q lane_b_left}   8
+  channel1 T      word {t_b_right_q lane_b_right} 8
+  channel1 V      lane {v_left_q}                 8
+  channel1 V      lane {v_right_q}                8
+  channel1 C_odd  page {c_odd_low_q}              8
+  channel1 C_odd  page {c_odd_high_q}             8
+  channel2 H      lane {h_pixel_q}                8
+  channel2 M      lane {m_product_q}              16
+  channel2 S      lane {s_pixel_q}                8
+  channel2 S      word {s_dst_q lane_dst}         8
+  channel2 D      lane {d_product_q}              16
+  channel2 D      lane {d_source_q}               8
+  channel2 O      lane {o_pixel_q out_pixel}      8
 }
 
 # Find the flops
-set found [dict create]
+# Synthesis drops the capture bits that no lane reads, so a capture register
+# may hold fewer than 128 flops.
+set raw [dict create]
 set instances [$block getInsts]
 foreach {channel stage scope names channel_bits} $slice_registers {
   set key [lindex $names 0]
   set alternatives [join $names |]
-  if {$scope eq "fetch"} {
-    set pattern "^u_src_fetch\\W+()(?:$alternatives)(?:_reg)?\\\[(\\d+)\\\]"
-  } else {
+  if {$scope eq "lane"} {
     set pattern "^u_lane\\W*(\\d+)\\W+(?:$alternatives)(?:_reg)?\\\[(\\d+)\\\]"
+  } else {
+    set pattern "^u_src_fetch\\W+()(?:$alternatives)(?:_reg)?\\\[(\\d+)\\\]"
   }
-  dict set found $key {}
+  dict set raw $key {}
   foreach inst $instances {
     if {[regexp $pattern [plain_name $inst] -> lane bit] && [[$inst getMaster] isSequential]} {
-      if {$lane eq ""} {
-        set word_bit $bit
-        set column 0
-      } else {
-        set columns [expr {$channel_bits / 8}]
-        set channel_index [expr {$bit / $channel_bits}]
-        set within [expr {$bit % $channel_bits}]
-        set word_bit [expr {32 * $lane + 8 * $channel_index + $within / $columns}]
-        set column [expr {$within % $columns}]
-      }
-      dict lappend found $key [list $inst $word_bit $column]
+      dict lappend raw $key [list $inst $lane $bit]
     }
   }
 }
@@ -67,7 +60,7 @@ foreach {channel stage scope names channel_bits} $slice_registers {
 set missing {}
 set total 0
 foreach {channel stage scope names channel_bits} $slice_registers {
-  set count [llength [dict get $found [lindex $names 0]]]
+  set count [llength [dict get $raw [lindex $names 0]]]
   if {$count == 0} {
     lappend missing [lindex $names 0]
   }
@@ -78,6 +71,48 @@ if {$total == 0} {
 }
 if {[llength $missing] > 0} {
   error "slice placement: no flops found for [join $missing {, }]"
+}
+
+# Lane count and lane word
+# Both come from the netlist: the lanes from the u_lane indices, the word
+# from the highest tap or destination bit.
+set lane_indices {}
+set word_bits 0
+foreach {channel stage scope names channel_bits} $slice_registers {
+  foreach entry [dict get $raw [lindex $names 0]] {
+    lassign $entry inst lane bit
+    if {$scope eq "lane" && $lane ni $lane_indices} {
+      lappend lane_indices $lane
+    }
+    if {$scope eq "word"} {
+      set word_bits [expr {max($word_bits, $bit + 1)}]
+    }
+  }
+}
+set lanes [llength $lane_indices]
+if {$lanes == 0 || $word_bits != 32 * $lanes} {
+  error "slice placement: $lanes lanes found, but the lane word has $word_bits bits"
+}
+
+set found [dict create]
+foreach {channel stage scope names channel_bits} $slice_registers {
+  set key [lindex $names 0]
+  set columns [expr {$channel_bits / 8}]
+  dict set found $key {}
+  foreach entry [dict get $raw $key] {
+    lassign $entry inst lane bit
+    if {$scope eq "lane"} {
+      if {$lane >= $lanes || $bit >= 4 * $channel_bits} {
+        error "slice placement: [plain_name $inst] lies outside the $lanes-lane word"
+      }
+      set word_bit [expr {32 * $lane + 8 * ($bit / $channel_bits) + ($bit % $channel_bits) / $columns}]
+      set column [expr {$bit % $columns}]
+    } else {
+      set word_bit $bit
+      set column 0
+    }
+    dict lappend found $key [list $inst $word_bit $column]
+  }
 }
 
 # Source page 0
@@ -328,4 +363,4 @@ foreach {channel stage scope names channel_bits} $slice_registers {
   puts [format "Slice placement: %-8s %-6s %-14s %4d flops in columns at %s um" $channel $stage $key \
     [llength [dict get $found $key]] [join [lmap x [dict get $column_x $key] {format %.3f [expr {$x / double($dbu)}]}] ", "]]
 }
-puts "Slice placement: [llength $slots] registers fixed, slot table in $table_path"
+puts "Slice placement: $lanes lanes, $word_bits-bit lane word, [llength $slots] registers fixed, slot table in $table_path"
