@@ -49,7 +49,7 @@ INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/place/settings.mk flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl
 INPUTS_place :=
-INPUTS_cts := $(sort $(wildcard flow/cts/*))
+INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
 
@@ -116,9 +116,10 @@ scan-sim:
 
 # Layout checks that sign-off does not make, on a finished database: the
 # floorplan targets and SLVT share, both clock trees at SS and at FF, the
-# slice registers against their slots, the scan shift and the four-state
-# reset check. The flow's make run gives them its settings and libraries,
-# with a work folder of their own so that nothing is written to the flow's.
+# slice registers against their slots, the hold buffers by kind, the scan
+# shift and the four-state reset check. The flow's make run gives them its
+# settings and libraries, with a work folder of their own so that nothing is
+# written to the flow's.
 CHECK_DATABASE ?= $(RESULTS)/6_final.odb
 CHECK_WORK ?= $(BUILD)/checks
 CHECKS := $(CHECK_WORK)/$(VARIANT)
@@ -138,6 +139,8 @@ checks:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/floorplan/slice_report.tcl RUN_LOG_NAME_STEM=slices \
 		SLICE_DB=$(abspath $(CHECK_DATABASE)) SLICE_SLOTS=$(CURDIR)/$(RESULTS)/slice_slots.tsv \
 		SLICE_REPORT=$(CURDIR)/$(CHECKS)/slice_report.tsv
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
+		HOLD_DB=$(abspath $(CHECK_DATABASE)) HOLD_REPORT=$(CURDIR)/$(CHECKS)/hold_buffers.tsv
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck
 
