@@ -116,8 +116,9 @@ scan-sim:
 
 # Layout checks that sign-off does not make, on a finished database: the
 # floorplan targets and SLVT share, both clock trees at SS and at FF, the
-# slice registers against their slots, the hold buffers by kind, the scan
-# shift and the four-state reset check. The flow's make run gives them its
+# slice registers against their slots, the hold buffers by kind, the
+# exceptions between the clocks (and a planted unsynchronized path that must
+# fail), the scan shift and the four-state reset check. The flow's make run gives them its
 # settings and libraries, with a work folder of their own so that nothing is
 # written to the flow's.
 CHECK_DATABASE ?= $(RESULTS)/6_final.odb
@@ -141,6 +142,13 @@ checks:
 		SLICE_REPORT=$(CURDIR)/$(CHECKS)/slice_report.tsv
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
 		HOLD_DB=$(abspath $(CHECK_DATABASE)) HOLD_REPORT=$(CURDIR)/$(CHECKS)/hold_buffers.tsv
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/crossing_check.tcl RUN_LOG_NAME_STEM=crossings_func NUM_CORES=1 \
+		CROSSING_DB=$(abspath $(CHECK_DATABASE)) CROSSING_SDC=$(CURDIR)/flow/sdc/func.sdc CROSSING_LIST=$(CURDIR)/$(CHECKS)/crossings_func.tsv
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/crossing_check.tcl RUN_LOG_NAME_STEM=crossings_shift NUM_CORES=1 \
+		CROSSING_DB=$(abspath $(CHECK_DATABASE)) CROSSING_SDC=$(CURDIR)/flow/sdc/shift.sdc CROSSING_LIST=$(CURDIR)/$(CHECKS)/crossings_shift.tsv
+	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/crossing_check.tcl RUN_LOG_NAME_STEM=crossings_bad NUM_CORES=1 \
+		CROSSING_DB=$(abspath $(CHECK_DATABASE)) CROSSING_SDC=$(CURDIR)/flow/sdc/func.sdc CROSSING_BAD=1 > /dev/null
+	grep -q '^FAIL unsynchronized: 1 timed' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/crossings_bad.log
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck
 

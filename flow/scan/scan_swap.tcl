@@ -39,3 +39,10 @@ if {[llength $left]} {
   utl::error FLW 901 "[llength $left] flops have no scan twin, for example [lindex $left 0]"
 }
 utl::info FLW 902 "Swapped $swapped flops for scan flops."
+
+# Constraints
+# The flow read the SDC before this hook, and the exceptions that name the
+# crossing flops lost them with the swap. The flow writes its canonical SDC
+# next, so the constraints are cleared and read again on the scan flops.
+sta::clear_sta
+read_sdc $::env(FLOW_SDC)

@@ -80,14 +80,34 @@ set_output_delay {*}$cfg_outside -max 1600 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
 
 # Crossings between clk and cfg_clk
-# The command and status crossings carry toggles and ready levels into g2d_sync and held data that is taken two synchronizer stages after its toggle. One clk period bounds their skew, and the clocks are asynchronous, so hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# The same bound holds for the acknowledge, ready and status paths back to cfg_clk.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Each exception covers only a crossing's own registers, so any other path between the clocks is timed as a plain clk or cfg_clk path.
+set cfg_toggles [get_cells {u_cmd_cdc.cmd_req$* u_cmd_cdc.status_ack$* u_cmd_cdc.status_receiver_ready$*}]
+set clk_toggles [get_cells {u_cmd_cdc.cmd_ack$* u_cmd_cdc.cmd_receiver_ready$* u_cmd_cdc.status_req$*}]
+set clk_first_stages [get_pins {u_cmd_cdc.u_cmd_req_sync.meta*/D u_cmd_cdc.u_status_ack_sync.meta*/D}]
+set cfg_first_stages [get_pins {u_cmd_cdc.u_cmd_ack_sync.meta*/D u_cmd_cdc.u_status_req_sync.meta*/D}]
+set command_hold [get_cells {u_cmd_cdc.clk_cmd_data[*]*}]
+set command_capture [get_pins {u_seq.queue_slot_0[*]*/D u_seq.queue_slot_1[*]*/D}]
+set status_hold [get_cells {u_cmd_cdc.status_hold[*]*}]
+set status_capture [get_pins {u_cmd_cdc.cfg_status[*]*/D}]
+
+# cfg_clk to clk
+# The command request toggle and the status acknowledge and ready level go only into g2d_sync first stages. One clk period bounds their skew, and the clocks are asynchronous, so hold is not checked.
+set_max_delay 889 -ignore_clock_latency -from $cfg_toggles -to $clk_first_stages
+set_false_path -hold -from $cfg_toggles -to $clk_first_stages
+# The queue slots take the held command only when the synchronized request differs from the acknowledge, two stages after the toggle. The same bound holds, without a hold check.
+set_max_delay 889 -ignore_clock_latency -from $command_hold -to $command_capture
+set_false_path -hold -from $command_hold -to $command_capture
+
+# clk to cfg_clk
+# The command acknowledge and ready level and the status request toggle, into g2d_sync first stages as above.
+set_max_delay 889 -ignore_clock_latency -from $clk_toggles -to $cfg_first_stages
+set_false_path -hold -from $clk_toggles -to $cfg_first_stages
+# cfg_status takes the held status word under the same rule as the queue slots.
+set_max_delay 889 -ignore_clock_latency -from $status_hold -to $status_capture
+set_false_path -hold -from $status_hold -to $status_capture
 
 # Resets
-# rst_n and cfg_rst_n are asynchronous and reach only the first stages of the g2d_reset_sync flops in each domain. One clk period bounds them, and hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+# rst_n and cfg_rst_n are asynchronous and go only into the first stages of the g2d_reset_sync flops in each domain. One clk period bounds them, and hold is not checked.
+set reset_first_stages [get_pins {u_clk_reset_sync.meta*/D u_clk_reset_cfg_sync.meta*/D u_cfg_reset_sync.meta*/D u_cfg_reset_clk_sync.meta*/D}]
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to $reset_first_stages
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to $reset_first_stages

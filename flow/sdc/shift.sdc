@@ -66,9 +66,26 @@ set_output_delay {*}$cfg_outside -max 4000 $register_out
 set_output_delay {*}$cfg_outside -min 0 $register_out
 
 # Crossings between clk and cfg_clk
-# No chain crosses between the clocks, and the tester runs them without a fixed phase, so the functional crossings keep a bound of one shift period and no hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# The same holds for the paths back to cfg_clk.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The exceptions start only from a crossing's own registers, so any other path between the clocks is timed as a plain clk or cfg_clk path.
+set cfg_toggles [get_cells {u_cmd_cdc.cmd_req$* u_cmd_cdc.status_ack$* u_cmd_cdc.status_receiver_ready$*}]
+set clk_toggles [get_cells {u_cmd_cdc.cmd_ack$* u_cmd_cdc.cmd_receiver_ready$* u_cmd_cdc.status_req$*}]
+set command_hold [get_cells {u_cmd_cdc.clk_cmd_data[*]*}]
+set command_capture [get_pins {u_seq.queue_slot_0[*]*/D u_seq.queue_slot_1[*]*/D}]
+set status_hold [get_cells {u_cmd_cdc.status_hold[*]*}]
+set status_capture [get_pins {u_cmd_cdc.cfg_status[*]*/D}]
+
+# cfg_clk to clk
+# The toggles go into g2d_sync first stages and, since the synchronizers are bypassed in shift, also into the clk logic behind them. No chain crosses between the clocks and the tester runs them without a fixed phase, so these paths keep a bound of one shift period and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from $cfg_toggles -to [get_clocks clk]
+set_false_path -hold -from $cfg_toggles -to [get_clocks clk]
+# The held command into the queue slots, with the same bound
+set_max_delay 10000 -ignore_clock_latency -from $command_hold -to $command_capture
+set_false_path -hold -from $command_hold -to $command_capture
+
+# clk to cfg_clk
+# The toggles back to cfg_clk, into the first stages and through the bypass as above
+set_max_delay 10000 -ignore_clock_latency -from $clk_toggles -to [get_clocks cfg_clk]
+set_false_path -hold -from $clk_toggles -to [get_clocks cfg_clk]
+# The held status word into cfg_status
+set_max_delay 10000 -ignore_clock_latency -from $status_hold -to $status_capture
+set_false_path -hold -from $status_hold -to $status_capture
