@@ -115,7 +115,7 @@ scan-sim:
 	sh flow/scan/scan_shift.sh $(SCAN_DATABASE) $(RESULTS)/scan_chains.tsv $(BUILD)/scan/$(VARIANT)
 
 # Layout checks that sign-off does not make, on a finished database: the
-# floorplan targets and SLVT share, both clock trees at SS and at FF, the
+# floorplan targets and SLVT share, both clock trees at SS, TT and FF, the
 # slice registers against their slots, the hold buffers by kind, the
 # exceptions between the clocks (and a planted unsynchronized path that must
 # fail), the scan shift and the four-state reset check. The flow's make run gives them its
@@ -137,6 +137,9 @@ checks:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ff CLOCK_CORNER=FF \
 		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(wildcard $(abspath $(CHECK_DATABASE:.odb=.spef))) \
 		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ff.tsv
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_tt CLOCK_CORNER=TT \
+		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(wildcard $(abspath $(CHECK_DATABASE:.odb=.spef))) \
+		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_tt.tsv
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/floorplan/slice_report.tcl RUN_LOG_NAME_STEM=slices \
 		SLICE_DB=$(abspath $(CHECK_DATABASE)) SLICE_SLOTS=$(CURDIR)/$(RESULTS)/slice_slots.tsv \
 		SLICE_REPORT=$(CURDIR)/$(CHECKS)/slice_report.tsv

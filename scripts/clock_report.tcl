@@ -1,9 +1,16 @@
-# Clock tree report: insertion delay and skew of clk and cfg_clk at one corner
+# Clock tree report: insertion delay, skew and slew of clk and cfg_clk at one corner
 
 set clock_names {clk cfg_clk}
 set sram_count 9
 set sram_clock clk
 set ideal_sink_limit 32
+
+# Sign-off limits for ASAP7
+# Clock-pin slew is judged at TT only. Port registers must lie within 5% of
+# the period, or 30 ps if that is more, of the mean latency at every corner.
+set slew_limit 60.0
+set port_skew_share 0.05
+set port_skew_least 30.0
 
 # Port registers start from every port but the clocks, the resets and the
 # test controls. Those reach every flop or only the reset synchronizers, and
@@ -24,14 +31,20 @@ set corner SS
 if {[info exists ::env(CLOCK_CORNER)]} {
   set corner [string toupper $::env(CLOCK_CORNER)]
 }
-set library_variables {SS SLOW_LIB_FILES FF FAST_LIB_FILES}
+# The platform's TT list holds the standard cells only, so the macros' own
+# views come from ADDITIONAL_LIBS there.
+set library_variables {SS SLOW_LIB_FILES FF FAST_LIB_FILES TT {TC_NLDM_LIB_FILES ADDITIONAL_LIBS}}
 if {![dict exists $library_variables $corner]} {
-  fail_setup "CLOCK_CORNER is $corner, wanted SS or FF"
+  fail_setup "CLOCK_CORNER is $corner, wanted SS, TT or FF"
 }
-set library_variable [dict get $library_variables $corner]
-if {![info exists ::env($library_variable)] || [llength $::env($library_variable)] == 0} {
-  fail_setup "$library_variable is not set, so the $corner libraries are unknown (run through the flow's make run)"
+set libraries {}
+foreach library_variable [dict get $library_variables $corner] {
+  if {![info exists ::env($library_variable)] || [llength $::env($library_variable)] == 0} {
+    fail_setup "$library_variable is not set, so the $corner libraries are unknown (run through the flow's make run)"
+  }
+  lappend libraries {*}$::env($library_variable)
 }
+set library_variable [join [dict get $library_variables $corner] " and "]
 if {![info exists ::env(FLOW_SDC)] || ![file readable $::env(FLOW_SDC)]} {
   fail_setup "FLOW_SDC must name the flow's constraints"
 }
@@ -45,18 +58,18 @@ if {[info exists ::env(CLOCK_REPORT)]} {
 if {[info exists ::env(PLATFORM_TCL)] && [file readable $::env(PLATFORM_TCL)]} {
   source $::env(PLATFORM_TCL)
 }
-foreach library $::env($library_variable) {
+foreach library [lsort -unique $libraries] {
   read_liberty $library
 }
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 
 # Constraints with the built tree
-# The derates are taken out, so the figures are the tree's own delays.
+# The SDC's derates stay in. Sign-off takes each pin's latency midway between
+# its early and its late arrival, which cancels them to first order.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-unset_timing_derate
 
 # Parasitics
 # A SPEF comes first when one is given. Otherwise the global route's guides
@@ -252,41 +265,101 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Clock arrivals
-# Every figure is the arrival of the rising clock edge at a clock pin, late
-# analysis. Skew is the spread of these arrivals over a group (latest less
-# earliest), as report_clock_latency gives it.
+# Clock gates
+# Each register belongs to the nearest clock gate above it, or to no gate.
+# The walk runs through buffers and inverters from every clock port.
+proc gate_of_registers {net} {
+  set owner [dict create]
+  set nets [list [list $net -]]
+  set seen [dict create [$net getId] 1]
+  while {[llength $nets] > 0} {
+    set further {}
+    foreach entry $nets {
+      lassign $entry current gate
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set gated [string match ICG* [$master getName]]
+        if {!$gated && ([$master isBlock] || [$master isSequential])} {
+          dict set owner [$inst getName] $gate
+          continue
+        }
+        set below [expr {$gated ? [$inst getName] : $gate}]
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
+            dict set seen [$next getId] 1
+            lappend further [list $next $below]
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return $owner
+}
+
+# Clock pins
+# A pin's latency is the arrival of the rising clock edge, midway between
+# early and late, and skew is the spread of latencies over a group. The slew
+# is the worse of rise and fall, late.
 set rows {}
+set gates {}
+set skews {}
+set worst_slew {0 -}
+set slew_count 0
+set slew_over 0
 set sram_total 0
 set sram_elsewhere 0
 foreach name $clocks {
+  set owner [gate_of_registers [[$block findBTerm $name] getNet]]
   set groups [dict create ports {} sram {} registers {}]
+  set by_gate [dict create]
   foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    set arrival [get_property $pin arrival_max_rise]
-    set entry [list $arrival [get_full_name $pin]]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
       verdict "clock $name" 0 "[get_full_name $pin] has no arrival"
       continue
     }
+    set entry [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
     if {[[$inst getMaster] isBlock]} {
       dict lappend groups sram $entry
       continue
     }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    incr slew_count
+    if {$slew > $slew_limit} {
+      incr slew_over
+    }
+    if {$slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew [get_full_name $pin]]
     }
     dict lappend groups registers $entry
     if {[dict exists $port_registers [$inst getName]]} {
       dict lappend groups ports $entry
     }
+    set gate -
+    if {[dict exists $owner [$inst getName]]} {
+      set gate [dict get $owner [$inst getName]]
+    }
+    dict lappend by_gate $gate [list {*}$entry $slew]
   }
   if {$name eq $sram_clock} {
     incr sram_total [llength [dict get $groups sram]]
   } else {
     incr sram_elsewhere [llength [dict get $groups sram]]
   }
-  foreach group {ports sram registers} {
+
+  set all_mean ""
+  foreach group {registers ports sram} {
     set entries [lsort -real -index 0 [dict get $groups $group]]
     if {[llength $entries] == 0} {
       lappend rows [list $name $group 0]
@@ -296,10 +369,49 @@ foreach name $clocks {
     foreach entry $entries {
       set sum [expr {$sum + [lindex $entry 0]}]
     }
+    set mean [expr {$sum / [llength $entries]}]
+    if {$group eq "registers"} {
+      set all_mean $mean
+    }
     lassign [lindex $entries 0] earliest earliest_pin
     lassign [lindex $entries end] latest latest_pin
-    lappend rows [list $name $group [llength $entries] $earliest [expr {$sum / [llength $entries]}] \
+    lappend rows [list $name $group [llength $entries] $earliest $mean \
       $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin]
+  }
+
+  # Port skew, the sign-off way: the port register farthest from the mean
+  # latency of all registers on the clock
+  if {$all_mean ne "" && [llength [dict get $groups ports]] > 0} {
+    set farthest {-1 - 0}
+    set over 0
+    set limit [expr {max($port_skew_share * [get_property [get_clocks $name] period], $port_skew_least)}]
+    foreach entry [dict get $groups ports] {
+      set off [expr {abs([lindex $entry 0] - $all_mean)}]
+      if {$off > $limit} {
+        incr over
+      }
+      if {$off > [lindex $farthest 0]} {
+        set farthest [list $off [lindex $entry 1] [lindex $entry 0]]
+      }
+    }
+    lassign $farthest off pin latency
+    lappend skews [list $name $off $limit $pin $latency $all_mean $over [llength [dict get $groups ports]]]
+  }
+
+  foreach gate [lsort [dict keys $by_gate]] {
+    set entries [lsort -real -index 0 [dict get $by_gate $gate]]
+    set sum 0.0
+    set slew 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 0]}]
+      set slew [expr {max($slew, [lindex $entry 2])}]
+    }
+    set master free
+    if {$gate ne "-"} {
+      set master [[[$block findInst $gate] getMaster] getName]
+    }
+    lappend gates [list $name $gate $master [llength $entries] [lindex $entries 0 0] \
+      [expr {$sum / [llength $entries]}] [lindex $entries end 0] $slew]
   }
 }
 
@@ -312,12 +424,24 @@ foreach name $clocks {
     }
   }
 }
+foreach skew $skews {
+  lassign $skew name off limit pin latency mean over count
+  verdict "port skew $name" [expr {$off <= $limit}] [format "%.1f ps (at most %.1f), %s at %.1f, mean %.1f, %d of %d port registers over" \
+    $off $limit $pin $latency $mean $over $count]
+}
+set slew_text [format "%.1f ps (at most %.0f at TT), %s, %d of %d register clock pins over" \
+  [lindex $worst_slew 0] $slew_limit [lindex $worst_slew 1] $slew_over $slew_count]
+if {$corner eq "TT"} {
+  verdict "clock slew" [expr {$slew_count > 0 && $slew_over == 0}] $slew_text
+} else {
+  puts "NOTE clock slew: $slew_text, not judged at $corner"
+}
 
-# Table
+# Tables
 set group_titles {ports "port registers" sram "SRAM clock pins" registers "all registers"}
 puts ""
-puts "Clock report: [$block getName] at $corner ([llength $::env($library_variable)] libraries of $library_variable),\
-  $parasitics, late arrivals without derates"
+puts "Clock report: [$block getName] at $corner ([llength $libraries] libraries of $library_variable),\
+  $parasitics, rising-edge latency midway between early and late with the SDC's derates"
 puts "$port_count ports with budgets, [dict size $port_registers] port registers,\
   [llength $lonely_ports] ports reach no register[expr {[llength $lonely_ports] > 0 ? " ([join $lonely_ports {, }])" : ""}]"
 puts [format "%-8s %-16s %6s %9s %9s %9s %9s" clock group pins "min ps" "mean ps" "max ps" "skew ps"]
@@ -331,8 +455,16 @@ foreach row $rows {
   }
 }
 
+# Clock gates by worst slew, the free-running registers of each clock as "-"
+puts ""
+puts [format "%-8s %-56s %-24s %6s %9s %9s %9s %9s" clock gate master pins "min ps" "mean ps" "max ps" "slew ps"]
+foreach gate [lsort -real -decreasing -index 7 $gates] {
+  puts [format "%-8s %-56s %-24s %6d %9.1f %9.1f %9.1f %9.1f" {*}$gate]
+}
+
 set report [open $report_path w]
-puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, $parasitics, late arrivals without derates"
+puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, $parasitics,\
+  latency midway between early and late with the SDC's derates"
 puts $report [join {corner clock group pins min_ps mean_ps max_ps skew_ps earliest latest} \t]
 foreach row $rows {
   lassign $row name group count earliest mean latest skew earliest_pin latest_pin
@@ -344,7 +476,18 @@ foreach row $rows {
   }
 }
 close $report
-puts "Clock report: table in $report_path"
+
+set gate_path [file rootname $report_path]_gates.tsv
+set report [open $gate_path w]
+puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, registers by their nearest clock gate"
+puts $report [join {corner clock gate master pins min_ps mean_ps max_ps slew_ps} \t]
+foreach gate $gates {
+  lassign $gate name instance master count earliest mean latest slew
+  puts $report [join [list $corner $name $instance $master $count [format %.1f $earliest] [format %.1f $mean] \
+    [format %.1f $latest] [format %.1f $slew]] \t]
+}
+close $report
+puts "Clock report: tables in $report_path and $gate_path"
 
 if {$failures > 0} {
   puts "Clock report: FAIL ($failures)"
