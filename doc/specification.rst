@@ -13,11 +13,12 @@ This document is the specification that the RTL, the reference model under
 registers is given in the interface document (Agraffe-G2D interface), and the
 review of the plan in the design review (Agraffe-G2D design review).
 
-The RTL is frozen at commit 5a730d6. A later change to ``rtl/`` needs a reason
-from a report, a review row or a failing test, and goes to the design review
-with that reason. The outline is fixed with it: a die of 179.874 x 216.000 um
-(38,852.8 um2, aspect 1.2008), derived by the floorplan script from 53%
-utilization of the frozen RTL's synthesized cells and macros.
+The RTL is frozen at commit 63e0f34, with two lanes. A later change to
+``rtl/`` needs a reason from a report, a review row or a failing test, and
+goes to the design review with that reason. The outline is fixed with it: a
+die of 168.480 x 202.230 um (34,071.710 um2, aspect 1.2003) around a core of
+166.320 x 200.070 um, derived by the floorplan script from 53% utilization of
+the frozen RTL's synthesized cells and macros.
 
 Data flow
 ---------
@@ -317,8 +318,8 @@ requirements accept two to four lanes after trial synthesis, at one block per
 ``make trial`` repeats the trial at both counts, and only two lanes go
 through the flow.
 
-The table gives the cells of each unit in the synthesis of the RTL at commit
-cc6a70c (``make synth``, after the scan swap), as counted by
+The table gives the cells of each unit in the synthesis of the frozen RTL
+(commit 63e0f34, ``make synth``, after the scan swap), as counted by
 ``scripts/unit_cells.tcl``, beside the plan's figures. Synthesis is flat, so
 only the registers keep their unit's name. The script gives each unit its
 registers and the logic that feeds them, back to the previous registers.
@@ -332,33 +333,33 @@ count at two lanes differs from the total here.
    +----------------------+------------------------+--------+--------+
    | unit                 | planned                | cells  | flops  |
    +======================+========================+========+========+
-   | lane 0               | 14,000                 | 7,400  | 348    |
+   | lane 0               | 14,000                 | 7,531  | 380    |
    +----------------------+                        +--------+--------+
-   | lane 1               | (7,000 a lane)         | 8,044  | 348    |
+   | lane 1               | (7,000 a lane)         | 8,058  | 380    |
    +----------------------+------------------------+--------+--------+
-   | source fetch         | 3,000                  | 5,956  | 1,172  |
+   | source fetch         | 3,000                  | 5,983  | 1,172  |
    +----------------------+------------------------+--------+--------+
-   | source unpacker      | 8,000                  | 9,520  | 2,063  |
+   | source unpacker      | 8,000                  | 9,591  | 2,063  |
    +----------------------+                        +--------+--------+
-   | destination unpacker |                        | 7,992  | 1,885  |
+   | destination unpacker |                        | 7,923  | 1,885  |
    +----------------------+------------------------+--------+--------+
-   | encoder              | 5,000                  | 7,550  | 1,773  |
+   | encoder              | 5,000                  | 7,439  | 1,773  |
    +----------------------+------------------------+--------+--------+
-   | sequencer            | 3,000                  | 3,387  | 963    |
+   | sequencer            | 3,000                  | 3,438  | 963    |
    +----------------------+                        +--------+--------+
-   | register port        |                        | 537    | 198    |
+   | register port        |                        | 541    | 198    |
    +----------------------+                        +--------+--------+
-   | crossings            |                        | 458    | 206    |
+   | crossings            |                        | 448    | 206    |
    +----------------------+------------------------+--------+--------+
-   | stream slices        | not itemized           | 2,614  | 982    |
+   | stream slices        | not itemized           | 2,613  | 982    |
    +----------------------+                        +--------+--------+
-   | header FIFOs         |                        | 814    | 208    |
+   | header FIFOs         |                        | 820    | 208    |
    +----------------------+------------------------+--------+--------+
-   | shared               |                        | 548    | 0      |
+   | shared               |                        | 559    | 0      |
    +----------------------+------------------------+--------+--------+
    | fed by no register   |                        | 8      | 0      |
    +----------------------+------------------------+--------+--------+
-   | total                | about 36,000           | 54,828 | 10,146 |
+   | total                | about 36,000           | 54,952 | 10,210 |
    |                      | (50,000 at four lanes) |        |        |
    +----------------------+------------------------+--------+--------+
 
@@ -369,7 +370,7 @@ and the two pixels of each bank's upper word that two lanes can reach) and
 256 tap flops in stage T. Each unpacker holds about 1,800 flops in its
 four-beat word window (512), its decoded block (512), its held block (512)
 and the record and residual registers of its decoder (260). Outside the
-lanes the plan has about 22,000 cells and the synthesis 39,384. The eight
+lanes the plan has about 22,000 cells and the synthesis 39,363. The eight
 cells fed by no register are the buffers of ``scan_out``, which the RTL ties
 low.
 
@@ -401,12 +402,11 @@ the middle.
    =========  =====================================================  ============================
 
 The die is a rectangle 1.2 times as tall as wide, and the core is sized for
-53% utilization by the cells and the nine macros. With 10,741 um2 of cells
-after the scan swap and 9,480 um2 of macros the core must hold 38,153 um2,
-which gives a core of 178.146 x 214.380 um in a die of 180.306 x 216.540 um
+53% utilization by the cells and the nine macros. With 8,141 um2 of cells
+after the scan swap and 9,480 um2 of macros the core must hold 33,248 um2,
+which gives a core of 166.320 x 200.070 um in a die of 168.480 x 202.230 um
 (a 1.08 um margin for the pins, since the grid is fed from its M9 straps and
-has no ring). These figures follow the synthesized netlist until the outline
-is fixed at RTL freeze.
+has no ring). This is the outline fixed at the RTL freeze.
 
 Pins are on M4 on the west edge (``src_``, ``srch_``, ``dst_``, ``dsth_``) and
 the east edge (``out_``, ``outh_``), and on M5 on the north edge (register
