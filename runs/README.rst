@@ -22,6 +22,8 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``freeze``      global rt  -0.002 / -0.00  +0.015  0         -    83,113  21,282      ``rtl_freeze.rst``
    ``freeze``      routed     -0.009 / -0.01  -0.002  0         0    83,113  21,282      ``rtl_freeze.rst``
    ``freeze``      sign-off   -0.009 / -0.01  -0.001  0         0    83,113  21,282      ``rtl_freeze.rst``
+   ``two_lanes``   placement  +0.018 / 0      -       -         -    54,048  17,624      ``two_lanes.rst``
+   ``two_lanes``   global rt  +0.000 / 0      +0.015  0         -    61,014  18,403      ``two_lanes.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
