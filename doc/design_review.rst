@@ -61,7 +61,7 @@ from the second, and R15 to R19 from the design work since.
      - Setting the lane count by cell count could give up the rate if four lanes came out far above 50,000 cells.
      - minor
      - Trial synthesis gave 82,095 cells at four lanes and 55,998 at two. Four lanes were kept at first, because two missed the rate limit of 4.00 cycles a block then in the specification. The requirements accept two to four lanes after trial synthesis, at one block per 8 cycles with two, so the rate limit is now 8.0 cycles a block and the block has two lanes (``LANES = 2``, the top's default), the count nearest 50,000. The parameter keeps 4 as its other value, and ``make trial`` still builds both.
-     - run record Trial synthesis at two and four lanes (cells at 2 and 4 lanes); Agraffe-G2D specification, Size (cells by unit); bench run ``test=workload`` at two lanes (at most 8.0, figure pending)
+     - run record Trial synthesis at two and four lanes (cells at 2 and 4 lanes); Agraffe-G2D specification, Size (cells by unit); bench run ``test=workload`` at two lanes (at most 8.0, measured 8.00)
    * - R10
      - A 42-pixel-wide surface rotated by 180 degrees puts padding in output columns 0 to 3, since the unpacker can only mirror whole blocks of the padded surface.
      - serious
@@ -101,7 +101,7 @@ from the second, and R15 to R19 from the design work since.
      - A source unpacker that decodes one record a cycle fills an aligned page in 254 cycles against the 256 of four lanes, so a source stream gap of more than two cycles in a tile costs rate.
      - minor
      - None. Two lanes take 512 cycles a tile, which leaves the unpacker more than 250 cycles of margin. With four lanes the rate target, which is measured with full-rate inputs, was met (4.00), and a second held block in the writer (about 600 cells) would add four cycles of margin.
-     - bench run ``test=workload`` (4.00 with four lanes; the two-lane figure is pending); ``test=stalls`` checks the data under gaps, not the rate
+     - bench run ``test=workload`` (4.00 with four lanes, 8.00 with two); ``test=stalls`` checks the data under gaps, not the rate
    * - R18
      - The vertical phase of a row is one register in the source fetch's stage T, and its six bits select between rows a and b in every interpolation row of all four lanes (256 loads each). Placed, the V stage missed setup by 58.5 ps at SS, 285 ps of it in the phase's buffer tree.
      - major
