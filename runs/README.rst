@@ -24,10 +24,12 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``freeze``      sign-off   -0.009 / -0.01  -0.001  0         0    83,113  21,282      ``rtl_freeze.rst``
    ``two_lanes``   placement  +0.018 / 0      -       -         -    54,048  17,624      ``two_lanes.rst``
    ``two_lanes``   global rt  +0.000 / 0      +0.015  0         -    61,014  18,403      ``two_lanes.rst``
+   ``two_lanes``   routed     -0.014 / -0.05  -       0         0    61,014  18,403      ``two_lanes.rst``
+   ``two_lanes``   sign-off   -0.014 / -0.05  +0.010  0         0    61,014  18,403      ``two_lanes.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
 final report; the sign-off row is the sign-off command's, with hold at FF,
 and its DRC column is the deck's count outside the rules that stock blocks
-break too. The cell counts leave out the 6,600 or so tap
-cells.
+break too. The cell counts leave out the tap cells (6,616 at four lanes,
+6,003 at two).

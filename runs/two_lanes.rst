@@ -221,5 +221,130 @@ check's session only, is timed and fails at -51.6 ps.
 Detailed routing
 ----------------
 
-Detailed routing started from this database on ten threads. Its result,
-the finished block and the full sign-off run are not in this record yet.
+Detailed routing took 2 h 46 min on ten threads (25.9 GB at its peak) and
+ended with no violation. Its iterations took 38, 54, 33 and 20 minutes
+before the last few minutes cleared the rest, mostly metal spacing and
+end-of-line keep-out on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17405.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2325.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 1579.      (iteration 2)
+   [INFO DRT-0199]   Number of violations = 41.        (iteration 3)
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Signal wire is 371,483 um with 597,101 vias, against 496,582 um at four
+lanes.
+
+Finished block
+--------------
+
+The finished block has 61,014 cells (10,210 scan flops and 4,491 hold
+buffers among them), 6,003 taps and 86,499 fill cells. Cells and macros
+cover 18,403 um2, 55.8% of the core. The flow's final report, with its
+extracted parasitics, gives setup -14.4 ps (TNS -0.046 ns) at SS, against
++0.1 ps at global routing.
+
+.. image:: pictures/routed_two_lanes.png
+   :width: 320
+
+.. image:: pictures/congestion_routed_two_lanes.png
+   :width: 320
+
+The routing and congestion pictures of the final database are drawn by the
+flow's final report. The busiest gcells lie in the middle of both channels,
+around the height where both pages' read data meet and the slice columns
+stand; the macros are drawn as full.
+
+Sign-off
+--------
+
+The full ``signoff run signoff/agraffe_g2d.toml`` (both modes at SS, TT and
+FF with extracted parasitics, workload power, static IR at SS) passed 26
+checks. Slack failed on setup at SS by 14.4 ps on five endpoints, and slack
+and clocks both failed on the pending rows of run ``freeze`` that nothing
+fails under any more (hold at FF, port skew and clock slew). The
+stale rows are removed, and ``signoff/pending`` now holds only the setup
+row, with its figure and cause.
+The run renewed ``runs/signoff.csv`` (``--record``).
+
+.. table:: Sign-off, run ``two_lanes`` against run ``freeze``
+
+   ===================================  ================================  ================================
+   figure                               ``freeze`` (four lanes)           ``two_lanes``
+   ===================================  ================================  ================================
+   synthesized cells                    75,189                            54,952
+   cells, routed (without taps, fill)   83,113                            61,014
+   hold buffers                         6,437 (2,416 scan-in)             4,491 (1,055 scan-in)
+   die                                  179.874 x 216.000 um,             168.480 x 202.230 um,
+                                        38,852.784 um2                    34,071.7104 um2
+   utilization, routed                  56.0%                             55.8%
+   setup, func SS                       -8.852 ps, 3 endpoints,           -14.430 ps, 5 endpoints,
+                                        TNS -0.012 ns                     TNS -0.046 ns
+   hold, func and shift FF              -0.636 ps, 1 endpoint             +10.0 ps
+   clock skew, all clk registers, SS    141.9 ps                          62.0 ps
+   clk insertion delay, SS (mean)       382.2 ps                          363.1 ps
+   port-register skew, SS               55.2 ps, 2 of 834 over 44.45      31.3 ps, none over
+   clock slew, TT                       132.8 ps, 29 pins over 60         34.3 ps, none over
+   global-route overflow                0                                 0
+   router violations                    0                                 0
+   DRC outside the stock classes        0 (80 of 396 windows)             0 (72 of 357 windows)
+   DRC markers in stock classes         75,071                            66,503
+   signal wire                          496,581 um                        371,484 um
+   workload power, SS                   82.0 mW                           72.0 mW (SRAMs 55.6 mW)
+   IR drop, worst rail                  0.87% (5.5 mV)                    0.70% (4.4 mV)
+   coverage, lines and branches         99.9%, 99.7%                      99.9%, 99.7%
+   mutants, all and control             29 of 30, 19 of 20                30 of 30, 20 of 20
+   rate at unity scale                  4.00 (limit 4.0 then)             8.00 (limit 8.0)
+   ===================================  ================================  ================================
+
+The clock figures of both columns are ``scripts/clock_report.tcl``'s on the
+final database with its SPEF, and equal sign-off's (for ``two_lanes``:
+``clock_skew_ns`` 0.0620, ``port_skew_ns`` 0.0313, ``clock_slew_ps`` 34.3).
+
+The tool's lines for the failing check:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 38 items passed, 321 s
+           fail setup/func/SS: -0.01443 ns (at least 0), u_encode.slot[0]$_SDFF_PP0_/QN to u_encode.record_values[30]$_DFF_P_/D; 5 of 21528 endpoints miss, by 0.04565 ns in all
+
+The worst path runs from the encoder's slot select, which drives about 280
+loads through four buffer levels, into a record value register behind the
+record gate. The buffer tree takes 0.46 ns of the path, and the capture
+clock comes through the three balance buffers ahead of the record gate:
+
+.. code-block:: text
+
+   Startpoint: u_encode.slot[0]$_SDFF_PP0_
+   Endpoint: u_encode.record_values[30]$_DFF_P_
+        3    6.8468    0.0348    0.0644    0.4510 ^ u_encode.slot[0]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+       55   36.8642    0.0541    0.0270    0.4780 v _50196_/Y (INVx8_ASAP7_75t_L)
+       60   42.9332    0.0754    0.0490    0.5270 v place10178/Y (BUFx6f_ASAP7_75t_L)
+       56   36.0812    0.1219    0.1406    0.6676 v place10177/Y (BUFx3_ASAP7_75t_L)
+       73   46.7788    0.1036    0.1066    0.7741 v place10176/Y (BUFx5_ASAP7_75t_L)
+       39   24.3685    0.0835    0.1370    0.9112 v place10175/Y (BUFx3_ASAP7_75t_L)
+   ...
+                                          1.2021   data arrival time
+                                          1.1877   data required time
+                                         -0.0144   slack (VIOLATED)
+
+Our own checks on the final database (``make checks``) pass: floorplan
+targets, SLVT 11.1% (6,779 of 61,014 cells), no signal wire on M7 inside the
+strips, slice registers (1,344, worst 0.000 um, ``slice_report.tsv``), the
+clock report at SS, TT and FF, hold buffers by kind, the crossing check in
+both modes with the planted path failing (-51.6 ps), scan shift through all
+eight chains, and the four-state reset check.
+
+Failure classes, in the order closure should take them: the setup miss at
+the encoder's slot select (an ECO on the routed database: upsizing and a
+split of the buffer tree, or a register copy of the slot select for each
+group of record registers, as R18 and R19 did); the functional hold buffers,
+now 3,328 of 4,491, mostly on short paths out of gated registers; the loss
+of 14.5 ps between global routing and extraction, which argues for a few
+picoseconds of setup margin in repair at global routing. Not run in this
+pass: an ECO, the hand-off views, and a clean-checkout rehearsal of the
+commits after 8000eca (documents and this record only).
