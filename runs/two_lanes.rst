@@ -268,7 +268,9 @@ checks. Slack failed on setup at SS by 14.4 ps on five endpoints, and slack
 and clocks both failed on the pending rows of run ``freeze`` that nothing
 fails under any more (hold at FF, port skew and clock slew). The
 stale rows are removed, and ``signoff/pending`` now holds only the setup
-row, with its figure and cause.
+row, with its figure and cause. A second run of slack and clocks with that
+list (``--only slack,clocks``, an output folder of its own) reads OPEN for
+slack, on that row alone, and PASS for clocks (16 of 16 items).
 The run renewed ``runs/signoff.csv`` (``--record``).
 
 .. table:: Sign-off, run ``two_lanes`` against run ``freeze``

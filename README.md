@@ -20,7 +20,7 @@ flow to GDS and the full sign-off run, whose verdict was SIGNOFF FAIL with
 endpoints behind the encoder's slot select, and it is listed in
 `signoff/pending`; slack and clocks also failed on the rows that run
 `freeze` had left there, which nothing fails any more and which are now
-removed. The RTL is frozen at commit 63e0f34, with two lanes, and the
+removed. With the new list, slack reads OPEN and clocks PASS. The RTL is frozen at commit 63e0f34, with two lanes, and the
 outline with it: a die of 168.480 x 202.230 um (34071.7104 um2 as sign-off
 reports it).
 
