@@ -67,3 +67,10 @@ macro_mw.fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_unity_cycles_per_block"
 max = 8.0
+
+# Outline, fixed at RTL freeze: a die of 168.480 x 202.230 um, which 53%
+# utilization at aspect 1:1.2 gave for the frozen two-lane RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 34071.70
+max = 34071.72
