@@ -53,6 +53,8 @@ module g2d_encode #(
   logic [31:0]           block_pixel [16];
   logic [3:0][3:0]       block_width;
   logic [1:0]            slot;
+  logic [3:0][1:0]       channel_slot;
+  logic [3:0][1:0]       row_slot;
   logic [5:0]            block_index;
   logic [4:0]            block_words;
   logic                  block_raw;
@@ -200,6 +202,24 @@ module g2d_encode #(
     end
   end
 
+  // Copies of the slot for each row of channel selects and each column of
+  // raw-row selects. One register drove all 256 selects through a chain of
+  // placement buffers, the worst setup path of the block. The keep stops
+  // synthesis from merging the copies, and each copy has a process of its
+  // own.
+  for (genvar group = 0; group < 4; group++) begin : g_slot_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        channel_slot[group] <= '0;
+        row_slot[group] <= '0;
+      end else begin
+        channel_slot[group] <= channel_slot[group] + 2'(pack_advance);
+        row_slot[group] <= row_slot[group] + 2'(pack_advance);
+      end
+    end
+  end
+
   // block register
   g2d_clock_gate u_block_gate (
     .clk         (clk),
@@ -247,14 +267,14 @@ module g2d_encode #(
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      channel[k] = block_pixel[k][8*slot +: 8];
+      channel[k] = block_pixel[k][8*channel_slot[k/4] +: 8];
     end
     values[7:0] = channel[0];
     for (int k = 1; k < 16; k++) begin
       values[8*k +: 8] = channel[k] - channel[0];
     end
     for (int x = 0; x < 4; x++) begin
-      raw_row[32*x +: 32] = block_pixel[4*slot+x];
+      raw_row[32*x +: 32] = block_pixel[4*row_slot[x]+x];
     end
   end
 

@@ -33,7 +33,6 @@ module g2d_unpack_window (
 
   logic [3:0][127:0] ring;
   logic [1:0]        write_beat;
-  logic [3:0]        read_word;
   logic [4:0]        word_count;
 
   logic [31:0]  header_word;
@@ -53,8 +52,10 @@ module g2d_unpack_window (
   logic [4:0]   entry_length;
   logic         active;
 
-  logic [1:0]   first_beat;
-  logic [1:0]   second_beat;
+  logic [3:0]   read_next;
+  logic [7:0][1:0] span_beat;
+  logic [3:0][1:0] item_offset;
+  logic [31:0]  ring_words [4][4];
   logic [255:0] span;
   logic [3:0]   record_width;
   logic [4:0]   record_length;
@@ -146,26 +147,32 @@ module g2d_unpack_window (
   end
 
   // Words at the read position
-  assign first_beat = read_word[3:2];
-  assign second_beat = first_beat + 2'd1;
+  // Each 32-bit group of the span takes its beat from its own copy of the
+  // read position, and so does each quarter of the item select.
+  for (genvar index = 0; index < 4; index++) begin : g_ring_words
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      assign ring_words[index][word] = ring[index][32*word +: 32];
+    end
+  end
 
   always_comb begin
     span = '0;
-    for (int index = 0; index < 4; index++) begin
-      if (int'(first_beat) == index) begin
-        span[127:0] = span[127:0] | ring[index];
-      end
-      if (int'(second_beat) == index) begin
-        span[255:128] = span[255:128] | ring[index];
+    for (int group = 0; group < 8; group++) begin
+      for (int index = 0; index < 4; index++) begin
+        if (int'(span_beat[group]) == index) begin
+          span[32*group +: 32] = span[32*group +: 32] | ring_words[index][group%4];
+        end
       end
     end
   end
 
   always_comb begin
     item_words = '0;
-    for (int offset = 0; offset < 4; offset++) begin
-      if (int'(read_word[1:0]) == offset) begin
-        item_words = item_words | span[32*offset +: 132];
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        if (int'(item_offset[group]) == offset) begin
+          item_words[33*group +: 33] = item_words[33*group +: 33] | span[32*offset + 33*group +: 33];
+        end
       end
     end
   end
@@ -216,15 +223,42 @@ module g2d_unpack_window (
     .gated_clk   (position_clk)
   );
 
+  assign read_next = {write_beat, 2'b00} - left_kept[3:0];
+
   always_ff @(posedge position_clk) begin
     if (rst) begin
       word_count <= 5'd0;
-      read_word <= 4'd0;
       write_beat <= 2'd0;
     end else begin
       word_count <= left_kept + {2'd0, take, 2'd0};
-      read_word <= {write_beat, 2'b00} - left_kept[3:0];
       write_beat <= write_beat + {1'b0, take};
+    end
+  end
+
+  // Copies of the read position, one for each group of span and item
+  // selects. A single register drove all 388 selects through a chain of
+  // placement buffers on the path that closes the hand-out loop. The keep
+  // stops synthesis from merging the copies, and each copy has a process of
+  // its own. The second half of the span starts one beat further on.
+  for (genvar group = 0; group < 8; group++) begin : g_span_copy
+    (* keep *)
+    always_ff @(posedge position_clk) begin
+      if (rst) begin
+        span_beat[group] <= 2'(group / 4);
+      end else begin
+        span_beat[group] <= read_next[3:2] + 2'(group / 4);
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_item_copy
+    (* keep *)
+    always_ff @(posedge position_clk) begin
+      if (rst) begin
+        item_offset[group] <= 2'd0;
+      end else begin
+        item_offset[group] <= read_next[1:0];
+      end
     end
   end
 

@@ -73,7 +73,8 @@ module g2d_unpack_write #(
     logic       held_token;
     logic       held_half;
     logic [7:0] held_addr;
-    logic [1:0] held_rotation;
+    logic [7:0][1:0] word_rotation;
+    logic [7:0]      word_half;
     logic [1:0] writable_before;
     logic       token_done;
 
@@ -101,11 +102,29 @@ module g2d_unpack_write #(
         wr_page <= block_page;
         held_token <= block_token;
         held_addr <= block_addr;
-        held_rotation <= block_rotation;
         held_last <= block_last;
       end else begin
         held_half <= 1'b1;
         held_addr <= held_addr + 8'd9;
+      end
+    end
+
+    // Copies of the rotation and half for each 32-bit word of the write
+    // data. One pair of registers drove all 256 selects through a chain of
+    // placement buffers into the SRAM inputs. The keep stops synthesis from
+    // merging the copies, and each copy has a process of its own so that
+    // its bits are not merged inside one register either.
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      (* keep *)
+      always_ff @(posedge tag_clk) begin
+        if (rst) begin
+          word_half[word] <= 1'b0;
+        end else if (block_take) begin
+          word_half[word] <= 1'b0;
+          word_rotation[word] <= block_rotation;
+        end else begin
+          word_half[word] <= 1'b1;
+        end
       end
     end
 
@@ -141,14 +160,20 @@ module g2d_unpack_write #(
       end
     end
 
+    logic [255:0] pair_data;
+
     always_comb begin
-      {wr_odd_data, wr_even_data} = '0;
-      for (int pair = 0; pair < 8; pair++) begin
-        if (int'({held_rotation, held_half}) == pair) begin
-          {wr_odd_data, wr_even_data} = {wr_odd_data, wr_even_data} | row_pairs[pair];
+      pair_data = '0;
+      for (int word = 0; word < 8; word++) begin
+        for (int pair = 0; pair < 8; pair++) begin
+          if (int'({word_rotation[word], word_half[word]}) == pair) begin
+            pair_data[32*word +: 32] = pair_data[32*word +: 32] | row_pairs[pair][32*word +: 32];
+          end
         end
       end
     end
+
+    assign {wr_odd_data, wr_even_data} = pair_data;
 
     assign wr_even_en = write;
     assign wr_even_addr = held_addr;
