@@ -6,7 +6,7 @@ by reviewers who had no part in it, and a second time by reading the plan
 against the requirements alone. Each finding below is a case worked through
 the plan that fails, with the fix now in the specification and the test or
 run that covers it. Findings R1 to R9 come from the first review, R10 to R14
-from the second, and R15 to R19 from the design work since.
+from the second, and R15 to R20 from the design work since.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -112,3 +112,8 @@ from the second, and R15 to R19 from the design work since.
      - major
      - Stage S registers 255 - s_A once for each destination channel (``s_inverse_alpha_q``), from the same div255 result. The copies carry a keep attribute, because flat synthesis merges equal registers. Synthesized at two lanes, each copy bit drives 8 to 30 loads, and ``s_pixel_q[31:24]`` drives only ``d_source_q``.
      - bench, all runs; sign-off mutants and coverage; slack in run ``two_lanes`` (run record Two lanes to sign-off)
+   * - R20
+     - Three register selects each fed 250 to 400 mux selects, and placement buffered each of them as a chain (each buffer driving the next and 39 to 86 loads). Run ``two_lanes`` missed setup at SS by 14.4 ps from the encoder's ``slot[0]`` into ``record_values[30]`` (0.46 ns in four buffer levels) and by 12.1 ps from the source writer's ``held_rotation[1]`` into ``u_src_buf[1]``. The read position of both unpack windows (``read_word``, 34 to 50 ps of slack, into the hand-out loop) had the same structure.
+     - major
+     - The encoder keeps four copies of the slot for the channel selects and four for the raw-row selects (``channel_slot``, ``row_slot``), each unpack window one copy of the read position for each 32-bit group of its span and each quarter of its item select (``span_beat``, ``item_offset``), and the source writer one copy of the rotation and half for each 32-bit word of its write data (``word_rotation``, ``word_half``). Each copy has a process of its own with a keep attribute. All 88 copy registers survive synthesis, and none drives more than 8 loads there (commit 35759a9). Registers with the same chains but 100 ps or more of slack (the decoders' ``residual_raw``, the skid buffers' ``spare_valid``, the source fetch's page and base registers) are left as they are.
+     - bench, coverage and mutants at commit 35759a9; sign-off ``equiv`` and ``slack`` in the run on that commit
