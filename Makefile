@@ -126,11 +126,22 @@ CHECK_WORK ?= $(BUILD)/checks
 CHECKS := $(CHECK_WORK)/$(VARIANT)
 CHECK_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(CHECK_WORK) run
 
+# The floorplan check runs once more expecting a die one row taller than the
+# frozen one, and that run must fail on the outline alone. It reads the placed
+# database, which takes seconds where the routed one takes a minute.
+BAD_DIE := 168.480 202.500
+
 .PHONY: checks
 checks:
 	@mkdir -p $(CHECKS)
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan FLOORPLAN_SCAN=1 \
 		FLOORPLAN_DB=$(abspath $(CHECK_DATABASE)) FLOORPLAN_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb
+	rm -f $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
+	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_bad FLOORPLAN_SCAN=1 \
+		FLOORPLAN_DB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb FLOORPLAN_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb \
+		FLOORPLAN_DIE='$(BAD_DIE)' > /dev/null
+	grep -q '^FAIL outline: ' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
+	grep -qx 'Floorplan check: FAIL (1)' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ss CLOCK_CORNER=SS \
 		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(wildcard $(abspath $(CHECK_DATABASE:.odb=.spef))) \
 		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ss.tsv
@@ -190,6 +201,11 @@ test-flow:
 
 test-floorplan:
 	$(ORFS) -j 1 run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl FLOORPLAN_SCAN=1
+	rm -f $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
+	! $(ORFS) -j 1 run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_bad FLOORPLAN_SCAN=1 \
+		FLOORPLAN_DIE='$(BAD_DIE)' > /dev/null
+	grep -q '^FAIL outline: ' $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
+	grep -qx 'Floorplan check: FAIL (1)' $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
 
 test-early:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early

@@ -17,8 +17,9 @@ The RTL is frozen at commit 63e0f34, with two lanes. A later change to
 ``rtl/`` needs a reason from a report, a review row or a failing test, and
 goes to the design review with that reason. The outline is fixed with it: a
 die of 168.480 x 202.230 um around a core of 166.320 x 200.070 um, derived
-by the floorplan script from 53% utilization of the frozen RTL's synthesized
-cells and macros. The die area is 34071.7104 um2 as sign-off's
+under Floorplan below from 53% utilization of the frozen RTL's synthesized
+cells and macros. The floorplan script sets both boxes as given, so a later
+netlist keeps the outline. The die area is 34071.7104 um2 as sign-off's
 ``die_area_um2`` reports it (aspect 1.2003).
 
 Data flow

@@ -73,9 +73,41 @@ foreach {name wanted} [list CORE_UTILIZATION $utilization_target CORE_ASPECT_RAT
 }
 
 # Outline
-verdict outline [[$block getDieAreaPolygon] isRect] \
-  [format "%.3f x %.3f um die, %.3f x %.3f um core" $die_width $die_height \
-    [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+# The die and core were fixed at the RTL freeze and must match to the
+# database unit. FLOORPLAN_DIE (width and height in um) stands in for the
+# frozen die only in the run that shows this verdict failing.
+set wanted_die {168.480 202.230}
+set wanted_core {1.080 1.080 167.400 201.150}
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  set wanted_die $::env(FLOORPLAN_DIE)
+  if {[llength $wanted_die] != 2 || ![string is double -strict [lindex $wanted_die 0]] ||
+      ![string is double -strict [lindex $wanted_die 1]]} {
+    puts "FAIL setup: FLOORPLAN_DIE must give a width and a height in um, not '$wanted_die'"
+    puts "Floorplan check: FAIL"
+    exit 1
+  }
+  puts "NOTE outline: the die is judged against FLOORPLAN_DIE ($wanted_die um), not the frozen die"
+}
+
+proc box_text {box dbu} {
+  lassign $box xlo ylo xhi yhi
+  return [format "(%.3f, %.3f) to (%.3f, %.3f) um" \
+    [expr {$xlo / double($dbu)}] [expr {$ylo / double($dbu)}] [expr {$xhi / double($dbu)}] [expr {$yhi / double($dbu)}]]
+}
+
+set wanted_die_box [list 0 0 [expr {round([lindex $wanted_die 0] * $dbu)}] [expr {round([lindex $wanted_die 1] * $dbu)}]]
+set wanted_core_box {}
+foreach value $wanted_core {
+  lappend wanted_core_box [expr {round($value * $dbu)}]
+}
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+verdict outline [expr {[[$block getDieAreaPolygon] isRect] && $die_box eq $wanted_die_box}] \
+  [format "%.3f x %.3f um die, %s (wanted %.3f x %.3f um from the origin)" \
+    $die_width $die_height [box_text $die_box $dbu] {*}$wanted_die]
+verdict core [expr {$core_box eq $wanted_core_box}] \
+  [format "%.3f x %.3f um, %s (wanted %s)" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+    [box_text $core_box $dbu] [box_text $wanted_core_box $dbu]]
 set aspect [expr {$die_height / $die_width}]
 verdict aspect [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
   [format "height / width = %.4f (target %.1f, taller than wide)" $aspect $aspect_target]

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 proc to_dbu {microns} {
@@ -12,10 +11,6 @@ proc to_dbu {microns} {
 
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
-}
-
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
 # Macros by role
@@ -43,9 +38,35 @@ foreach role {src0 src1 src2 src3 dst0 dst1 hdr_src hdr_dst hdr_out} {
   }
 }
 
+# Outline
+# The die and core were fixed at the RTL freeze and do not follow the netlist.
+# The core margin of four rows holds only the pins, since the grid is fed from
+# its M9 straps and has no ring.
+initialize_floorplan -site [$site getName] \
+  -die_area {0 0 168.480 202.230} \
+  -core_area {1.080 1.080 167.400 201.150}
+
+# initialize_floorplan drops the track grids, so they are made again here.
+if {[info exists ::env(MAKE_TRACKS)]} {
+  source $::env(MAKE_TRACKS)
+} else {
+  make_tracks
+}
+
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
 # Cell and macro area
-# The floorplan step has resized cells before this hook runs, so the outline
-# is sized from the synthesized netlist, which the floorplan check measures.
+# The floorplan step has resized cells before this hook runs, so the strips
+# are sized from the synthesized netlist, which the floorplan check measures.
 proc netlist_area {block} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0.0
@@ -67,42 +88,6 @@ odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
 lassign [netlist_area [[$synth_db getChip] getBlock]] cell_area macro_area
 odb::dbDatabase_destroy $synth_db
 lassign [netlist_area $block] current_area
-
-# Core and die from 53% utilization at aspect 1:1.2
-# There is no power ring: the grid is fed from the M9 straps, so the margin
-# only has to hold the pins and their first via.
-set utilization 0.53
-set aspect 1.2
-set margin [expr {4 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set quadratic_b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set quadratic_c [expr {4.0 * $margin * $margin - $core_target}]
-set die_width [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $aspect * $quadratic_c)) / (2.0 * $aspect)}]
-set core_width [snap_up [expr {$die_width - 2 * $margin}] $site_width]
-set die_width [expr {$core_width + 2 * $margin}]
-set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-if {$core_width * $core_height < $core_target} {
-  set core_height [expr {$core_height + $row_height}]
-  set die_height [expr {$core_height + 2 * $margin}]
-}
-
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
-# initialize_floorplan drops the track grids, so they are made again here.
-if {[info exists ::env(MAKE_TRACKS)]} {
-  source $::env(MAKE_TRACKS)
-} else {
-  make_tracks
-}
-
-set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Cell area by strip
 # Combinational cell names carry no hierarchy after flattening, so each
@@ -501,7 +486,6 @@ set m7_tracks [lsort -integer [$m7_grid getGridX]]
 set m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
 set strip_tracks [expr {int(ceil(max([llength $m7_tracks] / 9.0, $die_width / 9.0 / $m7_pitch)))}]
-set die [$block getDieArea]
 set reserved 0
 foreach role {src0 src1 dst0} {
   set box [[dict get $macros $role] getBBox]

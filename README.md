@@ -92,9 +92,10 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants`, the four-state reset check, the flow through global placement,
 and the sign-off `--early` checks (lock, taps, sdc, constrained, exceptions)
 on the placed database, and the floorplan check
-(`scripts/check_floorplan.tcl`: utilization, aspect, keep-outs, pin sides
-and layers, macro orientation, routing layers, the M7 share and the scan
-chains). The bench checks run on `NUM_CORES` less one beside synthesis and
+(`scripts/check_floorplan.tcl`: the frozen outline, utilization, aspect,
+keep-outs, pin sides and layers, macro orientation, routing layers, the M7
+share and the scan chains), with a second run against a wrong die that must
+fail. The bench checks run on `NUM_CORES` less one beside synthesis and
 the floorplan, which need one. On a clean checkout of commit 8000eca with an empty HOME,
 `.ci/run` passed in 29 minutes (1,734 s) with `NUM_CORES=4`, beside a
 detailed routing run on ten threads; the later commits change documents and
@@ -105,7 +106,7 @@ run records only. Other targets:
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`, `route`, `finish`, `gds` | each flow stage under `build/flow`, rerun when the content of its inputs changes |
 | `make trial` | synthesis at two and four lanes, the record of how the lane count was chosen |
 | `make scan-sim` | scan shift through every chain of a netlist |
-| `make checks` | the layout checks on the final database: floorplan targets and SLVT share, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
+| `make checks` | the layout checks on the final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty at SS and FF, netlist, SPEF and SDC (see the integration document) |
 | `make signoff` | the whole flow, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
