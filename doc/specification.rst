@@ -13,12 +13,14 @@ This document is the specification that the RTL, the reference model under
 registers is given in the interface document (Agraffe-G2D interface), and the
 review of the plan in the design review (Agraffe-G2D design review).
 
-The RTL is frozen at commit 63e0f34, with two lanes. A later change to
+The RTL is frozen at commit 35759a9, with two lanes. A later change to
 ``rtl/`` needs a reason from a report, a review row or a failing test, and
-goes to the design review with that reason. The outline is fixed with it: a
-die of 168.480 x 202.230 um around a core of 166.320 x 200.070 um, derived
-under Floorplan below from 53% utilization of the frozen RTL's synthesized
-cells and macros. The floorplan script sets both boxes as given, so a later
+goes to the design review with that reason. The freeze before it, at commit
+63e0f34, was reopened for the register copies of R20, which the sign-off
+slack report of run ``two_lanes`` called for. The outline is fixed: a die of
+168.480 x 202.230 um around a core of 166.320 x 200.070 um, derived under
+Floorplan below from 53% utilization of the cells and macros synthesized at
+commit 63e0f34. With the copies the same outline is 53.4% full. The floorplan script sets both boxes as given, so a later
 netlist keeps the outline. The die area is 34071.7104 um2 as sign-off's
 ``die_area_um2`` reports it (aspect 1.2003).
 
@@ -321,7 +323,7 @@ requirements accept two to four lanes after trial synthesis, at one block per
 through the flow.
 
 The table gives the cells of each unit in the synthesis of the frozen RTL
-(commit 63e0f34, ``make synth``, after the scan swap), as counted by
+(commit 35759a9, ``make synth``, after the scan swap), as counted by
 ``scripts/unit_cells.tcl``, beside the plan's figures. Synthesis is flat, so
 only the registers keep their unit's name. The script gives each unit its
 registers and the logic that feeds them, back to the previous registers.
@@ -335,33 +337,33 @@ count at two lanes differs from the total here.
    +----------------------+------------------------+--------+--------+
    | unit                 | planned                | cells  | flops  |
    +======================+========================+========+========+
-   | lane 0               | 14,000                 | 7,531  | 380    |
+   | lane 0               | 14,000                 | 7,797  | 380    |
    +----------------------+                        +--------+--------+
-   | lane 1               | (7,000 a lane)         | 8,058  | 380    |
+   | lane 1               | (7,000 a lane)         | 8,118  | 380    |
    +----------------------+------------------------+--------+--------+
-   | source fetch         | 3,000                  | 5,983  | 1,172  |
+   | source fetch         | 3,000                  | 5,969  | 1,172  |
    +----------------------+------------------------+--------+--------+
-   | source unpacker      | 8,000                  | 9,591  | 2,063  |
+   | source unpacker      | 8,000                  | 9,891  | 2,105  |
    +----------------------+                        +--------+--------+
-   | destination unpacker |                        | 7,923  | 1,885  |
+   | destination unpacker |                        | 7,997  | 1,906  |
    +----------------------+------------------------+--------+--------+
-   | encoder              | 5,000                  | 7,439  | 1,773  |
+   | encoder              | 5,000                  | 8,202  | 1,789  |
    +----------------------+------------------------+--------+--------+
-   | sequencer            | 3,000                  | 3,438  | 963    |
+   | sequencer            | 3,000                  | 3,388  | 963    |
    +----------------------+                        +--------+--------+
-   | register port        |                        | 541    | 198    |
+   | register port        |                        | 533    | 198    |
    +----------------------+                        +--------+--------+
-   | crossings            |                        | 448    | 206    |
+   | crossings            |                        | 462    | 206    |
    +----------------------+------------------------+--------+--------+
-   | stream slices        | not itemized           | 2,613  | 982    |
+   | stream slices        | not itemized           | 2,614  | 982    |
    +----------------------+                        +--------+--------+
-   | header FIFOs         |                        | 820    | 208    |
+   | header FIFOs         |                        | 821    | 208    |
    +----------------------+------------------------+--------+--------+
-   | shared               |                        | 559    | 0      |
+   | shared               |                        | 536    | 0      |
    +----------------------+------------------------+--------+--------+
    | fed by no register   |                        | 8      | 0      |
    +----------------------+------------------------+--------+--------+
-   | total                | about 36,000           | 54,952 | 10,210 |
+   | total                | about 36,000           | 56,336 | 10,289 |
    |                      | (50,000 at four lanes) |        |        |
    +----------------------+------------------------+--------+--------+
 
@@ -372,7 +374,7 @@ and the two pixels of each bank's upper word that two lanes can reach) and
 256 tap flops in stage T. Each unpacker holds about 1,800 flops in its
 four-beat word window (512), its decoded block (512), its held block (512)
 and the record and residual registers of its decoder (260). Outside the
-lanes the plan has about 22,000 cells and the synthesis 39,363. The eight
+lanes the plan has about 22,000 cells and the synthesis 40,421. The eight
 cells fed by no register are the buffers of ``scan_out``, which the RTL ties
 low.
 
