@@ -46,9 +46,9 @@ gds: $(RESULTS)/6_final.gds
 INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/sdc/*.sdc)) \
 	$(sort $(wildcard flow/synth/*)) flow/scan/scan_swap.tcl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
-INPUTS_globalplace := flow/place/settings.mk flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
+INPUTS_globalplace := flow/place/settings.mk flow/rc.tcl flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl
-INPUTS_place :=
+INPUTS_place := flow/place/resize.mk
 INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
@@ -165,6 +165,19 @@ checks:
 	grep -q '^FAIL unsynchronized: 1 timed' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/crossings_bad.log
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck
+
+# Global-route estimate against extraction
+# The routed database's SPEF serves the global-route database, whose signal
+# nets are the same. The RC file is the flow's unless CORRELATION_RC names
+# another.
+CORRELATION_DB ?= $(RESULTS)/5_1_grt.odb
+CORRELATION_SPEF ?= $(RESULTS)/6_final.spef
+
+.PHONY: correlation
+correlation:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(BUILD)/correlation run RUN_SCRIPT=$(CURDIR)/scripts/correlation.tcl \
+		RUN_LOG_NAME_STEM=correlation CORRELATION_DB=$(abspath $(CORRELATION_DB)) \
+		CORRELATION_SPEF=$(abspath $(CORRELATION_SPEF)) $(if $(CORRELATION_RC),CORRELATION_RC=$(abspath $(CORRELATION_RC)))
 
 # Trial synthesis at both lane counts
 .PHONY: trial

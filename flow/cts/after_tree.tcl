@@ -195,6 +195,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Setup is repaired to 14 ps, the most by which the global-route estimate
+# of flow/rc.tcl came out above extraction on run two_lanes' 200 worst
+# endpoints (scripts/correlation.tcl).
+set ::env(SETUP_SLACK_MARGIN) 14
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,4 @@
-# Before the tree: clock wire model, buffers, SRAM clock pins and local buffers
-
-# The tree's wires run on M5 and above, whose resistance is well under the
-# platform's clock estimate, so the tree is sized against M5.
-set_wire_rc -clock -layer M5
+# Before the tree: buffers, SRAM clock pins and local buffers
 
 # BUFx12 drives the trunk and the large leaf clusters over the macro strips.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

@@ -1,0 +1,1 @@
+# Buffering and sizing after global placement
