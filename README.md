@@ -16,13 +16,17 @@ final report.
 
 **The design is not signed off.** Run `two_lanes` went through the whole
 flow to GDS and the full sign-off run, whose verdict was SIGNOFF FAIL with
-26 checks passed. The one real miss is setup at SS, 14.4 ps short on five
-endpoints behind the encoder's slot select, and it is listed in
-`signoff/pending`; slack and clocks also failed on the rows that run
-`freeze` had left there, which nothing fails any more and which are now
-removed. With the new list, slack reads OPEN and clocks PASS. The RTL is frozen at commit 63e0f34, with two lanes, and the
-outline with it: a die of 168.480 x 202.230 um (34071.7104 um2 as sign-off
-reports it).
+26 checks passed. The one miss is setup at SS, 14.4 ps short on five
+endpoints behind the encoder's slot select and the source writer's rotation
+select, and it is listed in `signoff/pending`. The RTL is now frozen at
+commit 35759a9, which adds register copies of those selects (design review
+R20), and the outline is fixed with it: a die of 168.480 x 202.230 um
+(34071.7104 um2 as sign-off reports it), which the floorplan script sets as
+given. Run `closure` takes that RTL through the flow with the parasitic
+estimates of `flow/rc.tcl` and a 14 ps setup margin in repair. It met its
+targets at global routing (+14.0 ps setup, no overflow) and was in detailed
+routing at the commit that added its run record (runs/closure.rst); its
+sign-off has not run yet. The figures below are still run `two_lanes`'s.
 
 ## Targets
 
@@ -62,15 +66,23 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 In the order that closure should take them:
 
-* Setup -14.4 ps at SS, five endpoints: the encoder's slot select
-  (`u_encode.slot[0]`) drives about 280 loads through four buffer levels
-  into the record value registers. It had +0.1 ps at global routing and lost
-  the rest to extraction. An ECO on the routed database (upsizing and a split
-  of the buffer tree), or a register copy of the slot select as R18 and R19
-  did for the lanes.
-* Hold buffers: 4,491 (7.4% of cells), of which 3,328 are on functional
-  paths, mostly short paths out of gated registers now that the tree is
-  balanced, 1,055 on scan-in pins and 108 at RAM inputs.
+* Sign-off of run `closure`: its detailed routing, the post-route ECO stage
+  and the full sign-off run. Setup -14.4 ps at SS stays in
+  `signoff/pending` until a sign-off run shows it met. The ECO stage (its
+  own make target on the routed database, read by sign-off and the views)
+  is not in the flow yet.
+* The clock tree of run `closure` is worse than run `two_lanes`'s at global
+  routing (94.4 ps of skew over all registers at SS against 60.5, port
+  skew 38.9 ps against 27.6, 4,999 hold buffers against 4,491), since it
+  was sized with the measured clock wire RC instead of M5's.
+* Hold buffers: 4,999 at global routing in run `closure`, of which 3,790 are
+  on functional paths, 1,186 on scan-in pins and 23 at RAM inputs.
+* High-fan-out nets reach placement as chains of buffers: timing-driven
+  global placement builds them, not the repair step after it. A repair hook
+  that rebuilds nets of over 150 loads and three or more levels as trees
+  under a fan-out limit of 40 was tried on run `two_lanes`' placement and is
+  not in the flow yet; `flow/place/resize.mk` still states the earlier
+  reading.
 * Global placement's routability mode is off: its congestion estimate stays
   far above its target while the router finds no overflow. The cause is
   inferred (fixed obstacles at the macros and the M7 strips), not confirmed.
@@ -80,7 +92,11 @@ In the order that closure should take them:
   placement for any change there.
 * The duplicates tool lists small repeated blocks in the scan and check
   scripts (the nearest-neighbour walk of the stitch and the re-order among
-  them).
+  them, and the set-up of the floorplan and abstract checks).
+* Hand-off views from the final database with their port-timing and pin
+  checks, the integration notes, and release 1.0.
+* CI takes about 30 minutes against an aim of 20; global placement, with
+  the new estimates 18.5 minutes on the routing machine, is most of it.
 
 ## Running
 
@@ -107,6 +123,7 @@ run records only. Other targets:
 | `make trial` | synthesis at two and four lanes, the record of how the lane count was chosen |
 | `make scan-sim` | scan shift through every chain of a netlist |
 | `make checks` | the layout checks on the final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
+| `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty at SS and FF, netlist, SPEF and SDC (see the integration document) |
 | `make signoff` | the whole flow, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
