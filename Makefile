@@ -230,19 +230,43 @@ signoff: gds
 	signoff run $(CONFIG) -j $(NUM_CORES)
 
 # Hand-off views
-# Each view is written from the routed database in an OpenROAD session of its
-# own, by the scripts in flow/views. The kit's extraction rules have a single
-# model, so one SPEF serves both Liberty corners. The abstract is kept only
-# when it passes its check against the database.
+# Each view is written from the final database in an OpenROAD session of its
+# own, by the scripts in flow/views, and kept only when it passes its check.
+# The kit's extraction rules have a single model, so the SS and FF SPEF are
+# the same extraction. Once all views are written, the abstract is checked
+# against the GDS and the netlist, and every check runs once more on a bad
+# input that must fail: an abstract one row taller (BAD_DIE), the source
+# constraints, which read a file of the sign-off tool, and the SS timing
+# model checked at FF.
 VIEWS := $(BUILD)/views
 VIEW_DATABASE ?= $(RESULTS)/6_final.odb
 VIEW_GDS ?= $(RESULTS)/6_final.gds
-VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v .spef .sdc _shift.sdc)
-VIEW_RUN = $(ORFS) run LOG_DIR=$(abspath $(VIEWS))/logs \
-	VIEW_DB=$(abspath $(VIEW_DATABASE)) VIEW_FILE=$(abspath $@)
+VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
+VIEW_LOGS := $(VIEWS)/logs
+VIEW_CHECK = $(ORFS) run LOG_DIR=$(abspath $(VIEW_LOGS)) VIEW_DB=$(abspath $(VIEW_DATABASE))
+VIEW_RUN = $(VIEW_CHECK) VIEW_FILE=$(abspath $@)
+VIEW_PINS = klayout -zz -r flow/views/check_pins.py -rd gds=$(VIEWS)/agraffe_g2d.gds -rd netlist=$(VIEWS)/agraffe_g2d.v \
+	-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VIEW_BAD := $(VIEWS)/bad
 
 .PHONY: views
 views: $(VIEW_FILES)
+	$(VIEW_PINS) -rd lef=$(VIEWS)/agraffe_g2d.lef | tee $(VIEW_LOGS)/check_pins.log
+	@mkdir -p $(VIEW_BAD)
+	rm -f $(VIEW_LOGS)/*_bad.log
+	sed 's/^  SIZE .*/  SIZE $(word 1,$(BAD_DIE)) BY $(word 2,$(BAD_DIE)) ;/' $(VIEWS)/agraffe_g2d.lef > $(VIEW_BAD)/agraffe_g2d.lef
+	! $(VIEW_PINS) -rd lef=$(VIEW_BAD)/agraffe_g2d.lef > $(VIEW_LOGS)/check_pins_bad.log
+	grep -q '^FAIL size: SIZE $(word 1,$(BAD_DIE)) BY $(word 2,$(BAD_DIE)),' $(VIEW_LOGS)/check_pins_bad.log
+	! $(VIEW_CHECK) RUN_SCRIPT=$(CURDIR)/flow/views/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract_bad \
+		VIEW_FILE=$(abspath $(VIEW_BAD))/agraffe_g2d.lef > /dev/null
+	grep -q '^FAIL macro: ' $(VIEW_LOGS)/check_abstract_bad.log
+	! tclsh flow/views/check_constraints.tcl flow/sdc/func.sdc > $(VIEW_LOGS)/check_constraints_bad.log
+	grep -q '^FAIL func.sdc: a file read on 1 line' $(VIEW_LOGS)/check_constraints_bad.log
+	! $(VIEW_CHECK) RUN_SCRIPT=$(CURDIR)/flow/views/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model_bad \
+		VIEW_CORNER=fast VIEW_FILE=$(abspath $(VIEWS))/agraffe_g2d_ss.lib VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d_ff.spef \
+		VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc > /dev/null
+	grep -q '^FAIL setup: ' $(VIEW_LOGS)/check_timing_model_bad.log
+	grep -q '^Timing model check: FAIL' $(VIEW_LOGS)/check_timing_model_bad.log
 
 $(VIEWS)/agraffe_g2d.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
@@ -253,24 +277,34 @@ $(VIEWS)/agraffe_g2d.lef: $(VIEW_DATABASE) flow/views/abstract.tcl flow/views/ch
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract \
 		|| { rm -f $@; false; }
 
-$(VIEWS)/agraffe_g2d.spef: $(VIEW_DATABASE) flow/views/parasitics.tcl flow/views/load.tcl
+$(VIEWS)/agraffe_g2d_ss.spef: $(VIEW_DATABASE) flow/views/parasitics.tcl flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/parasitics.tcl RUN_LOG_NAME_STEM=parasitics
+
+# parasitics.tcl stops when the rules hold more than one model.
+$(VIEWS)/agraffe_g2d_ff.spef: $(VIEWS)/agraffe_g2d_ss.spef
+	cp $< $@
 
 $(VIEWS)/agraffe_g2d_ss.lib: VIEW_CORNER := slow
 $(VIEWS)/agraffe_g2d_ff.lib: VIEW_CORNER := fast
-$(VIEWS)/agraffe_g2d_%.lib: $(VIEW_DATABASE) $(VIEWS)/agraffe_g2d.spef flow/sdc/func.sdc \
-		flow/views/timing_model.tcl flow/views/load.tcl
+$(VIEWS)/agraffe_g2d_%.lib: $(VIEW_DATABASE) $(VIEWS)/agraffe_g2d_%.spef flow/sdc/func.sdc \
+		flow/views/timing_model.tcl flow/views/check_timing_model.tcl flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$* \
-		VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d.spef VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc
+		VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d_$*.spef VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model_$* \
+		VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d_$*.spef VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc \
+		|| { rm -f $@; false; }
 
 $(VIEWS)/agraffe_g2d.v: $(VIEW_DATABASE) flow/views/netlist.tcl flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=netlist
 
-$(VIEWS)/agraffe_g2d.sdc: flow/sdc/func.sdc
+$(VIEWS)/agraffe_g2d_func.sdc: flow/sdc/func.sdc
 $(VIEWS)/agraffe_g2d_shift.sdc: flow/sdc/shift.sdc
-$(VIEWS)/agraffe_g2d.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) flow/views/constraints.tcl flow/views/load.tcl
+$(VIEWS)/agraffe_g2d_func.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) flow/views/constraints.tcl \
+		flow/views/check_constraints.tcl flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/constraints.tcl RUN_LOG_NAME_STEM=constraints_$(basename $(notdir $(filter flow/sdc/%,$^))) \
 		VIEW_SDC=$(CURDIR)/$(filter flow/sdc/%,$^)
+	tclsh flow/views/check_constraints.tcl $@ | tee $(VIEW_LOGS)/check_constraints_$(basename $(notdir $(filter flow/sdc/%,$^))).log \
+		|| { rm -f $@; false; }
 
 .PHONY: clean
 clean:

@@ -11,46 +11,111 @@ the floorplan document (Agraffe-G2D floorplan).
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the routed
-database of the flow (``6_final.odb`` and ``6_final.gds``). Each view is
-written in an OpenROAD session of its own by the scripts in ``flow/views``,
-and the logs go to ``build/views/logs``.
+``make views`` writes the views into ``build/views`` from the final database
+of the flow, which the Makefile names in ``VIEW_DATABASE`` and ``VIEW_GDS``.
+Each view is written in an OpenROAD session of its own by the scripts in
+``flow/views`` and is kept only when its check passes. The logs of every step
+and check go to ``build/views/logs``. The views are build products and are
+not kept in the repository, so they must be made again from the database
+that is handed off.
 
 .. table:: Views
 
-   ===========================  ========================  ============================================
-   file                         contents                  made by
-   ===========================  ========================  ============================================
-   ``agraffe_g2d.gds``          layout                    a copy of the flow's final GDS
-   ``agraffe_g2d.lef``          abstract                  ``write_abstract_lef``, with its routing layer
-                                                          obstructions rebuilt, then checked against
-                                                          the database
-   ``agraffe_g2d_ss.lib``       timing model at SS,       ``write_timing_model`` with only the SS
-                                0.63 V, 100 C             libraries loaded
-   ``agraffe_g2d_ff.lib``       timing model at FF,       ``write_timing_model`` with only the FF
-                                0.77 V, 0 C               libraries loaded
-   ``agraffe_g2d.v``            netlist                   ``write_verilog``, without taps, fill and
-                                                          decaps
-   ``agraffe_g2d.spef``         parasitics                ``extract_parasitics`` with the kit's rules
-   ``agraffe_g2d.sdc``          functional constraints    the functional constraints, written out by
-                                                          ``write_sdc``
-   ``agraffe_g2d_shift.sdc``    shift constraints         the shift constraints, written out the same
-                                                          way
-   ===========================  ========================  ============================================
+   =========================  ==============  ====================  ==============================================
+   file                       contents        corner and mode       made by
+   =========================  ==============  ====================  ==============================================
+   ``agraffe_g2d.gds``        layout          all                   a copy of the flow's final GDS
+   ``agraffe_g2d.lef``        abstract        all                   ``write_abstract_lef``, with the obstructions
+                                                                    of the routing layers rebuilt
+   ``agraffe_g2d.v``          netlist         all                   ``write_verilog``, without taps, fill and
+                                                                    decaps
+   ``agraffe_g2d_ss.spef``    parasitics      SS                    ``extract_parasitics`` with the kit's rules
+   ``agraffe_g2d_ff.spef``    parasitics      FF                    a copy of ``agraffe_g2d_ss.spef``
+   ``agraffe_g2d_ss.lib``     timing model    SS (0.63 V, 100 C),   ``write_timing_model`` with only the SS
+                                              func                  libraries loaded, output tables corrected
+   ``agraffe_g2d_ff.lib``     timing model    FF (0.77 V, 0 C),     the same with only the FF libraries
+                                              func
+   ``agraffe_g2d_func.sdc``   constraints     func                  ``write_sdc`` of the functional constraints
+   ``agraffe_g2d_shift.sdc``  constraints     shift                 ``write_sdc`` of the shift constraints
+   =========================  ==============  ====================  ==============================================
 
-The timing models are written with the functional constraints, but without
-their driving cells, because the model would otherwise count the driver of
-the clock port into every arc. They read the SPEF of the routed block. The
-kit has one set of extraction rules with a single model, so the same SPEF
-serves both corners.
+The kit's extraction rules hold a single model, so there is no slow or fast
+interconnect corner, and the two SPEF files come from one extraction and are
+the same. ``flow/views/parasitics.tcl`` stops if the rules ever hold more
+than one model, because each corner would then need an extraction of its
+own.
 
-The block's own constraints measure the port budgets from the mean clock
-arrival at the port registers, with a helper of our sign-off tool. The
-written SDC files name the register that stands nearest that mean instead
-(``-reference_pin``), so they can be read without the helper. They are meant
-for timing the block from its netlist and SPEF, and they keep our
-assumptions at the boundary: every input driven by a ``BUFx4_ASAP7_75t_L``
-and 4 fF on every output (Agraffe-G2D specification, Ports and budgets).
+Each timing model is written in a session that loads the libraries of its
+corner alone and reads the SPEF of that corner. It uses the functional
+constraints without their driving cells, because the model would otherwise
+count the driver of the clock port into every arc. Inputs have setup and
+hold arcs to the clock pins, outputs one clock-to-output arc each, and each
+clock pin has its insertion delay as clock tree path arcs. The following
+points matter at the top level.
+
+* The arcs carry no on-chip variation. ``write_timing_model`` leaves the
+  block's derates out (5% on cells and nets, 10% on the SRAMs), so the top
+  level must derate the block's arcs as it derates its own cells, the setup
+  and hold arcs of the inputs included.
+* The clock-to-output arc is the latest arrival at the pin. On the two_lanes
+  database an output can change up to 26.4 ps earlier at SS and 13.5 ps
+  earlier at FF, which the hold checks on paths from the block's outputs
+  must allow for.
+* The tables of ``write_timing_model`` missed the block's own clock-to-output
+  arrival by up to 12.7 ps at SS, early or late depending on what the session
+  had timed before. ``flow/views/timing_model.tcl`` moves each output table
+  to the block's arrival at the 4 fF load of the constraints, and the
+  rest of the table follows the output driver of the block.
+* The area of the model is the outline of the block, 34,071.7104 um2.
+  ``VDD`` and ``VSS`` appear as input pins without arcs.
+
+The constraint files are written by ``write_sdc`` after the block's own
+constraints have been read, so they name the reference register of the port
+budgets instead of calling the helper of our sign-off tool (``-reference_pin``).
+They source no file and name no path, and they can be read with the netlist
+and SPEF to time the block alone. They keep our assumptions at the boundary:
+every input driven by a ``BUFx4_ASAP7_75t_L`` and 4 fF on every output
+(Agraffe-G2D specification, Ports and budgets).
+
+Each view has a check, which runs in ``make views`` on the views and once
+more on a bad input that must fail.
+
+.. table:: Checks of the views
+
+   ============================  ==========================================  ==============================
+   check                         compares                                    bad input that must fail
+   ============================  ==========================================  ==============================
+   ``check_abstract.tcl``        the LEF against the database: outline,      the LEF with a die one row
+                                 every pin shape with its layer and          taller (202.500 um)
+                                 direction, pins on their edges (M4 west
+                                 and east, M5 north), the M9 supply pins
+                                 against the M9 straps of the grid, the M8
+                                 straps under the M8 obstruction, M1 to M6
+                                 and M8 obstructed, M7 open exactly over
+                                 the three reserved strips
+   ``check_pins.py``             the LEF against the GDS (size, outline,     the same LEF
+                                 pin shapes and labels) and against the
+                                 netlist's ports (names, directions, bus
+                                 widths)
+   ``check_timing_model.tcl``    every arc of a timing model against the     the SS model checked at FF
+                                 block at the model's corner, without the
+                                 derates, within 1 ps, with no arc missing
+                                 on either side
+   ``check_constraints.tcl``     each SDC file: clocks defined, no file      ``flow/sdc/func.sdc``, which
+                                 read, no path, no Tcl variable or command   sources the helper
+   ============================  ==========================================  ==============================
+
+The timing models of the two_lanes database agree with the block to
+0.001 ps. The tolerance of 1 ps is far below the smallest figure the top
+level budgets with (8 ps of hold uncertainty), while a wrong corner, SPEF
+or constraint file moves the arcs by tens of ps (the SS model checked at FF
+is off by up to 253 ps).
+
+The SRAMs have only a typical timing view. No path from a port or to a port
+starts or ends at an SRAM, so no data arc of the models rests on that view.
+The earliest insertion delay of ``clk`` is at an SRAM clock pin
+(``u_dst_buf[0].u_macro/clk``), whose load comes from the typical view, so
+the ``min_clock_tree_path`` arcs of ``clk`` are estimates.
 
 Outline and pins
 ----------------

@@ -92,6 +92,30 @@ foreach mterm [$master getMTerms] {
 }
 compare "signal pins" $wanted $found
 
+# Pin edges
+# Each signal pin touches one edge of the macro, on M4 at the west and east
+# edges and on M5 at the north edge. No pin is on the south edge.
+set edge_layers {west M4 east M4 north M5}
+set edge_counts [dict create west 0 east 0 north 0]
+set stray {}
+foreach entry $found {
+  lassign $entry name direction layer x0 y0 x1 y1
+  set edges {}
+  foreach {edge touches} [list west [expr {$x0 == 0}] east [expr {$x1 == $width}] \
+      south [expr {$y0 == 0}] north [expr {$y1 == $height}]] {
+    if {$touches} {
+      lappend edges $edge
+    }
+  }
+  if {[llength $edges] == 1 && [dict exists $edge_layers $edges] && [dict get $edge_layers $edges] eq $layer} {
+    dict incr edge_counts $edges
+  } else {
+    lappend stray "$name on $layer at [expr {[llength $edges] ? [join $edges /] : "no edge"}]"
+  }
+}
+verdict "pin edges" [expr {[llength $found] > 0 && [llength $stray] == 0}] \
+  "[join [lmap {edge count} $edge_counts {format "%d %s (%s)" $count $edge [dict get $edge_layers $edge]}] {, }], none south, [llength $stray] elsewhere[expr {[llength $stray] ? " ([join [lrange $stray 0 2] {, }])" : ""}]"
+
 # Supply pins
 # Every strap of the supplies on the top layer is a pin shape, and the pins
 # have no other shape.
@@ -172,6 +196,39 @@ foreach box [$master getObstructions] {
   }
 }
 verdict "obstruction outline" [expr {$outside == 0}] "$outside obstruction shapes beyond the macro's outline"
+
+# Grid below the supply pins
+# The layer under the pins holds the grid's own straps, which the top level
+# must not touch, so each of them lies inside the abstract's obstruction.
+set grid_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $supply_layer] getRoutingLevel] - 1}]] getName]
+set straps 0
+set bare 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $grid_layer} {
+        continue
+      }
+      incr straps
+      lassign [relative $box] x0 y0 x1 y1
+      set covered 0
+      foreach rect [expr {[dict exists $layer_rects $grid_layer] ? [dict get $layer_rects $grid_layer] : {}}] {
+        if {[lindex $rect 0] <= $x0 && [lindex $rect 1] <= $y0 && [lindex $rect 2] >= $x1 && [lindex $rect 3] >= $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        incr bare
+      }
+    }
+  }
+}
+verdict "grid on $grid_layer" [expr {$straps > 0 && $bare == 0}] \
+  "$straps supply straps in the database, [expr {$straps - $bare}] inside the abstract's $grid_layer obstruction"
 
 set strips {}
 foreach obstruction [$block getObstructions] {

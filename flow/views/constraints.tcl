@@ -20,6 +20,6 @@ set body [read $channel]
 close $channel
 file delete $output.body
 set channel [open $output w]
-puts $channel "# [[ord::get_db_block] getName] constraints from [file tail $source], written by flow/views/constraints.tcl on [file tail [view_setting VIEW_DB]]"
+puts $channel "# [[ord::get_db_block] getName] constraints, mode [file rootname [file tail $source]], written from [file tail [view_setting VIEW_DB]]"
 puts -nonewline $channel $body
 close $channel

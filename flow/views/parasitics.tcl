@@ -11,13 +11,23 @@ if {$wired == 0} {
   error "views: [view_setting VIEW_DB] has no routed net to extract"
 }
 
-# The kit has one rule file with a single model, so the same SPEF serves
-# both corners.
+# Rules
+# The kit has one rule file, and it holds a single density model, which is
+# the only extraction corner. The SPEF written here so serves both Liberty
+# corners. A file with more models would need a SPEF per corner.
 set rules [glob -nocomplain -directory [view_setting PLATFORM_DIR] *.rules]
 if {[llength $rules] != 1} {
   error "views: expected one extraction rule file in [view_setting PLATFORM_DIR], found [llength $rules]"
 }
+set rules [lindex $rules 0]
+set channel [open $rules]
+set models [regexp -all -line {^\s*DensityModel\s+\d+} [read $channel]]
+close $channel
+if {$models != 1} {
+  error "views: [file tail $rules] holds $models extraction models, so each corner needs its own SPEF"
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [lindex $rules 0]
+extract_parasitics -ext_model_file $rules
 write_spef $output
-puts "views: $wired routed nets extracted with [lindex $rules 0]"
+puts "views: $wired routed nets extracted with [file tail $rules], its one model"

@@ -124,7 +124,7 @@ run records only. Other targets:
 | `make scan-sim` | scan shift through every chain of a netlist |
 | `make checks` | the layout checks on the final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
 | `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty at SS and FF, netlist, SPEF and SDC (see the integration document) |
+| `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail (see the integration document) |
 | `make signoff` | the whole flow, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
 | `UNIT_DB=... openroad -exit -no_init scripts/unit_cells.tcl` | cells by unit of a synthesized database |
@@ -135,7 +135,7 @@ run records only. Other targets:
 The project needs the machine's `signoff` command, which is the sign-off of
 this design (only SIGNOFF PASS is signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `tclsh`.
 
 ## Contents
 
