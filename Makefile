@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LANES=$(LANES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan globalplace place cts globalroute route finish gds
+.PHONY: all synth floorplan globalplace place cts globalroute route finish gds eco eco-gds
 all: finish
 
 synth: $(RESULTS)/1_synth.odb
@@ -43,6 +43,7 @@ gds: $(RESULTS)/6_final.gds
 # A stage runs again when the content of its inputs, of its settings or of
 # the stage before it changes. File dates play no part. flow/config.mk holds
 # the settings of every stage, so a change there restarts from synthesis.
+# The hashes are taken under make -n too, so that it shows what would run.
 INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/sdc/*.sdc)) \
 	$(sort $(wildcard flow/synth/*)) flow/scan/scan_swap.tcl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
@@ -52,6 +53,7 @@ INPUTS_place := flow/place/resize.mk
 INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
+INPUTS_eco := flow/eco/eco.tcl flow/eco/extract.tcl
 
 SETTINGS_synth := LANES=$(LANES) DONT_USE=$(DONT_USE)
 
@@ -61,12 +63,13 @@ $(STAMPS)/place.hash: $(STAMPS)/globalplace.hash
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash
 $(STAMPS)/finish.hash: $(STAMPS)/route.hash
+$(STAMPS)/eco.hash: $(STAMPS)/finish.hash
 
 $(STAMPS)/%.hash: FORCE
-	@mkdir -p $(@D)
-	@{ cat $(filter %.hash,$^) /dev/null; sha256sum $(INPUTS_$*) /dev/null; echo '$(SETTINGS_$*)'; } \
+	+@mkdir -p $(@D)
+	+@{ cat $(filter %.hash,$^) /dev/null; sha256sum $(INPUTS_$*) /dev/null; echo '$(SETTINGS_$*)'; } \
 		| sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -107,6 +110,31 @@ $(RESULTS)/6_final.odb: $(STAMPS)/finish.hash | $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# Post-route ECO
+# make eco always runs the stage, by default on the variant's 6_final.odb. It
+# writes 6_1_fill.odb of a variant of its own, from which the stock final
+# report and GDS steps make 6_final.* as they do for the main run. Sign-off,
+# the checks and the views read that variant. A second round takes the first
+# one's output as ECO_INPUT and another ECO_VARIANT.
+ECO_VARIANT ?= $(VARIANT)_eco
+ECO_INPUT ?= $(RESULTS)/6_final.odb
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/agraffe_g2d/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+eco: $(STAMPS)/eco.hash $(ECO_INPUT)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_DB=$(abspath $(ECO_INPUT)) ECO_SLOTS=$(abspath $(RESULTS)/slice_slots.tsv)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.hash $(ECO_INPUT)
+	$(MAKE) --no-print-directory eco
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
 # Scan shift through every chain of a stitched database, as it stands
 SCAN_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -121,7 +149,7 @@ scan-sim:
 # fail), the scan shift and the four-state reset check. The flow's make run gives them its
 # settings and libraries, with a work folder of their own so that nothing is
 # written to the flow's.
-CHECK_DATABASE ?= $(RESULTS)/6_final.odb
+CHECK_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 CHECK_WORK ?= $(BUILD)/checks
 CHECKS := $(CHECK_WORK)/$(VARIANT)
 CHECK_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(CHECK_WORK) run
@@ -223,9 +251,10 @@ test-floorplan:
 test-early:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
 
-# Full sign-off from the routed design
+# Full sign-off from the routed design, after the ECO
 .PHONY: signoff
-signoff: gds
+signoff: eco
+	$(MAKE) eco-gds
 	$(MAKE) checks
 	signoff run $(CONFIG) -j $(NUM_CORES)
 
@@ -239,8 +268,8 @@ signoff: gds
 # constraints, which read a file of the sign-off tool, and the SS timing
 # model checked at FF.
 VIEWS := $(BUILD)/views
-VIEW_DATABASE ?= $(RESULTS)/6_final.odb
-VIEW_GDS ?= $(RESULTS)/6_final.gds
+VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECK = $(ORFS) run LOG_DIR=$(abspath $(VIEW_LOGS)) VIEW_DB=$(abspath $(VIEW_DATABASE))
@@ -308,4 +337,4 @@ $(VIEWS)/agraffe_g2d_func.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) f
 
 .PHONY: clean
 clean:
-	rm -rf $(FLOW_WORK)/*/asap7/agraffe_g2d/$(VARIANT) $(STAMPS)
+	rm -rf $(FLOW_WORK)/*/asap7/agraffe_g2d/$(VARIANT) $(FLOW_WORK)/*/asap7/agraffe_g2d/$(ECO_VARIANT) $(STAMPS)

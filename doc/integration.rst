@@ -11,13 +11,14 @@ the floorplan document (Agraffe-G2D floorplan).
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the final database
-of the flow, which the Makefile names in ``VIEW_DATABASE`` and ``VIEW_GDS``.
-Each view is written in an OpenROAD session of its own by the scripts in
-``flow/views`` and is kept only when its check passes. The logs of every step
-and check go to ``build/views/logs``. The views are build products and are
-not kept in the repository, so they must be made again from the database
-that is handed off.
+``make views`` writes the views into ``build/views`` from the final
+database after the post-route ECO (``6_final.odb`` and ``6_final.gds`` of
+variant ``base_eco``), which the Makefile names in ``VIEW_DATABASE`` and
+``VIEW_GDS``. Each view is written in an OpenROAD session of its own by the
+scripts in ``flow/views`` and is kept only when its check passes. The logs of
+every step and check go to ``build/views/logs``. The views are build products
+and are not kept in the repository, so they must be made again from the
+database that is handed off.
 
 .. table:: Views
 

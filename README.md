@@ -120,12 +120,13 @@ run records only. Other targets:
 | target | what it builds |
 |---|---|
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`, `route`, `finish`, `gds` | each flow stage under `build/flow`, rerun when the content of its inputs changes |
+| `make eco`, `eco-gds` | the post-route ECO on the finished database (`flow/eco`), run on every call, and its GDS; it writes variant `base_eco`, which sign-off, `make checks` and `make views` read |
 | `make trial` | synthesis at two and four lanes, the record of how the lane count was chosen |
 | `make scan-sim` | scan shift through every chain of a netlist |
-| `make checks` | the layout checks on the final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
+| `make checks` | the layout checks on the ECO's final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
 | `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail (see the integration document) |
-| `make signoff` | the whole flow, `make checks` and the full sign-off run |
+| `make signoff` | the whole flow, the ECO, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
 | `UNIT_DB=... openroad -exit -no_init scripts/unit_cells.tcl` | cells by unit of a synthesized database |
 | `python3 -m model.selftest`, `python3 -m model.gen_cases` | reference model checks, and the generated cases in `tests/cases` |
@@ -145,7 +146,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases; `tests/xcheck/` the four-state check; `tests/crossing/` a bad input for the crossing check |
-| `flow/` | ORFS settings, constraints by mode, scan, floorplan, power grid, placement and clock tree hooks |
+| `flow/` | ORFS settings, constraints by mode, scan, floorplan, power grid, placement and clock tree hooks, the post-route ECO |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | run records and pictures |
