@@ -49,7 +49,7 @@ INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard fl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/place/settings.mk flow/rc.tcl flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl
-INPUTS_place := flow/place/resize.mk
+INPUTS_place := flow/place/resize.mk flow/hooks/resize.tcl
 INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
@@ -141,6 +141,16 @@ SCAN_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 .PHONY: scan-sim
 scan-sim:
 	sh flow/scan/scan_shift.sh $(SCAN_DATABASE) $(RESULTS)/scan_chains.tsv $(BUILD)/scan/$(VARIANT)
+
+# Buffer trees of the high-fanout nets and setup at SS, on a placed database
+FANOUT_DATABASE ?= $(RESULTS)/3_place.odb
+FANOUT_SDC ?= $(RESULTS)/3_place.sdc
+FANOUT_LOG ?= fanout_$(basename $(notdir $(FANOUT_DATABASE)))
+
+.PHONY: fanout-report
+fanout-report:
+	$(ORFS) WORK_HOME=$(CURDIR)/$(BUILD)/fanout run RUN_SCRIPT=$(CURDIR)/scripts/fanout_report.tcl RUN_LOG_NAME_STEM=$(FANOUT_LOG) \
+		FANOUT_DB=$(abspath $(FANOUT_DATABASE)) FANOUT_SDC=$(abspath $(FANOUT_SDC))
 
 # Layout checks that sign-off does not make, on a finished database: the
 # floorplan targets and SLVT share, both clock trees at SS, TT and FF, the

@@ -26,6 +26,7 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``two_lanes``   global rt  +0.000 / 0      +0.015  0         -    61,014  18,403      ``two_lanes.rst``
    ``two_lanes``   routed     -0.014 / -0.05  -       0         0    61,014  18,403      ``two_lanes.rst``
    ``two_lanes``   sign-off   -0.014 / -0.05  +0.010  0         0    61,014  18,403      ``two_lanes.rst``
+   ``trees``       placement  +0.017 / 0      -       -         -    54,192  17,640      ``placement_trees.rst``
    ``closure``     placement  -0.014 / -0.13  -       -         -    56,454  17,866      ``closure.rst``
    ``closure``     global rt  +0.014 / 0      +0.015  0         -    63,919  18,672      ``closure.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================

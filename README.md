@@ -41,7 +41,8 @@ parasitics and 5% OCV.
 | hold at FF | 8 ps uncertainty | +10.0 ps in func and in shift | sign-off `slack` | met |
 | configuration clock | 4 ns | met | sign-off `slack` | met |
 | modes | func, and shift at 100 MHz | both timed at SS, TT and FF; shift setup +5.38 ns | sign-off `slack`, `sdc` | met but for the setup miss above |
-| full scan | every flop | 10,210 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | `make checks` | met |
+| full scan | every flop | 10,210 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | `make fanout-report` | buffer trees of the nets of 150 loads or more and setup at SS on a placed database (`scripts/fanout_report.tcl`, `FANOUT_DATABASE`, `FANOUT_SDC`, `FANOUT_LOADS`) |
+| `make checks` | met |
 | port budgets | 400, 360, 445 ps; 2.0 ns | sdc, constrained and exceptions pass; port-register skew 31.3 ps (limit 44.45) | sign-off `clocks` | met |
 | clock slew | 60 ps at TT | 34.3 ps worst | sign-off `clocks` | met |
 | clock skew | no limit of its own | 62.0 ps over all clk registers at SS, mean insertion 363 ps | sign-off `clocks` | reported |
