@@ -29,6 +29,9 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``trees``       placement  +0.017 / 0      -       -         -    54,192  17,640      ``placement_trees.rst``
    ``closure``     placement  -0.014 / -0.13  -       -         -    56,454  17,866      ``closure.rst``
    ``closure``     global rt  +0.014 / 0      +0.015  0         -    63,919  18,672      ``closure.rst``
+   ``closure``     routed     -0.008 / -0.03  -       0         0    63,919  18,672      ``closure.rst``
+   ``closure``     ECO        +0.006 / 0      +0.011  0         0    63,919  18,672      ``closure.rst``
+   ``closure``     sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``closure.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's

@@ -153,7 +153,164 @@ tried.
 Detailed routing
 ----------------
 
-Detailed routing ran on ten threads, beside the development of the ECO
-stage and the views. Its first iterations left 17,942 and 2,398 violations
-(run ``two_lanes``: 17,405 and 2,325), after 52 and 57 minutes. It was
-still running when this record was written.
+Detailed routing took 3 h 30 min on ten threads (25.6 GB at its peak),
+beside the development of the ECO stage and the views and a CI rehearsal,
+and ended with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17942.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2398.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 1615.      (iteration 2)
+   [INFO DRT-0199]   Number of violations = 41.        (iteration 3)
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Signal wire is 391,406 um with 627,656 vias (run ``two_lanes``: 371,484 um
+and 597,101). The flow's final report, with its own extraction, gives setup
+-7.74 ps (TNS -0.028 ns) at SS, against +14.0 ps estimated at global
+routing. The worst paths now run from the destination writer's row select
+(``u_dst_unpack.u_write.g_destination.held_row``) into the write data of
+``u_dst_buf[1]``, whose clock pin is 168 ps earlier than the launching
+register's (239 ps against 407 ps at SS). A BUFx2 with 31 loads and a 139 ps
+slew on that path cost the next gate 175 ps:
+
+.. code-block:: text
+
+   Startpoint: u_dst_unpack.u_write.g_destination.held_row[1]$_SDFF_PP0_
+   Endpoint: u_dst_buf[1].u_macro (rising edge-triggered flip-flop clocked by clk)
+       27   32.9  118.5   90.3  497.5 ^ u_dst_unpack.u_write.g_destination.held_row[1]$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+       31   27.6  139.2   47.8  592.9 v place13721/Y (BUFx2_ASAP7_75t_L)
+        1    0.7   30.9  174.7  767.6 v _83064_/Y (OA211x2_ASAP7_75t_SL)
+   ...
+                         239.3 1128.3   clock network delay (propagated)
+                                 -7.7   slack (VIOLATED)
+
+So the estimate at global routing was still 21.7 ps above extraction at the
+worst endpoint, against the 13.4 ps that ``flow/rc.tcl`` left on run
+``two_lanes``' 200 worst endpoints. The correlation of this run's own
+databases has not been measured yet.
+
+ECO
+---
+
+``make eco`` ran on the routed database in about seven minutes. It swapped
+the threshold voltage of 20 cells (10 on setup paths, mostly AO21x2 from RVT
+to SLVT on the destination write data, and 10 towards slower cells on hold
+paths), inserted no buffer, moved no cell and routed no net, so the wires
+and their extraction stay as routed:
+
+.. code-block:: text
+
+   ECO: slack (ps)       before      after
+   ECO: setup slow        -7.74      20.64
+   ECO: hold slow         24.80      22.31
+   ECO: setup fast       196.83     206.36
+   ECO: hold fast          9.02      11.48
+
+Sign-off gives the same figures (+20.6 ps setup at SS, +11.5 ps hold at FF).
+The flow's final report of the ECO variant reads +5.95 ps, as the ECO's own
+line after its setup swaps does; that figure is timed with the flow's
+constraints, whose port budgets differ from the modes' (flow SDC against
+``func.sdc``), and was not looked into further.
+
+The GDS of the ECO variant was written by the ORFS step itself (``do-gds``
+with ``FLOW_VARIANT=base_eco``). The repair hook of run ``trees`` was
+committed while ``make eco-gds`` was queued, and make then started the
+placement stage again, since its inputs had changed. That step was stopped
+before it wrote anything, ``3_place.odb`` (a copy of ``3_5_place_dp.odb``)
+was copied back, and no later database was touched.
+
+.. image:: pictures/routed_closure.png
+   :width: 320
+
+.. image:: pictures/congestion_routed_closure.png
+   :width: 320
+
+Layout checks
+-------------
+
+``make checks`` passed on the ECO's final database: floorplan (SLVT 9.1%,
+the wrong die fails), slices (1,344 registers, worst 0.027 um), crossings
+(func and shift, the planted path fails), scan shift (8 chains, 1,673
+edges) and the reset check. The clock figures with the final SPEF:
+
+.. table:: Clock tree, final database (``scripts/clock_report.tcl``)
+
+   ========================================  ========================  ========================
+   figure                                    ``two_lanes``             ``closure``
+   ========================================  ========================  ========================
+   clk skew, all registers, SS               62.0 ps                   93.4 ps (337 to 430)
+   clk mean insertion delay, SS              363.1 ps                  378.8 ps
+   SRAM clock pins, SS                                                 227 to 329 ps, mean 286
+   port-register skew, SS / TT / FF          31.3 ps (sign-off's)      41.7 / 30.3 / 23.4 ps
+   clock slew, TT                            34.3 ps                   41.5 ps
+   ========================================  ========================  ========================
+
+Sign-off's own figures are a little lower (port-register skew 39.7 ps at SS
+and 28.2 ps at TT, slew 32.5 ps at TT, skew 91.4 ps, mean latency 372 ps),
+so the clock report no longer reproduces sign-off exactly on this database.
+The port-register skew at SS is 4.8 ps under its limit of 44.45 ps.
+
+Sign-off
+--------
+
+The full ``signoff run signoff/agraffe_g2d.toml`` (``--record``, both modes
+at SS, TT and FF with extracted parasitics, workload power, static IR at SS)
+passed 27 checks. Slack failed on one item only: the pending row of run
+``two_lanes`` for setup at SS, under which nothing fails any more. The row
+is removed, so ``signoff/pending`` is empty, and slack run again with the
+empty list (``--only slack``, an output folder of its own) passed 36 of 36
+items, with setup +20.6 ps at SS and hold +11.5 ps at FF.
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 266 s
+           fail pending/setup/func/SS: nothing fails under the pending row agraffe_g2d:slack:setup/func/SS: remove the row
+   SIGNOFF FAIL agraffe_g2d (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ...
+   PASS  slack        36 of 36 items passed, 431 s
+   figures: period_ns=0.889 setup_slack_ns=0.020641 hold_slack_ns=0.011478
+
+.. table:: Sign-off, run ``closure`` against run ``two_lanes``
+
+   ===================================  ================================  ================================
+   figure                               ``two_lanes``                     ``closure``
+   ===================================  ================================  ================================
+   synthesized cells                    54,952                            56,336
+   cells, routed (without taps, fill)   61,014                            63,919
+   hold buffers                         4,491 (1,055 scan-in)             4,999 (1,186 scan-in)
+   setup at GRT, estimate               +0.1 ps                           +14.0 ps
+   setup, routed, flow report           -14.4 ps, TNS -0.046 ns           -7.7 ps, TNS -0.028 ns
+   setup, func SS, sign-off             -14.430 ps, 5 endpoints           +20.641 ps (after the ECO)
+   hold, func and shift FF              +10.0 ps                          +11.5 ps
+   clock skew, all clk registers, SS    62.0 ps                           91.4 ps
+   clk insertion delay, SS (mean)       363.1 ps                          372.3 ps
+   port-register skew, SS               31.3 ps                           39.7 ps (limit 44.45)
+   clock slew, TT                       34.3 ps                           32.5 ps
+   router violations                    0                                 0
+   DRC outside the stock classes        0 (72 of 357 windows)             0 (72 of 357 windows)
+   DRC markers in stock classes         66,503                            66,219
+   signal wire                          371,484 um                        391,407 um
+   detailed routing                     2 h 46 min, 10 threads            3 h 30 min, 10 threads
+   workload power, SS                   72.0 mW                           72.3 mW
+   IR drop, worst rail                  0.70%                             0.70% (4.4 mV)
+   coverage, lines and branches         99.9%, 99.7%                      99.9%, 99.8%
+   mutants, all and control             30 of 30, 20 of 20                30 of 30, 20 of 20
+   rate at unity scale                  8.00                              8.00
+   ===================================  ================================  ================================
+
+What failed or went unchecked
+-----------------------------
+
+* The gap between the global-route estimate and extraction was 21.7 ps at
+  the worst endpoint of this run, more than the 14 ps margin; the ECO
+  closed it. The correlation of this run's own databases was not measured.
+* The clock tree is worse than run ``two_lanes``'s (skew, port skew, 508
+  more hold buffers) after the builder was given the measured clock RC.
+* The ECO's own "after" line and sign-off agree (+20.6 ps), but the flow's
+  final report of the ECO variant reads +5.95 ps with the flow's
+  constraints; the difference was not traced.
+* A second full sign-off run with the empty pending list was started after
+  this record; its verdict is in the README if it finished in the session.

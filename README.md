@@ -6,59 +6,56 @@ source and destination tiles from 128-bit AXI4-Stream ports, rotates and
 scales the source bilinearly in two pixel lanes, blends it over the
 destination (premultiplied source-over with a plane alpha, bit-exact), and
 compresses the result again. A register port on its own 250 MHz clock takes
-the commands. The routed design has 61,014 cells and nine SRAM macros, in
+the commands. The routed design has 63,919 cells and nine SRAM macros, in
 SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 
-<img src="runs/pictures/routed_two_lanes.png" width="300" alt="routed design">
+<img src="runs/pictures/routed_closure.png" width="300" alt="routed design">
 
-The picture is the routed block of run `two_lanes`, drawn by the flow's
-final report.
+The picture is the routed block of run `closure` after its ECO, drawn by
+the flow's final report.
 
-**The design is not signed off.** Run `two_lanes` went through the whole
-flow to GDS and the full sign-off run, whose verdict was SIGNOFF FAIL with
-26 checks passed. The one miss is setup at SS, 14.4 ps short on five
-endpoints behind the encoder's slot select and the source writer's rotation
-select, and it is listed in `signoff/pending`. The RTL is now frozen at
-commit 35759a9, which adds register copies of those selects (design review
-R20), and the outline is fixed with it: a die of 168.480 x 202.230 um
+**Sign-off state.** Run `closure` (RTL frozen at commit 35759a9, flow of
+commit ae8dc01) went through the whole flow, the post-route ECO and the
+full sign-off run. That run passed 27 checks and failed slack on one item
+only: the pending row for setup at SS left by run `two_lanes`, under which
+nothing fails any more. The row is removed, so `signoff/pending` is empty,
+and slack run again with the empty list passed (setup +20.6 ps at SS, hold
++11.5 ps at FF). A single full run with the empty list, which is what
+SIGNOFF PASS needs, had not finished when these figures were written. The
+outline is the one fixed at the RTL freeze: a die of 168.480 x 202.230 um
 (34071.7104 um2 as sign-off reports it), which the floorplan script sets as
-given. Run `closure` takes that RTL through the flow with the parasitic
-estimates of `flow/rc.tcl` and a 14 ps setup margin in repair. It met its
-targets at global routing (+14.0 ps setup, no overflow) and was in detailed
-routing at the commit that added its run record (runs/closure.rst); its
-sign-off has not run yet. The figures below are still run `two_lanes`'s.
+given.
 
 ## Targets
 
-The layout figures come from run `two_lanes` (RTL 63e0f34, flow of commit
-8000eca) and its full sign-off run; the verification figures from the same
-sign-off run. Sign-off times every mode at SS and FF with extracted
-parasitics and 5% OCV.
+The layout figures come from run `closure` (RTL 35759a9, flow of commit
+ae8dc01) after its ECO, and its full sign-off run; the verification
+figures from the same sign-off run. Sign-off times every mode at SS and FF
+with extracted parasitics and 5% OCV.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| main clock, setup at SS | 889 ps, 27 ps uncertainty | WNS -14.4 ps, 5 of 21,528 endpoints, TNS -0.046 ns (func) | sign-off `slack` | open, in `signoff/pending` |
-| hold at FF | 8 ps uncertainty | +10.0 ps in func and in shift | sign-off `slack` | met |
+| main clock, setup at SS | 889 ps, 27 ps uncertainty | +20.6 ps (func), +5.31 ns (shift) | sign-off `slack` | met |
+| hold at FF | 8 ps uncertainty | +11.5 ps in func and in shift | sign-off `slack` | met |
 | configuration clock | 4 ns | met | sign-off `slack` | met |
-| modes | func, and shift at 100 MHz | both timed at SS, TT and FF; shift setup +5.38 ns | sign-off `slack`, `sdc` | met but for the setup miss above |
-| full scan | every flop | 10,210 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | `make fanout-report` | buffer trees of the nets of 150 loads or more and setup at SS on a placed database (`scripts/fanout_report.tcl`, `FANOUT_DATABASE`, `FANOUT_SDC`, `FANOUT_LOADS`) |
-| `make checks` | met |
-| port budgets | 400, 360, 445 ps; 2.0 ns | sdc, constrained and exceptions pass; port-register skew 31.3 ps (limit 44.45) | sign-off `clocks` | met |
-| clock slew | 60 ps at TT | 34.3 ps worst | sign-off `clocks` | met |
-| clock skew | no limit of its own | 62.0 ps over all clk registers at SS, mean insertion 363 ps | sign-off `clocks` | reported |
+| modes | func, and shift at 100 MHz | both timed at SS, TT and FF | sign-off `slack`, `sdc` | met |
+| full scan | every flop | 10,289 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | `make checks` | met |
+| port budgets | 400, 360, 445 ps; 2.0 ns | sdc, constrained and exceptions pass; port-register skew 39.7 ps at SS (limit 44.45) | sign-off `clocks` | met |
+| clock slew | 60 ps at TT | 32.5 ps worst | sign-off `clocks` | met |
+| clock skew | no limit of its own | 91.4 ps over all clk registers at SS, mean insertion 372 ps | sign-off `clocks` | reported |
 | exceptions between the clocks | only the crossings' own registers | 305 endpoints in func (329 in shift); a planted unsynchronized path fails | `make checks`, sign-off `exceptions`, `crossings` | met |
-| SLVT share | at most 25% of cells | 11.1% | `make checks` | met |
-| outline | rectangle 1:1.2, 53% utilization | 168.480 x 202.230 um (1.2003), 52.96% at the floorplan, 55.8% routed | sign-off `placement`, `make checks` | met, fixed at RTL freeze |
+| SLVT share | at most 25% of cells | 9.1% | `make checks` | met |
+| outline | rectangle 1:1.2, 53% utilization | 168.480 x 202.230 um (1.2003), 53.37% at the floorplan, 56.6% routed; a wrong die fails the check | sign-off `placement`, `goals`, `make checks` | met, fixed at RTL freeze |
 | pins | streams west and east, control north | 600 ports on their edges | `make checks` | met |
 | layers | signals M1 to M7, a third of M7 reserved | 879 of 2,633 M7 tracks (33.4%) in three strips, no signal wire in them | `make checks` | met |
-| static IR drop | 3% per rail | 0.70% (4.4 mV) at 72.0 mW (workload, SS) | sign-off `ir` | met (SRAM power as stated in the limits) |
-| slice placement | every scripted register within 2 um | 1,344 registers, worst 0.000 um | `make checks`, `runs/slice_report.tsv` | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 72 of 357 windows drawn by the command, with 66,503 markers in 17 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | sign-off `drc`, `lvs`, `routing` | met as judged |
+| static IR drop | 3% per rail | 0.70% (4.4 mV) at 72.3 mW (workload, SS) | sign-off `ir` | met (SRAM power as stated in the limits) |
+| slice placement | every scripted register within 2 um | 1,344 registers, worst 0.027 um | `make checks` | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 72 of 357 windows drawn by the command, with 66,219 markers in 17 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | sign-off `drc`, `lvs`, `routing` | met as judged |
 | sustained rate at unity scale | at most 8.00 cycles a block | 8.00 | bench `test=workload` | met |
-| size | about 50,000 cells, ceiling 100,000 | 54,952 synthesized, 61,014 routed | sign-off `size` | met, at the lane count nearest the estimate |
-| bench, gate level | every run on RTL and both netlists | 12 of 12 runs (16 of 16 items); 24 of 24 gate-level items | sign-off `bench`, `gatesim` | met |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass (193 of 31,843 compare points by 20,000 random cycles) | sign-off `equiv`, `rtl` | met |
-| coverage | 90% of lines and branches | 99.9% and 99.7% | sign-off `coverage` | met |
+| size | about 50,000 cells, ceiling 100,000 | 56,336 synthesized, 63,919 routed | sign-off `size` | met, at the lane count nearest the estimate |
+| bench, gate level | every run on RTL and both netlists | 16 of 16 items; 24 of 24 gate-level items | sign-off `bench`, `gatesim` | met |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | sign-off `equiv`, `rtl` | met |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | met |
 
 The run records are in `runs/`, with their table in `runs/README.rst`.
@@ -67,23 +64,24 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 In the order that closure should take them:
 
-* Sign-off of run `closure`: its detailed routing, the post-route ECO stage
-  and the full sign-off run. Setup -14.4 ps at SS stays in
-  `signoff/pending` until a sign-off run shows it met. The ECO stage (its
-  own make target on the routed database, read by sign-off and the views)
-  is not in the flow yet.
-* The clock tree of run `closure` is worse than run `two_lanes`'s at global
-  routing (94.4 ps of skew over all registers at SS against 60.5, port
-  skew 38.9 ps against 27.6, 4,999 hold buffers against 4,491), since it
-  was sized with the measured clock wire RC instead of M5's.
-* Hold buffers: 4,999 at global routing in run `closure`, of which 3,790 are
-  on functional paths, 1,186 on scan-in pins and 23 at RAM inputs.
+* SIGNOFF PASS from one full run with the empty pending list (see the state
+  above).
+* The global-route estimate was 21.7 ps above extraction at run
+  `closure`'s worst endpoint, more than the 14 ps setup margin that
+  `flow/rc.tcl` was measured to need on run `two_lanes`; the ECO's
+  threshold-voltage swaps closed it.
+* The clock tree of run `closure` is worse than run `two_lanes`'s (91.4 ps
+  of skew over all registers at SS against 62.0, port skew 39.7 ps against
+  31.3, 4,999 hold buffers against 4,491), since it was sized with the
+  measured clock wire RC instead of M5's.
+* Hold buffers: 4,999 in run `closure`, of which 3,790 are on functional
+  paths, 1,186 on scan-in pins and 23 at RAM inputs.
 * High-fan-out nets reach placement as chains of buffers: timing-driven
-  global placement builds them, not the repair step after it. A repair hook
-  that rebuilds nets of over 150 loads and three or more levels as trees
-  under a fan-out limit of 40 was tried on run `two_lanes`' placement and is
-  not in the flow yet; `flow/place/resize.mk` still states the earlier
-  reading.
+  global placement builds them, not the repair step after it. The repair
+  hook `flow/hooks/resize.tcl` now rebuilds nets of over 150 loads and three
+  or more levels as trees under a fan-out limit of 40 (run `trees`, on run
+  `two_lanes`' placement). Run `closure` was placed before it, and no run on
+  the frozen RTL has used it yet.
 * Global placement's routability mode is off: its congestion estimate stays
   far above its target while the router finds no overflow. The cause is
   inferred (fixed obstacles at the macros and the M7 strips), not confirmed.
@@ -94,10 +92,13 @@ In the order that closure should take them:
 * The duplicates tool lists small repeated blocks in the scan and check
   scripts (the nearest-neighbour walk of the stitch and the re-order among
   them, and the set-up of the floorplan and abstract checks).
-* Hand-off views from the final database with their port-timing and pin
-  checks, the integration notes, and release 1.0.
-* CI takes about 30 minutes against an aim of 20; global placement, with
-  the new estimates 18.5 minutes on the routing machine, is most of it.
+* `make views` on run `closure`'s ECO database (the views and their checks
+  ran on run `two_lanes`' database), the integration notes, and release
+  1.0.
+* CI takes about 30 minutes against an aim of 20: a clean checkout of commit
+  919d1b6 passed `.ci/run` in 36 minutes (2,172 s) with `NUM_CORES=4`,
+  beside detailed routing on ten threads. Global placement, 18.5 minutes with
+  the new estimates, is most of it.
 
 ## Running
 
@@ -113,10 +114,11 @@ on the placed database, and the floorplan check
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
 fail. The bench checks run on `NUM_CORES` less one beside synthesis and
-the floorplan, which need one. On a clean checkout of commit 8000eca with an empty HOME,
-`.ci/run` passed in 29 minutes (1,734 s) with `NUM_CORES=4`, beside a
-detailed routing run on ten threads; the later commits change documents and
-run records only. Other targets:
+the floorplan, which need one. On a clean checkout of commit 919d1b6 with an empty HOME,
+`.ci/run` passed in 36 minutes (2,172 s) with `NUM_CORES=4`, beside a
+detailed routing run on ten threads. The later commits (the ECO stage, the
+placement repair hook, the fan-out report and run records) were not
+rehearsed on a clean checkout. Other targets:
 
 | target | what it builds |
 |---|---|
