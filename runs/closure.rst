@@ -273,6 +273,15 @@ items, with setup +20.6 ps at SS and hold +11.5 ps at FF.
    PASS  slack        36 of 36 items passed, 431 s
    figures: period_ns=0.889 setup_slack_ns=0.020641 hold_slack_ns=0.011478
 
+A second full run with the empty list (``--record``, which renewed
+``runs/signoff.csv``) then signed the block off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 266 s
+   PASS  clocks       16 of 16 items passed, 934 s
+   SIGNOFF PASS agraffe_g2d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 .. table:: Sign-off, run ``closure`` against run ``two_lanes``
 
    ===================================  ================================  ================================
@@ -312,5 +321,3 @@ What failed or went unchecked
 * The ECO's own "after" line and sign-off agree (+20.6 ps), but the flow's
   final report of the ECO variant reads +5.95 ps with the flow's
   constraints; the difference was not traced.
-* A second full sign-off run with the empty pending list was started after
-  this record; its verdict is in the README if it finished in the session.

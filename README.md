@@ -14,17 +14,17 @@ SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 The picture is the routed block of run `closure` after its ECO, drawn by
 the flow's final report.
 
-**Sign-off state.** Run `closure` (RTL frozen at commit 35759a9, flow of
-commit ae8dc01) went through the whole flow, the post-route ECO and the
-full sign-off run. That run passed 27 checks and failed slack on one item
-only: the pending row for setup at SS left by run `two_lanes`, under which
-nothing fails any more. The row is removed, so `signoff/pending` is empty,
-and slack run again with the empty list passed (setup +20.6 ps at SS, hold
-+11.5 ps at FF). A single full run with the empty list, which is what
-SIGNOFF PASS needs, had not finished when these figures were written. The
+**The block is signed off: SIGNOFF PASS at level agraffe_g2d, 28 checks
+passed, with an empty pending list.** Run `closure` (RTL frozen at commit
+35759a9, flow of commit ae8dc01) went through the whole flow, the
+post-route ECO and the full sign-off run. A first full run passed 27 checks
+and failed slack only on the stale pending row of run `two_lanes`, under
+which nothing failed any more; with that row removed, the second full run
+(`signoff run signoff/agraffe_g2d.toml --record`) read SIGNOFF PASS. The
 outline is the one fixed at the RTL freeze: a die of 168.480 x 202.230 um
 (34071.7104 um2 as sign-off reports it), which the floorplan script sets as
-given.
+given. Release 1.0 (a clean-checkout rebuild and `signoff run --release`)
+has not been made.
 
 ## Targets
 
@@ -64,8 +64,6 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 In the order that closure should take them:
 
-* SIGNOFF PASS from one full run with the empty pending list (see the state
-  above).
 * The global-route estimate was 21.7 ps above extraction at run
   `closure`'s worst endpoint, more than the 14 ps setup margin that
   `flow/rc.tcl` was measured to need on run `two_lanes`; the ECO's
