@@ -18,13 +18,34 @@ SHELL := bash
 # so our list goes on the command line of every stage.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
+# The repair hook after global placement (flow/hooks/resize.tcl) is off
+# unless TREES=1: no routed run has used it yet.
+TREES ?= 0
+TREES_HOOK := $(if $(filter 1,$(TREES)),flow/hooks/resize.tcl)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	LANES=$(LANES) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' \
+	$(if $(TREES_HOOK),PRE_RESIZE_TCL=$(CURDIR)/$(TREES_HOOK))
+
+# Threads of each flow stage
+# Placement, the resizer and the router give the same result again only at
+# the same thread count, so each stage has its own, whatever NUM_CORES says
+# (which serves the checks, the bench and sign-off). These are the counts of
+# run closure.
+THREADS_synth := 4
+THREADS_floorplan := 4
+THREADS_globalplace := 8
+THREADS_place := 8
+THREADS_cts := 8
+THREADS_globalroute := 8
+THREADS_route := 10
+THREADS_finish := 12
+THREADS_eco := 12
 
 .PHONY: all synth floorplan globalplace place cts globalroute route finish gds eco eco-gds
 all: finish
@@ -48,14 +69,15 @@ INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard fl
 	$(sort $(wildcard flow/synth/*)) flow/scan/scan_swap.tcl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/place/settings.mk flow/rc.tcl flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
-	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl
-INPUTS_place := flow/place/resize.mk flow/hooks/resize.tcl
-INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl
+	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl flow/scan/walk.tcl
+INPUTS_place := flow/place/resize.mk $(TREES_HOOK)
+INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl flow/scan/walk.tcl
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
 INPUTS_eco := flow/eco/eco.tcl flow/eco/extract.tcl
 
 SETTINGS_synth := LANES=$(LANES) DONT_USE=$(DONT_USE)
+SETTINGS_place := $(if $(TREES_HOOK),TREES=1)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/globalplace.hash: $(STAMPS)/floorplan.hash
@@ -77,38 +99,38 @@ FORCE:
 # Stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 	rm -f $@
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) NUM_CORES=$(THREADS_synth) do-yosys-canonicalize do-yosys do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
 	rm -f $@
-	$(ORFS) do-floorplan
+	$(ORFS) NUM_CORES=$(THREADS_floorplan) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/globalplace.hash | $(RESULTS)/2_floorplan.odb
 	rm -f $@
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) NUM_CORES=$(THREADS_globalplace) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/3_3_place_gp.odb
 	rm -f $@
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) NUM_CORES=$(THREADS_place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash | $(RESULTS)/3_place.odb
 	rm -f $@
-	$(ORFS) do-cts
+	$(ORFS) NUM_CORES=$(THREADS_cts) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash | $(RESULTS)/4_cts.odb
 	rm -f $@
-	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(THREADS_globalroute) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	rm -f $@
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(THREADS_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.hash | $(RESULTS)/5_route.odb
 	rm -f $@
-	$(ORFS) do-finish
+	$(ORFS) NUM_CORES=$(THREADS_finish) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(ORFS) do-gds
+	$(ORFS) NUM_CORES=$(THREADS_finish) do-gds
 
 # Post-route ECO
 # make eco always runs the stage, by default on the variant's 6_final.odb. It
@@ -119,7 +141,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 ECO_VARIANT ?= $(VARIANT)_eco
 ECO_INPUT ?= $(RESULTS)/6_final.odb
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/agraffe_g2d/$(ECO_VARIANT)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(THREADS_eco)
 
 eco: $(STAMPS)/eco.hash $(ECO_INPUT)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
@@ -311,7 +333,8 @@ $(VIEWS)/agraffe_g2d.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/agraffe_g2d.lef: $(VIEW_DATABASE) flow/views/abstract.tcl flow/views/check_abstract.tcl flow/views/load.tcl
+$(VIEWS)/agraffe_g2d.lef: $(VIEW_DATABASE) flow/views/abstract.tcl flow/views/check_abstract.tcl scripts/check_setup.tcl \
+		flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl RUN_LOG_NAME_STEM=abstract
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract \
 		|| { rm -f $@; false; }

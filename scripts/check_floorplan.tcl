@@ -7,16 +7,7 @@ set aspect_tolerance 0.005
 set top_signal_layer M7
 set slvt_limit 25.0
 
-set failures 0
-proc verdict {item ok message} {
-  upvar #0 failures failures
-  if {$ok} {
-    puts "PASS $item: $message"
-  } else {
-    puts "FAIL $item: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_setup.tcl]
 
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
@@ -30,18 +21,8 @@ if {[info exists ::env(RESULTS_DIR)]} {
     }
   }
 }
-foreach name {FLOORPLAN_DB FLOORPLAN_SYNTH_DB} {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    puts "FAIL setup: $name must name a readable database"
-    puts "Floorplan check: FAIL"
-    exit 1
-  }
-}
-read_db $::env(FLOORPLAN_DB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+require_files {FLOORPLAN_DB FLOORPLAN_SYNTH_DB} "Floorplan check"
+read_block $::env(FLOORPLAN_DB)
 set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]

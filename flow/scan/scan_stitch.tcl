@@ -1,9 +1,9 @@
 # Stitches the scan flops into eight chains by placement
 
-# We stitch after global placement rather than at synthesis, so that the
-# order follows the placed flops and no re-order step is needed. Chains 0 to 6
-# take the clk flops and chain 7 the cfg_clk flops, so no chain needs a
-# lockup latch.
+# Stitching follows global placement rather than synthesis, so that the first
+# order follows the placed flops. After the clock tree, scan_reorder.tcl walks
+# each chain again by clock leaf. Chains 0 to 6 take the clk flops and chain 7
+# the cfg_clk flops, so no chain needs a lockup latch.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -95,29 +95,7 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list $inst $x $y [[$clock_pin getNet] getName]]
 }
 
-# Nearest-neighbour walk through a group of flops from a given point
-proc walk {entries x y} {
-  set order {}
-  while {[llength $entries]} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach entry $entries {
-      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set entry [lindex $entries $best]
-    set entries [lreplace $entries $best $best]
-    lappend order [lindex $entry 0]
-    set x [lindex $entry 1]
-    set y [lindex $entry 2]
-  }
-  return $order
-}
+source [file join [file dirname [info script]] walk.tcl]
 
 # Strips by scan_in pin order
 # Each domain is cut into strips of equal flop count, west to east. Within a
@@ -169,7 +147,7 @@ foreach {domain indices} {clk {0 1 2 3 4 5 6} cfg_clk {7}} {
     lassign [lindex $ranked $strip] index x y
     set order {}
     foreach group [concat [lsort -integer -decreasing -index 1 $down] [lsort -integer -increasing -index 1 $up]] {
-      set part [walk [dict get $groups [lindex $group 0]] $x $y]
+      set part [nearest_walk [dict get $groups [lindex $group 0]] $x $y]
       set order [concat $order $part]
       lassign [centre [lindex $part end]] x y
     }

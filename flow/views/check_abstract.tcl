@@ -4,29 +4,10 @@ set reserved_layer M7
 set supply_layer M9
 set strip_count 3
 
-set failures 0
-proc verdict {item ok message} {
-  upvar #0 failures failures
-  if {$ok} {
-    puts "PASS $item: $message"
-  } else {
-    puts "FAIL $item: $message"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] .. .. scripts check_setup.tcl]
 
-foreach name {VIEW_DB VIEW_FILE} {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    puts "FAIL setup: $name must name a readable file"
-    puts "Abstract check: FAIL"
-    exit 1
-  }
-}
-read_db $::env(VIEW_DB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+require_files {VIEW_DB VIEW_FILE} "Abstract check"
+read_block $::env(VIEW_DB)
 set width [$die dx]
 set height [$die dy]
 read_lef -library $::env(VIEW_FILE)
