@@ -303,6 +303,7 @@ VIEWS := $(BUILD)/views
 VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
+VIEW_REPORTS := $(VIEWS)/port_timing_ss.tsv $(VIEWS)/port_timing_ff.tsv
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECK = $(ORFS) run LOG_DIR=$(abspath $(VIEW_LOGS)) VIEW_DB=$(abspath $(VIEW_DATABASE))
 VIEW_RUN = $(VIEW_CHECK) VIEW_FILE=$(abspath $@)
@@ -311,7 +312,7 @@ VIEW_PINS = klayout -zz -r flow/views/check_pins.py -rd gds=$(VIEWS)/agraffe_g2d
 VIEW_BAD := $(VIEWS)/bad
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_REPORTS)
 	$(VIEW_PINS) -rd lef=$(VIEWS)/agraffe_g2d.lef | tee $(VIEW_LOGS)/check_pins.log
 	@mkdir -p $(VIEW_BAD)
 	rm -f $(VIEW_LOGS)/*_bad.log
@@ -355,6 +356,14 @@ $(VIEWS)/agraffe_g2d_%.lib: $(VIEW_DATABASE) $(VIEWS)/agraffe_g2d_%.spef flow/sd
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model_$* \
 		VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d_$*.spef VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc \
 		|| { rm -f $@; false; }
+
+# Worst setup and hold slack of each port group, timed as sign-off times it
+$(VIEWS)/port_timing_ss.tsv: VIEW_CORNER := slow
+$(VIEWS)/port_timing_ff.tsv: VIEW_CORNER := fast
+$(VIEWS)/port_timing_%.tsv: $(VIEW_DATABASE) $(VIEWS)/agraffe_g2d_%.spef flow/sdc/func.sdc flow/views/port_report.tcl \
+		flow/views/load.tcl
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/port_report.tcl RUN_LOG_NAME_STEM=port_report_$* \
+		VIEW_CORNER=$(VIEW_CORNER) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d_$*.spef VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc
 
 $(VIEWS)/agraffe_g2d.v: $(VIEW_DATABASE) flow/views/netlist.tcl flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/netlist.tcl RUN_LOG_NAME_STEM=netlist
