@@ -8,6 +8,10 @@ must provide around the block. The ports and registers are given in the
 interface document (Agraffe-G2D interface), and the layout of the block in
 the floorplan document (Agraffe-G2D floorplan).
 
+The figures come from run ``closure`` (RTL 35759a9): its views and port
+reports (``make views`` on the final database after the ECO), its full
+sign-off run and its ``make checks``. Each table names its source.
+
 Views
 -----
 
@@ -38,6 +42,8 @@ database that is handed off.
                                               func
    ``agraffe_g2d_func.sdc``   constraints     func                  ``write_sdc`` of the functional constraints
    ``agraffe_g2d_shift.sdc``  constraints     shift                 ``write_sdc`` of the shift constraints
+   ``port_timing_ss.tsv``     port report     SS, func              ``flow/views/port_report.tcl``
+   ``port_timing_ff.tsv``     port report     FF, func              the same at FF
    =========================  ==============  ====================  ==============================================
 
 The kit's extraction rules hold a single model, so there is no slow or fast
@@ -58,10 +64,11 @@ points matter at the top level.
   block's derates out (5% on cells and nets, 10% on the SRAMs), so the top
   level must derate the block's arcs as it derates its own cells, the setup
   and hold arcs of the inputs included.
-* The clock-to-output arc is the latest arrival at the pin. On the two_lanes
-  database an output can change up to 26.4 ps earlier at SS and 13.5 ps
-  earlier at FF, which the hold checks on paths from the block's outputs
-  must allow for.
+* The clock-to-output arc is the latest arrival at the pin. On run
+  closure's final database an output can change up to 26.1 ps earlier at SS
+  and 14.5 ps earlier at FF, which the hold checks on paths from the block's
+  outputs must allow for. The port report below gives the hold slack of the
+  outputs themselves.
 * The tables of ``write_timing_model`` missed the block's own clock-to-output
   arrival by up to 12.7 ps at SS, early or late depending on what the session
   had timed before. ``flow/views/timing_model.tcl`` moves each output table
@@ -77,6 +84,10 @@ They source no file and name no path, and they can be read with the netlist
 and SPEF to time the block alone. They keep our assumptions at the boundary:
 every input driven by a ``BUFx4_ASAP7_75t_L`` and 4 fF on every output
 (Agraffe-G2D specification, Ports and budgets).
+
+The port reports are not views but the block's own timing at its ports,
+with the full constraints of the functional mode, derates included, as
+sign-off times it. They give the figures of the port budgets below.
 
 Each view has a check, which runs in ``make views`` on the views and once
 more on a bad input that must fail.
@@ -106,8 +117,9 @@ more on a bad input that must fail.
                                  read, no path, no Tcl variable or command   sources the helper
    ============================  ==========================================  ==============================
 
-The timing models of the two_lanes database agree with the block to
-0.001 ps. The tolerance of 1 ps is far below the smallest figure the top
+On run closure's final database all 1,936 arcs of each model agree with
+the block to within 0.001 ps, at SS and at FF, and each bad input fails as
+the table says (``build/views/logs``). The tolerance of 1 ps is far below the smallest figure the top
 level budgets with (8 ps of hold uncertainty), while a wrong corner, SPEF
 or constraint file moves the arcs by tens of ps (the SS model checked at FF
 is off by up to 253 ps).
@@ -121,21 +133,29 @@ the ``min_clock_tree_path`` arcs of ``clk`` are estimates.
 Outline and pins
 ----------------
 
-The size of the block is the ``SIZE`` of the abstract, and the die is a
+The block is 168.480 x 202.230 um, the ``SIZE`` of the abstract, a
 rectangle 1.2 times as tall as it is wide (Agraffe-G2D floorplan, Outline).
-Each group of ports is spread evenly over its part of an edge, with the bits
-of a bus in order, and every pin is on a track of its layer.
+Each group of ports is spread evenly over its part of an edge, with the
+bits of a bus in order, and every pin is on a track of its layer.
 
-.. table:: Pin sides
+.. figure:: ../runs/pictures/abstract_closure.png
+   :width: 360
 
-   =====  =====  ============================================================
-   edge   layer  ports, west and east edge from south to north
-   =====  =====  ============================================================
-   west   M4     ``dst_``, ``dsth_``, ``srch_``, ``src_``
-   east   M4     ``out_``, ``outh_``
-   north  M5     register port and ``cfg_clk`` over the west 45%, ``rst_n``
-                 and ``clk`` at the middle, scan over the east 45%
-   =====  =====  ============================================================
+   The abstract of run closure. M7 is obstructed (hatched) except over the
+   three reserved strips, the M9 straps (orange) are the supply pins, and
+   the signal pins lie on the west and east edges (M4, red) and on the north
+   edge (M5, blue).
+
+.. table:: Pin sides (abstract check, run closure)
+
+   =====  =====  ====  ============================================================
+   edge   layer  pins  ports, west and east edge from south to north
+   =====  =====  ====  ============================================================
+   west   M4     332   ``dst_``, ``dsth_``, ``srch_``, ``src_``
+   east   M4     166   ``out_``, ``outh_``
+   north  M5     102   register port and ``cfg_clk`` over the west 45%, ``rst_n``
+                       and ``clk`` at the middle, scan over the east 45%
+   =====  =====  ====  ============================================================
 
 No pin is on the south edge.
 
@@ -145,33 +165,52 @@ Routing over the block
 Our signals route on M2 to M7, and M8 and M9 carry only the supply grid. A
 third of the M7 tracks over the block belong to the top level's display
 bus. They form three vertical strips over the full height of the block, one
-centred on each macro column (A, B and C, from west to east). Each strip is
-at least a ninth of the die width and the three hold at least a third of the
-M7 tracks. The floorplan document derives their width (Agraffe-G2D
-floorplan, M7 reservation). Inside the block no wire, supply strap or via
-touches M7 in a strip.
+centred on each macro column (A, B and C, from west to east). The floorplan
+document derives their width (Agraffe-G2D floorplan, M7 reservation).
+Inside the block no wire, supply strap or via touches M7 in a strip.
 
-The abstract shows this as follows:
+.. table:: M7 strips (abstract check and make checks, run closure)
+
+   =====  =====================  ======  ====================
+   strip  open in the abstract   tracks  over
+   =====  =====================  ======  ====================
+   A      19.264 to 37.984 um    293     SRAM column A
+   B      85.952 to 104.672 um   293     SRAM column B
+   C      127.808 to 146.528 um  293     SRAM column C
+   =====  =====================  ======  ====================
+
+The three strips hold 879 of the 2,633 M7 tracks over the block (33.4%).
+The abstract shows the routing layers as follows:
 
 * M1 to M6 and M8 are obstructed over the whole block.
-* M7 is obstructed everywhere except the three strips. The gaps in the M7
-  obstruction are the strips, and their edges are the outer edges of the
-  outermost reserved wires, so the top level's wires on those tracks and
-  ours on the next track both keep their spacing.
+* M7 is obstructed everywhere except the three strips. The edges of each
+  gap are the outer edges of the outermost reserved wires, so the top
+  level's wires on those tracks and ours on the next track both keep their
+  spacing.
 * M9 holds the supply pins and nothing else.
 
-The strips are laid out on the block's M7 track grid (pitch 0.064 um). The
-block must therefore be placed so that this grid falls on the top level's M7
+The strips are laid out on the block's M7 track grid (pitch 0.064 um), so
+the block must be placed where this grid falls on the top level's M7
 tracks.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on the grid's vertical M9 straps, 1.6 um wide
-and 10.8 um apart for each net, over the core height. There is no ring, and
-the top level connects its grid to the straps from above. The static drop
-inside the block is budgeted at 3% of the supply on each rail (Agraffe-G2D
-floorplan, Power grid), and a drop in the top level adds to it.
+``VDD`` and ``VSS`` are pins on the grid's vertical M9 straps: 15 for
+``VDD`` and 16 for ``VSS``, each 1.6 um wide over the core height, with a
+pair every 10.8 um. Horizontal M8 straps of the same width and pitch join
+them to the grid below and are covered by the M8 obstruction. There is no
+ring. The top level connects to the M9 pins from above, or continues its
+own M9 straps onto them at the north and south edges on the same pitch.
+
+The static drop inside the block is budgeted at 3% of the supply on each
+rail (Agraffe-G2D floorplan, Power grid). Sign-off read 0.70% (4.4 mV) at
+72.3 mW, the workload's power at SS with the SRAMs at the powers that the
+limits state, with every M9 strap held at the supply along its full length.
+That leaves 2.3% of the supply (14.5 mV at the SS supply of 0.63 V) for the
+top level's grid up to the M9 pins. The drop with the top level's actual
+feed points has not been analysed, and a sparse feed adds to the block's
+share.
 
 Clocks
 ------
@@ -187,22 +226,93 @@ Clocks
 
 The two clocks are asynchronous to each other, and every crossing between
 them is synchronized inside the block. Each clock drives its own tree. The
-insertion delay of each tree is in the timing models, as the clock tree path
-arcs of the clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``),
-and the arcs of the data ports count from the clock pins. The top level
-should read the latency from the model of each corner rather than from a
-figure here.
+port budgets count from the mean clock arrival at the registers behind the
+ports, so that latency is what the top level must balance its own clock to
+at the registers that talk to the block.
 
-Inputs that the block does not read have no arcs. These are ``tlast`` of
-the four input streams, since the unpackers find the end of a tile from its
-headers, ``reg_addr[1:0]``, and ``reg_wdata[31:29]``, where no register has
-a field (Agraffe-G2D interface, Registers).
+.. table:: Clock latency at the port registers (sign-off clocks, run closure)
+
+   ===========  ======  ======  ======  ==========================
+   clock        SS      TT      FF      spread at SS (limit)
+   ===========  ======  ======  ======  ==========================
+   ``clk``      372 ps  276 ps  221 ps  39.7 ps (44.45 ps)
+   ``cfg_clk``  159 ps  117 ps   94 ps  13.3 ps (200 ps)
+   ===========  ======  ======  ======  ==========================
+
+The timing models carry the insertion delay over all registers as the
+clock tree path arcs of the clock pins, and the data arcs count from the
+clock pins. On run closure these arcs span 203 to 416 ps for ``clk`` at SS
+(128 to 255 ps at FF), where the earliest pin is an SRAM clock pin, and 127
+to 163 ps for ``cfg_clk`` at SS (79 to 100 ps at FF). The earliest ``clk``
+arcs rest on the SRAMs' typical view and are estimates.
+
+Port budgets
+------------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees
+4 fF (Agraffe-G2D specification, Ports and budgets). An input budget is the
+latest arrival at the pin after the clock edge at the port registers that
+the block accepts, and the earliest is the edge itself. An output budget is
+the part of the period that the top level may use after the pin, and the
+top level's hold requirement on an output is zero. The slack is the margin
+beyond each budget, with 5% on-chip variation and the clock uncertainty
+(27 ps for setup, 8 ps for hold) included.
+
+.. table:: Port budgets and margins in func (port reports, run closure)
+
+   ===========================  ========  ==========  ==========  ==========  ==========
+   ports                        budget    input       input       output      output
+                                          setup, SS   hold, FF    setup, SS   hold, FF
+   ===========================  ========  ==========  ==========  ==========  ==========
+   ``src_*``, ``dst_*``         400 ps    60.9 ps     24.2 ps     253.8 ps    44.1 ps
+   ``srch_*``, ``dsth_*``       360 ps    127.5 ps    18.6 ps     357.1 ps    43.8 ps
+   ``out_*``, ``outh_*``        445 ps    45.1 ps     28.7 ps     200.2 ps    24.1 ps
+   ``reg_*``                    2.0 ns    1294.8 ps   23.2 ps     1834.8 ps   29.7 ps
+   ``scan_in*``, ``scan_out*``  356 ps,   253.0 ps    14.8 ps     155.8 ps    31.8 ps
+                                1.6 ns
+   ``rst_n``, ``cfg_rst_n``     889 ps    800.0 ps    none        none        none
+   ===========================  ========  ==========  ==========  ==========  ==========
+
+A stream's budget holds in both directions, so the input column of
+``out_*`` is ``out_tready`` and ``outh_tready``, and the output column of
+``src_*`` is ``src_tready`` and ``dst_tready``. The scan ports are timed in
+func at 40% of the clock period (356 ps for ``clk``, 1.6 ns for
+``scan_in[7]`` and ``scan_out[7]`` on ``cfg_clk``), and shift has its own
+constraints. The two resets are bounded at one ``clk`` period into their
+synchronizers, with no hold check.
+
+Hold at the top level
+---------------------
+
+With its inputs arriving exactly at the clock edge at the port registers,
+the block still has 18.6 ps of hold at FF on every functional input and
+14.8 ps on ``scan_in``, and its outputs change no earlier than 24.1 ps
+after the edge, uncertainty and variation included. Inside the block the
+worst hold slack is 11.5 ps at FF (sign-off, run closure). A top level that
+times the block flat should expect hold inside it to read a few ps worse
+than the block alone, since the top level's own variation and parasitics
+come on top, and the block's margin was kept for that. The timing models
+carry no derates, so the top level must apply its own to the block's
+arcs.
 
 Reset
 -----
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the register port. Both
-are active low and asynchronous, and they are synchronized inside the block.
+are active low and asynchronous. Each goes to two synchronizers of two
+flops, one in each clock domain, as the table shows.
+
+.. table:: Reset synchronizers
+
+   ===========================  =============  ===============
+   instance                     reset          clock
+   ===========================  =============  ===============
+   ``u_clk_reset_sync``         ``rst_n``      ``clk``
+   ``u_clk_reset_cfg_sync``     ``rst_n``      ``cfg_clk``
+   ``u_cfg_reset_sync``         ``cfg_rst_n``  ``cfg_clk``
+   ``u_cfg_reset_clk_sync``     ``cfg_rst_n``  ``clk``
+   ===========================  =============  ===============
+
 Each reset pin must be held low for at least four ``cfg_clk`` periods
 (16 ns), with both clocks running (Agraffe-G2D interface, Ports). The
 constraints bound each reset input at one ``clk`` period and check no hold
@@ -213,9 +323,12 @@ and no hold arc. The effect of one reset alone is given in the specification
 Scan
 ----
 
-Every flop is a scan flop, in eight chains: chains 0 to 6 on ``clk`` and
-chain 7 on ``cfg_clk`` (Agraffe-G2D specification, Scan). Chain ``n`` runs
-from ``scan_in[n]`` to ``scan_out[n]``.
+Every flop is a scan flop, in eight chains: chains 0 to 6 on ``clk`` with
+1,417 flops each and chain 7 on ``cfg_clk`` with 370 (floorplan check, run
+closure). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan
+flops have only an inverted output, which feeds the next flop's scan input,
+so the data is inverted at every flop of a chain and the test patterns must
+allow for it.
 
 .. table:: Test ports
 
@@ -235,13 +348,13 @@ from ``scan_in[n]`` to ``scan_out[n]``.
    ==========================  ==========================  ==================================
 
 In shift both clocks run at 100 MHz, and every port gets 40% of the period
-outside the block (``agraffe_g2d_shift.sdc``). The timing models are
-written in the functional mode, with ``scan_mode`` and ``scan_en`` held low,
-so these two pins have no arcs and the top level must hold both low in
-functional operation. The models still carry setup and hold arcs on
-``scan_in``, since the scan flops check their scan inputs whatever
-``scan_en`` is, but they are functional figures. Shift is timed against the
-shift constraints.
+outside the block (``agraffe_g2d_shift.sdc``). Sign-off read a setup slack
+of 5.31 ns at SS and a hold slack of 11.5 ps at FF in shift (run closure).
+The timing models are written in the functional mode, with ``scan_mode``
+and ``scan_en`` held low, so these two pins have no arcs and the top level
+must hold both low in functional operation. The models still carry setup
+and hold arcs on ``scan_in``, since the scan flops check their scan inputs
+whatever ``scan_en`` is, but they are functional figures.
 
 Estimates
 ---------
@@ -249,9 +362,9 @@ Estimates
 The SRAMs have only a typical timing view, which the constraints derate by
 10% either way, so the block's internal timing through them is an estimate
 (Agraffe-G2D specification, Clocking). No path runs between a port and an
-SRAM, so the data arcs of the timing models do not rest on that view. The
-SPEF comes from the kit's one extraction model, which has no slow or fast
-interconnect corner, so both timing models see the same wire parasitics.
-Views written from a database without detailed routing estimate their wires
-from the placement, and the timing model's log says so. The abstract carries
-no antenna data.
+SRAM, so the data arcs of the timing models and the port reports do not
+rest on that view. The SPEF comes from the kit's one extraction model, which
+has no slow or fast interconnect corner, so both timing models see the same
+wire parasitics. Views written from a database without detailed routing
+estimate their wires from the placement, and the timing model's log says
+so. The abstract carries no antenna data, and the kit has no antenna rules.
