@@ -189,8 +189,33 @@ slew on that path cost the next gate 175 ps:
 
 So the estimate at global routing was still 21.7 ps above extraction at the
 worst endpoint, against the 13.4 ps that ``flow/rc.tcl`` left on run
-``two_lanes``' 200 worst endpoints. The correlation of this run's own
-databases has not been measured yet.
+``two_lanes``' 200 worst endpoints.
+
+``make correlation`` on this run's global-route database, with the routed
+database's SPEF, found the gap on the 20 worst endpoints at -5.6 to
+-39.5 ps (median -25.8 ps). Sixteen of them are write data of
+``u_dst_buf[1]`` (-5.6 to -39.5 ps, 13 of them beyond -23 ps), and the four
+register endpoints lie at -9.6 to -14.4 ps, as on run ``two_lanes``. A path report of both sides
+puts the SRAM gap in its clock. The SRAM's clock pin is reached 41.5 ps
+earlier after extraction than estimated (239.3 against 280.8 ps), while
+the data arrives at nearly the same time (1,063.7 against 1,067.2 ps). At
+a register endpoint the clock arrives 46 ps earlier on the capture side
+and about as much on the launch side, so most of it cancels.
+
+.. code-block:: text
+
+   endpoint                            slack est  slack ext   data est  data ext   clock est  clock ext
+   u_dst_buf[1].u_macro/wd_in[25]          35.07      -4.48    1067.16   1063.69      280.79     239.33
+   u_dst_buf[1].u_macro/wd_in[16]          23.47      -7.74    1078.76   1066.95      280.79     239.33
+   u_lane[1].h_pixel_q[22]$_DFF_P_/D       18.03       5.95    1223.52   1185.08      367.77     321.92
+   u_encode.record_values[4]$_DFF_P_/D     20.15       6.30    1229.98   1202.19      387.74     349.82
+
+The clock wire RC of ``flow/rc.tcl`` was measured on run ``two_lanes``' tree,
+which was built against M5, and it overstates the delay of this run's tree
+by 12 to 15%. Paths that launch at a register and end at an SRAM, whose
+clock pin hangs on a leaf of the register tree after it is built, see the
+capture side of that error alone. The clock RC was not measured again on
+this tree.
 
 ECO
 ---
@@ -315,7 +340,8 @@ What failed or went unchecked
 
 * The gap between the global-route estimate and extraction was 21.7 ps at
   the worst endpoint of this run, more than the 14 ps margin; the ECO
-  closed it. The correlation of this run's own databases was not measured.
+  closed it. Its own correlation (measured after the run) puts up to 41.5 ps
+  of the gap at the SRAM write data in the estimated clock delay.
 * The clock tree is worse than run ``two_lanes``'s (skew, port skew, 508
   more hold buffers) after the builder was given the measured clock RC.
 * The ECO's own "after" line and sign-off agree (+20.6 ps), but the flow's
