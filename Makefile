@@ -226,6 +226,20 @@ checks:
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck
 
+# Routability estimate of global placement by floorplan region
+# The estimate comes from OpenROAD's heat map, which is only filled under the
+# GUI, so OpenROAD runs it offscreen. RUDY_DROP may name strips, adjustment
+# and nets, which are then left out of the estimate.
+RUDY_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
+RUDY_WORK ?= $(BUILD)/rudy/$(VARIANT)
+
+.PHONY: rudy-map
+rudy-map:
+	@mkdir -p $(RUDY_WORK)
+	RUDY_DB=$(abspath $(RUDY_DATABASE)) RUDY_OUT=$(abspath $(RUDY_WORK)) RUDY_DROP='$(RUDY_DROP)' QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit -threads $(NUM_CORES) scripts/rudy_map.tcl | tee $(RUDY_WORK)/rudy_map.log
+	python3 scripts/rudy_map.py $(RUDY_WORK) $(RUDY_WORK)/rudy_map.png | tee $(RUDY_WORK)/rudy_map.txt
+
 # Global-route estimate against extraction
 # The routed database's SPEF serves the global-route database, whose signal
 # nets are the same. The RC file is the flow's unless CORRELATION_RC names
