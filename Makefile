@@ -241,11 +241,13 @@ rudy-map:
 	python3 scripts/rudy_map.py $(RUDY_WORK) $(RUDY_WORK)/rudy_map.png | tee $(RUDY_WORK)/rudy_map.txt
 
 # Global-route estimate against extraction
-# The routed database's SPEF serves the global-route database, whose signal
-# nets are the same. The RC file is the flow's unless CORRELATION_RC names
-# another.
+# The SPEF of the views serves the global-route database, whose signal nets
+# are the same as long as the ECO only swaps cells. The flow's own
+# 6_final.spef does not, since the final report extracts with the scaled cut
+# resistances of flow/rc.tcl. The RC file is the flow's unless CORRELATION_RC
+# names another.
 CORRELATION_DB ?= $(RESULTS)/5_1_grt.odb
-CORRELATION_SPEF ?= $(RESULTS)/6_final.spef
+CORRELATION_SPEF ?= $(VIEWS)/agraffe_g2d_ss.spef
 
 .PHONY: correlation
 correlation:

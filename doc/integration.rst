@@ -46,6 +46,13 @@ database that is handed off.
    ``port_timing_ff.tsv``     port report     FF, func              the same at FF
    =========================  ==============  ====================  ==============================================
 
+The flow's parasitic estimate scales the resistance of each cut layer
+(``flow/rc.tcl``), and the database keeps the scaled values, which the
+extractor would read too. ``flow/views/parasitics.tcl`` therefore sets the
+platform's cut resistances again before it extracts. On run closure the
+SPEF view then gives each of the 64,308 routed nets the resistance of
+sign-off's own extraction, where the scaled values had given 44% more.
+
 The kit's extraction rules hold a single model, so there is no slow or fast
 interconnect corner, and the two SPEF files come from one extraction and are
 the same. ``flow/views/parasitics.tcl`` stops if the rules ever hold more
@@ -65,8 +72,8 @@ points matter at the top level.
   level must derate the block's arcs as it derates its own cells, the setup
   and hold arcs of the inputs included.
 * The clock-to-output arc is the latest arrival at the pin. On run
-  closure's final database an output can change up to 26.1 ps earlier at SS
-  and 14.5 ps earlier at FF, which the hold checks on paths from the block's
+  closure's final database an output can change up to 25.1 ps earlier at SS
+  and 13.5 ps earlier at FF, which the hold checks on paths from the block's
   outputs must allow for. The port report below gives the hold slack of the
   outputs themselves.
 * The tables of ``write_timing_model`` missed the block's own clock-to-output
@@ -122,7 +129,7 @@ the block to within 0.001 ps, at SS and at FF, and each bad input fails as
 the table says (``build/views/logs``). The tolerance of 1 ps is far below the smallest figure the top
 level budgets with (8 ps of hold uncertainty), while a wrong corner, SPEF
 or constraint file moves the arcs by tens of ps (the SS model checked at FF
-is off by up to 253 ps).
+is off by up to 237 ps on run closure).
 
 The SRAMs have only a typical timing view. No path from a port or to a port
 starts or ends at an SRAM, so no data arc of the models rests on that view.
@@ -241,9 +248,9 @@ at the registers that talk to the block.
 
 The timing models carry the insertion delay over all registers as the
 clock tree path arcs of the clock pins, and the data arcs count from the
-clock pins. On run closure these arcs span 203 to 416 ps for ``clk`` at SS
-(128 to 255 ps at FF), where the earliest pin is an SRAM clock pin, and 127
-to 163 ps for ``cfg_clk`` at SS (79 to 100 ps at FF). The earliest ``clk``
+clock pins. On run closure these arcs span 199 to 409 ps for ``clk`` at SS
+(124 to 248 ps at FF), where the earliest pin is an SRAM clock pin, and 126
+to 160 ps for ``cfg_clk`` at SS (77 to 97 ps at FF). The earliest ``clk``
 arcs rest on the SRAMs' typical view and are estimates.
 
 Port budgets
@@ -264,13 +271,13 @@ beyond each budget, with 5% on-chip variation and the clock uncertainty
    ports                        budget    input       input       output      output
                                           setup, SS   hold, FF    setup, SS   hold, FF
    ===========================  ========  ==========  ==========  ==========  ==========
-   ``src_*``, ``dst_*``         400 ps    60.9 ps     24.2 ps     253.8 ps    44.1 ps
-   ``srch_*``, ``dsth_*``       360 ps    127.5 ps    18.6 ps     357.1 ps    43.8 ps
-   ``out_*``, ``outh_*``        445 ps    45.1 ps     28.7 ps     200.2 ps    24.1 ps
-   ``reg_*``                    2.0 ns    1294.8 ps   23.2 ps     1834.8 ps   29.7 ps
-   ``scan_in*``, ``scan_out*``  356 ps,   253.0 ps    14.8 ps     155.8 ps    31.8 ps
+   ``src_*``, ``dst_*``         400 ps    62.8 ps     25.2 ps     253.9 ps    48.3 ps
+   ``srch_*``, ``dsth_*``       360 ps    131.6 ps    16.1 ps     356.2 ps    47.4 ps
+   ``out_*``, ``outh_*``        445 ps    48.0 ps     22.8 ps     200.5 ps    26.0 ps
+   ``reg_*``                    2.0 ns    1300.8 ps   21.9 ps     1833.8 ps   31.9 ps
+   ``scan_in*``, ``scan_out*``  356 ps,   255.5 ps    15.6 ps     166.3 ps    34.9 ps
                                 1.6 ns
-   ``rst_n``, ``cfg_rst_n``     889 ps    800.0 ps    none        none        none
+   ``rst_n``, ``cfg_rst_n``     889 ps    800.7 ps    none        none        none
    ===========================  ========  ==========  ==========  ==========  ==========
 
 A stream's budget holds in both directions, so the input column of
@@ -285,8 +292,8 @@ Hold at the top level
 ---------------------
 
 With its inputs arriving exactly at the clock edge at the port registers,
-the block still has 18.6 ps of hold at FF on every functional input and
-14.8 ps on ``scan_in``, and its outputs change no earlier than 24.1 ps
+the block still has 16.1 ps of hold at FF on every functional input and
+15.6 ps on ``scan_in``, and its outputs change no earlier than 26.0 ps
 after the edge, uncertainty and variation included. Inside the block the
 worst hold slack is 11.5 ps at FF (sign-off, run closure). A top level that
 times the block flat should expect hold inside it to read a few ps worse

@@ -27,6 +27,15 @@ if {$models != 1} {
   error "views: [file tail $rules] holds $models extraction models, so each corner needs its own SPEF"
 }
 
+# Cut resistance
+# The flow's parasitic estimate scales the cut resistances (flow/rc.tcl), and
+# the database keeps the scaled values. The extractor reads them too, which
+# put 44% more resistance on a net than sign-off's extraction on run closure,
+# so the platform's values are set again first. The SS libraries only give
+# the command units for that.
+read_corner_libraries slow
+source [file join [view_setting PLATFORM_DIR] setRC.tcl]
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $output
