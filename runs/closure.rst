@@ -191,31 +191,37 @@ So the estimate at global routing was still 21.7 ps above extraction at the
 worst endpoint, against the 13.4 ps that ``flow/rc.tcl`` left on run
 ``two_lanes``' 200 worst endpoints.
 
-``make correlation`` on this run's global-route database, with the routed
-database's SPEF, found the gap on the 20 worst endpoints at -5.6 to
--39.5 ps (median -25.8 ps). Sixteen of them are write data of
-``u_dst_buf[1]`` (-5.6 to -39.5 ps, 13 of them beyond -23 ps), and the four
-register endpoints lie at -9.6 to -14.4 ps, as on run ``two_lanes``. A path report of both sides
-puts the SRAM gap in its clock. The SRAM's clock pin is reached 41.5 ps
-earlier after extraction than estimated (239.3 against 280.8 ps), while
-the data arrives at nearly the same time (1,063.7 against 1,067.2 ps). At
-a register endpoint the clock arrives 46 ps earlier on the capture side
-and about as much on the launch side, so most of it cancels.
+Correlation of this run, measured after it, changes that reading. ``make
+correlation`` on this run's global-route database with the routed
+database's ``6_final.spef`` first found -5.6 to -39.5 ps on the 20 worst
+endpoints, 16 of them write data of ``u_dst_buf[1]``. That SPEF is not what
+sign-off extracts. ORFS sources ``flow/rc.tcl`` when it loads a stage, its
+cut resistances (scaled for the estimate, up to 3.8 times the platform's)
+are kept in the database, and the final report's extraction reads them. Net
+for net, that SPEF has 44% more resistance (median) than sign-off's. With
+the platform's cut resistances set again before extraction, as sign-off
+sets them, the routed database before the ECO had +20.64 ps of setup at SS,
+and the estimate lies within -14.3 to +12.7 ps of extraction on the 20
+worst endpoints (median +7.6 ps):
 
 .. code-block:: text
 
-   endpoint                            slack est  slack ext   data est  data ext   clock est  clock ext
-   u_dst_buf[1].u_macro/wd_in[25]          35.07      -4.48    1067.16   1063.69      280.79     239.33
-   u_dst_buf[1].u_macro/wd_in[16]          23.47      -7.74    1078.76   1066.95      280.79     239.33
-   u_lane[1].h_pixel_q[22]$_DFF_P_/D       18.03       5.95    1223.52   1185.08      367.77     321.92
-   u_encode.record_values[4]$_DFF_P_/D     20.15       6.30    1229.98   1202.19      387.74     349.82
+   Setup slack at SS (ps), global_routing estimate with flow/rc.tcl
+   endpoint                                                          estimated  extracted difference
+   u_encode.record_values[4]$_DFF_P_/D                                   20.15      20.64       0.49
+   u_lane[1].d_product_q[47]$_DFF_P_/D                                   14.26      22.01       7.75
+   u_dst_buf[1].u_macro/wd_in[28]                                        19.92      22.81       2.88
+   u_dst_buf[1].u_macro/wd_in[74]                                        40.12      25.79     -14.33
+   Difference over 20 endpoints: worst -14.33, median 7.64, mean 4.45, best 12.66
+   Worst setup slack of the design: estimated 14.00, extracted 20.64
 
-The clock wire RC of ``flow/rc.tcl`` was measured on run ``two_lanes``' tree,
-which was built against M5, and it overstates the delay of this run's tree
-by 12 to 15%. Paths that launch at a register and end at an SRAM, whose
-clock pin hangs on a leaf of the register tree after it is built, see the
-capture side of that error alone. The clock RC was not measured again on
-this tree.
+So the -7.74 ps of the routed database, the ECO's "before" figures and its
+ten setup swaps all rest on the scaled extraction. The ECO's "after"
+figures do not, because the ECO session sets the platform's values before
+it writes its database, and they match sign-off. The views now set the
+platform's values before they extract (integration document,
+section Views). The flow's final report and the ECO's first
+extraction still read the scaled values.
 
 ECO
 ---
@@ -338,10 +344,10 @@ A second full run with the empty list (``--record``, which renewed
 What failed or went unchecked
 -----------------------------
 
-* The gap between the global-route estimate and extraction was 21.7 ps at
-  the worst endpoint of this run, more than the 14 ps margin; the ECO
-  closed it. Its own correlation (measured after the run) puts up to 41.5 ps
-  of the gap at the SRAM write data in the estimated clock delay.
+* The flow's final report and the ECO's first extraction read the cut
+  resistances that ``flow/rc.tcl`` scales for the estimate, so the routed
+  database read -7.74 ps where sign-off's extraction gives +20.64 ps
+  (measured after the run). The ECO's ten setup swaps were not needed.
 * The clock tree is worse than run ``two_lanes``'s (skew, port skew, 508
   more hold buffers) after the builder was given the measured clock RC.
 * The ECO's own "after" line and sign-off agree (+20.6 ps), but the flow's
