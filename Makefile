@@ -23,6 +23,15 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 TREES ?= 0
 TREES_HOOK := $(if $(filter 1,$(TREES)),flow/hooks/resize.tcl)
 
+# Wire model of the clock tree builder
+# Left empty, the builder sizes the tree with the measured clock RC of
+# flow/rc.tcl. A layer name (CLOCK_BUILDER_RC=M5) sizes it against that
+# layer's RC, and the measured RC is set again before the tree is timed.
+# The setting is part of the stage's hash, so every make of such a variant
+# from cts on must be given it.
+CLOCK_BUILDER_RC ?=
+CLOCK_BUILDER_HOOKS := $(if $(CLOCK_BUILDER_RC),flow/hooks/clock_builder_before.tcl flow/hooks/clock_builder_after.tcl)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
@@ -30,7 +39,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	LANES=$(LANES) \
 	DONT_USE_CELLS='$(DONT_USE)' \
-	$(if $(TREES_HOOK),PRE_RESIZE_TCL=$(CURDIR)/$(TREES_HOOK))
+	$(if $(TREES_HOOK),PRE_RESIZE_TCL=$(CURDIR)/$(TREES_HOOK)) \
+	$(if $(CLOCK_BUILDER_RC),CLOCK_BUILDER_RC=$(CLOCK_BUILDER_RC) PRE_CTS_TCL=$(CURDIR)/flow/hooks/clock_builder_before.tcl \
+		POST_CTS_TCL=$(CURDIR)/flow/hooks/clock_builder_after.tcl)
 
 # Threads of each flow stage
 # Placement, the resizer and the router give the same result again only at
@@ -71,13 +82,14 @@ INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/place/settings.mk flow/rc.tcl flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl flow/scan/walk.tcl
 INPUTS_place := flow/place/resize.mk $(TREES_HOOK)
-INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl flow/scan/walk.tcl
+INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl flow/scan/walk.tcl $(CLOCK_BUILDER_HOOKS)
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
 INPUTS_eco := flow/eco/eco.tcl flow/eco/extract.tcl
 
 SETTINGS_synth := LANES=$(LANES) DONT_USE=$(DONT_USE)
 SETTINGS_place := $(if $(TREES_HOOK),TREES=1)
+SETTINGS_cts := $(if $(CLOCK_BUILDER_RC),CLOCK_BUILDER_RC=$(CLOCK_BUILDER_RC))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/globalplace.hash: $(STAMPS)/floorplan.hash

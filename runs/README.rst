@@ -32,6 +32,7 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``closure``     routed     -0.008 / -0.03  -       0         0    63,919  18,672      ``closure.rst``
    ``closure``     ECO        +0.006 / 0      +0.011  0         0    63,919  18,672      ``closure.rst``
    ``closure``     sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``closure.rst``
+   ``m5tree``      global rt  +0.014 / 0      +0.015  0         -    -       -           ``m5_tree.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
