@@ -17,14 +17,23 @@ the flow's final report.
 **The block is signed off: SIGNOFF PASS at level agraffe_g2d, 28 checks
 passed, with an empty pending list.** Run `closure` (RTL frozen at commit
 35759a9, flow of commit ae8dc01) went through the whole flow, the
-post-route ECO and the full sign-off run. A first full run passed 27 checks
-and failed slack only on the stale pending row of run `two_lanes`, under
-which nothing failed any more; with that row removed, the second full run
-(`signoff run signoff/agraffe_g2d.toml --record`) read SIGNOFF PASS. The
-outline is the one fixed at the RTL freeze: a die of 168.480 x 202.230 um
-(34071.7104 um2 as sign-off reports it), which the floorplan script sets as
-given. Release 1.0 (a clean-checkout rebuild and `signoff run --release`)
-has not been made.
+post-route ECO and the full sign-off run, whose second pass, with the stale
+pending row of run `two_lanes` removed, read SIGNOFF PASS. The outline is
+the one fixed at the RTL freeze: a die of 168.480 x 202.230 um (34071.7104
+um2 as sign-off reports it), which the floorplan script sets as given.
+
+## Release 1.0
+
+Release 1.0 is being built: `make signoff` from a clean checkout of commit
+f2c4026 with an empty build folder. The flow of that commit is run
+`closure`'s, with each stage pinned to the thread count that `closure`
+used. Its databases from global placement through the clock tree came out
+the same as `closure`'s, byte for byte, and at global routing its route
+guides and segments are the same and its SDC differs only in the order of
+two derate lines. Detailed
+routing, the ECO, the checks, sign-off and `signoff run --release` had not
+finished when this was written; the release record in `runs/` will give
+their outcome.
 
 ## Targets
 
@@ -62,41 +71,57 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 ## What is open
 
-In the order that closure should take them:
+In the order that the next run should take them:
 
-* The global-route estimate was 21.7 ps above extraction at run
-  `closure`'s worst endpoint, more than the 14 ps setup margin that
-  `flow/rc.tcl` was measured to need on run `two_lanes`; the ECO's
-  threshold-voltage swaps closed it.
+* The flow's final report and the ECO's first extraction read the cut
+  resistances that `flow/rc.tcl` scales for the parasitic estimate, since
+  ORFS sources that file when it loads a stage and the database keeps the
+  values. Their SPEF has 44% more resistance per net than sign-off's. Run
+  `closure` therefore read -7.74 ps after routing where sign-off's
+  extraction gives +20.64 ps, and the ECO made ten setup swaps that were not
+  needed. `make checks` reads that SPEF for its clock reports. Sign-off, the
+  ECO's final figures and the views are not affected (the views set the
+  platform's values before they extract). The fix, the same two lines in
+  `flow/finish/final_report.tcl` and `flow/eco/extract.tcl`, changes the
+  finish and ECO stages and waits for the next run.
 * The clock tree of run `closure` is worse than run `two_lanes`'s (91.4 ps
   of skew over all registers at SS against 62.0, port skew 39.7 ps against
-  31.3, 4,999 hold buffers against 4,491), since it was sized with the
-  measured clock wire RC instead of M5's.
+  31.3, 4,999 hold buffers against 4,491). Sizing it against M5's wire
+  again (run `m5tree`, `CLOCK_BUILDER_RC=M5`, to global routing) did not
+  bring it back: skew 92.0 ps against 94.4 at global routing, port skew
+  43.8 ps against 38.9 (limit 44.45), 5,028 hold buffers against 4,999. The
+  late destination gates, which the balance after the tree does not move,
+  set the spread. Delaying late groups as well was not tried.
 * Hold buffers: 4,999 in run `closure`, of which 3,790 are on functional
   paths, 1,186 on scan-in pins and 23 at RAM inputs.
-* High-fan-out nets reach placement as chains of buffers: timing-driven
-  global placement builds them, not the repair step after it. The repair
-  hook `flow/hooks/resize.tcl` now rebuilds nets of over 150 loads and three
-  or more levels as trees under a fan-out limit of 40 (run `trees`, on run
-  `two_lanes`' placement). Run `closure` was placed before it, and no run on
-  the frozen RTL has used it yet.
-* Global placement's routability mode is off: its congestion estimate stays
-  far above its target while the router finds no overflow. The cause is
-  inferred (fixed obstacles at the macros and the M7 strips), not confirmed.
+* High-fan-out nets reach placement as chains of buffers, which
+  timing-driven global placement builds. The repair hook
+  `flow/hooks/resize.tcl` rebuilds them as trees (run `trees`), but it is
+  off unless `TREES=1`, since no routed run has used it.
+* Global placement's routability mode stays off. Its estimate (RUDY) counts
+  the SRAM obstructions, the M7 strips over them, the straps and the layer
+  adjustment as used tracks, 0.977 of the target with no net at all on run
+  `closure`'s placement, and stacks the SRAM nets at the pin edges, where
+  the router has room (`make rudy-map`, floorplan document, section Global
+  placement). A routability-mode placement of the same netlist ended at
+  1.16 against the target of 1.01; it was not routed.
 * The top third of channel 2 is thinly used.
-* The scan-stitch header comment still says that no re-order step follows;
-  it changes with the next edit of that stage, since the flow reruns global
-  placement for any change there.
-* The duplicates tool lists small repeated blocks in the scan and check
-  scripts (the nearest-neighbour walk of the stitch and the re-order among
-  them, and the set-up of the floorplan and abstract checks).
-* `make views` on run `closure`'s ECO database (the views and their checks
-  ran on run `two_lanes`' database), the integration notes, and release
-  1.0.
-* CI takes about 30 minutes against an aim of 20: a clean checkout of commit
-  919d1b6 passed `.ci/run` in 36 minutes (2,172 s) with `NUM_CORES=4`,
-  beside detailed routing on ten threads. Global placement, 18.5 minutes with
-  the new estimates, is most of it.
+* The static drop (0.70%) holds every M9 strap at the supply along its full
+  length. The drop with the top level's own feed points was not analysed.
+* Smaller repeated blocks stay in the scripts: the clock-source walk and
+  the removal of unloaded drivers in the scan stitch and re-order, which
+  differ in detail and are flow inputs of two stages, the chain walk of the
+  re-order and of the floorplan check, and the halo settings read by the
+  floorplan script and its check, which the check keeps apart on purpose
+  so that it does not reuse the code that it checks, and the six-line
+  verdict procedure of four checks.
+* CI took 34 minutes (2,058 s) on a clean checkout, against an aim of 20.
+  Global placement is 21 minutes of it and uses 1.45 cores on average
+  whether it has four threads or eight (its two runs, with the resizer
+  between their timing-driven rounds, are mostly serial), so more threads
+  do not shorten it.
+* The SRAMs have only a typical timing view, so timing through them is an
+  estimate (the constraints derate them by 10% either way).
 
 ## Running
 
@@ -112,11 +137,18 @@ on the placed database, and the floorplan check
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
 fail. The bench checks run on `NUM_CORES` less one beside synthesis and
-the floorplan, which need one. On a clean checkout of commit 919d1b6 with an empty HOME,
-`.ci/run` passed in 36 minutes (2,172 s) with `NUM_CORES=4`, beside a
-detailed routing run on ten threads. The later commits (the ECO stage, the
-placement repair hook, the fan-out report and run records) were not
-rehearsed on a clean checkout. Other targets:
+the floorplan, which need one. On a clean checkout of commit 6212f8a with an
+empty HOME, `.ci/run` passed in 34 minutes (2,058 s) with `NUM_CORES=4`,
+beside the release build's clock tree and global routing and two other
+runs of four threads. Later commits changed documents, records and the
+scripts behind `make views`, `make correlation` and `make rudy-map`, which
+the test does not run.
+
+Each flow stage runs at a fixed thread count (`THREADS_<stage>` in the
+Makefile, those of run `closure`), since placement, the resizer and the
+router repeat their result exactly only at the same count. `NUM_CORES`
+serves the bench, the checks and sign-off. `TREES=1` turns on the repair
+hook after global placement. Other targets:
 
 | target | what it builds |
 |---|---|
@@ -127,7 +159,7 @@ rehearsed on a clean checkout. Other targets:
 | `make checks` | the layout checks on the ECO's final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
 | `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
 | `make rudy-map` | the routability estimate of global placement (RUDY) on a placed database, its tiles over 1.0 by floorplan region and a picture (`scripts/rudy_map.tcl`, `scripts/rudy_map.py`, `RUDY_DATABASE`, `RUDY_DROP`), see the floorplan document, section Global placement |
-| `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail (see the integration document) |
+| `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail, and the port reports (worst setup and hold of each port group at SS and FF); see the integration document |
 | `make signoff` | the whole flow, the ECO, `make checks` and the full sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
 | `UNIT_DB=... openroad -exit -no_init scripts/unit_cells.tcl` | cells by unit of a synthesized database |
