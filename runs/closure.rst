@@ -242,9 +242,11 @@ and their extraction stay as routed:
 
 Sign-off gives the same figures (+20.6 ps setup at SS, +11.5 ps hold at FF).
 The flow's final report of the ECO variant reads +5.95 ps, as the ECO's own
-line after its setup swaps does; that figure is timed with the flow's
-constraints, whose port budgets differ from the modes' (flow SDC against
-``func.sdc``), and was not looked into further.
+line after its setup swaps does. The cause was found after the run: both
+extract with the cut resistances that ``flow/rc.tcl`` scales for the
+estimate. The ECO database timed at SS alone with ``func.sdc`` reads
++5.95 ps with the final report's SPEF and +20.64 ps with sign-off's (section
+Estimates against extraction).
 
 The GDS of the ECO variant was written by the ORFS step itself (``do-gds``
 with ``FLOW_VARIANT=base_eco``). The repair hook of run ``trees`` was
@@ -282,6 +284,7 @@ edges) and the reset check. The clock figures with the final SPEF:
 Sign-off's own figures are a little lower (port-register skew 39.7 ps at SS
 and 28.2 ps at TT, slew 32.5 ps at TT, skew 91.4 ps, mean latency 372 ps),
 so the clock report no longer reproduces sign-off exactly on this database.
+It reads the final report's SPEF, which carries the scaled cut resistances.
 The port-register skew at SS is 4.8 ps under its limit of 44.45 ps.
 
 Sign-off
@@ -350,6 +353,6 @@ What failed or went unchecked
   (measured after the run). The ECO's ten setup swaps were not needed.
 * The clock tree is worse than run ``two_lanes``'s (skew, port skew, 508
   more hold buffers) after the builder was given the measured clock RC.
-* The ECO's own "after" line and sign-off agree (+20.6 ps), but the flow's
-  final report of the ECO variant reads +5.95 ps with the flow's
-  constraints; the difference was not traced.
+* The flow's final report of the ECO variant reads +5.95 ps, where the ECO's
+  own "after" line and sign-off read +20.6 ps: it extracts with the scaled
+  cut resistances (found after the run).
