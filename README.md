@@ -25,15 +25,15 @@ um2 as sign-off reports it), which the floorplan script sets as given.
 ## Release 1.0
 
 Release 1.0 is being built: `make signoff` from a clean checkout of commit
-f2c4026 with an empty build folder. The flow of that commit is run
-`closure`'s, with each stage pinned to the thread count that `closure`
-used. Its databases from global placement through the clock tree came out
-the same as `closure`'s, byte for byte, and at global routing its route
-guides and segments are the same and its SDC differs only in the order of
-two derate lines. Detailed
-routing, the ECO, the checks, sign-off and `signoff run --release` had not
-finished when this was written; the release record in `runs/` will give
-their outcome.
+04439f1 with an empty build folder, started at 10:44 UTC on 2026-12-21. Its
+flow stages have the same inputs as those of commit f2c4026, whose clean
+build came out the same as run `closure` byte for byte in its routed and
+final databases and netlist, whose ECO made the same 20 swaps to the same
+slack and whose `make checks` passed, and which was stopped with the
+machine during its sign-off run (release record in `runs/release.rst`).
+Detailed routing, the ECO, the checks, sign-off and `signoff run --release`
+of the new build had not finished when this was written; the release record
+will give their outcome.
 
 ## Targets
 
