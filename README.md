@@ -30,10 +30,10 @@ flow stages have the same inputs as those of commit f2c4026, whose clean
 build came out the same as run `closure` byte for byte in its routed and
 final databases and netlist, whose ECO made the same 20 swaps to the same
 slack and whose `make checks` passed, and which was stopped with the
-machine during its sign-off run (release record in `runs/release.rst`).
-Detailed routing, the ECO, the checks, sign-off and `signoff run --release`
-of the new build had not finished when this was written; the release record
-will give their outcome.
+machine during its sign-off run (run record Release 1.0). Detailed routing,
+the ECO, the checks, sign-off and `signoff run --release` of the new build
+had not finished when this was written; the release record will give their
+outcome.
 
 ## Targets
 
@@ -115,11 +115,6 @@ In the order that the next run should take them:
   floorplan script and its check, which the check keeps apart on purpose
   so that it does not reuse the code that it checks, and the six-line
   verdict procedure of four checks.
-* CI took 34 minutes (2,058 s) on a clean checkout, against an aim of 20.
-  Global placement is 21 minutes of it and uses 1.45 cores on average
-  whether it has four threads or eight (its two runs, with the resizer
-  between their timing-driven rounds, are mostly serial), so more threads
-  do not shorten it.
 * The SRAMs have only a typical timing view, so timing through them is an
   estimate (the constraints derate them by 10% either way).
 
@@ -131,18 +126,19 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
 `mutants`, the four-state reset check, the flow through global placement,
-and the sign-off `--early` checks (lock, taps, sdc, constrained, exceptions)
-on the placed database, and the floorplan check
+and the sign-off `--early` checks (lock, taps, sdc, constrained,
+exceptions) on the placed database, and the floorplan check
 (`scripts/check_floorplan.tcl`: the frozen outline, utilization, aspect,
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
-fail. The bench checks run on `NUM_CORES` less one beside synthesis and
-the floorplan, which need one. On a clean checkout of commit 6212f8a with an
-empty HOME, `.ci/run` passed in 34 minutes (2,058 s) with `NUM_CORES=4`,
-beside the release build's clock tree and global routing and two other
-runs of four threads. Later commits changed documents, records and the
-scripts behind `make views`, `make correlation` and `make rudy-map`, which
-the test does not run.
+fail. The bench checks run on `NUM_CORES` less one beside synthesis and the
+floorplan, which need one. On a clean checkout of commit beccf9e with an
+empty HOME, `.ci/run` passed in 15 minutes (915 s) with `NUM_CORES=4`,
+beside the release build from synthesis to placement. Global placement took
+8 minutes of it (184% CPU on eight threads, beside the release build's own
+global placement), and its database was the release build's, byte for byte.
+An earlier machine took 34 minutes (2,058 s, commit 6212f8a), 21 of them in
+global placement.
 
 Each flow stage runs at a fixed thread count (`THREADS_<stage>` in the
 Makefile, those of run `closure`), since placement, the resizer and the
