@@ -10,7 +10,12 @@ the floorplan document (Agraffe-G2D floorplan).
 
 The figures come from run ``closure`` (RTL 35759a9): its views and port
 reports (``make views`` on the final database after the ECO), its full
-sign-off run and its ``make checks``. Each table names its source.
+sign-off run and its ``make checks``. Each table names its source. Release
+1.0 (commit 04439f1, run ``release``), built from a clean checkout with an
+empty build folder, gave the same sign-off figures and ``make checks``
+figures, and its ``make views`` passed every check and wrote port reports
+equal to the port budget table below in every entry (run record Release
+1.0).
 
 Views
 -----

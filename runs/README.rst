@@ -33,10 +33,17 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``closure``     ECO        +0.006 / 0      +0.011  0         0    63,919  18,672      ``closure.rst``
    ``closure``     sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``closure.rst``
    ``m5tree``      global rt  +0.014 / 0      +0.015  0         -    -       -           ``m5_tree.rst``
+   ``release``     ECO, 1st   +0.006 / 0      +0.011  0         0    63,919  18,672      ``release.rst``
+   ``release``     global rt  +0.014 / 0      +0.015  0         -    63,919  18,672      ``release.rst``
+   ``release``     routed     -0.008 / -0.03  -       0         0    63,919  18,672      ``release.rst``
+   ``release``     ECO        +0.006 / 0      +0.011  0         0    63,919  18,672      ``release.rst``
+   ``release``     sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``release.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
 final report; the sign-off row is the sign-off command's, with hold at FF,
 and its DRC column is the deck's count outside the rules that stock blocks
-break too. The cell counts leave out the tap cells (6,616 at four lanes,
-6,003 at two).
+break too. Run ``release`` is release 1.0: its first build (commit f2c4026,
+row "ECO, 1st") was stopped with the machine during sign-off, and its second
+(commit 04439f1) is the release. The cell counts leave out the tap cells
+(6,616 at four lanes, 6,003 at two).

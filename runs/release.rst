@@ -56,13 +56,80 @@ its figures were closure's: setup at SS from -7.74 ps to +20.64 ps, hold at
 FF from +9.02 ps to +11.48 ps. ``make checks`` passed, with each of its
 negative runs failing as written. The sign-off verdict was not obtained.
 
-Second build: commit 04439f1
-----------------------------
+Second build: commit 04439f1, the release
+-----------------------------------------
 
 The commits between f2c4026 and 04439f1 change documents, run records and
 the scripts of ``make views``, ``make correlation`` and ``make rudy-map``;
 every flow stage from synthesis to the ECO has the same input hash at both,
-as the stamps that ``make -n eco`` writes on a clean clone of each show. Started at 10:44 UTC on
-2026-12-21.
+as the stamps that ``make -n eco`` writes on a clean clone of each show.
+This build ran on a new machine of the same kind (15 cores, 48 GB, the
+tools as installed on it).
 
-The outcome is not recorded yet.
+``make signoff`` started at 10:44:53 UTC on 2026-12-21 and ended at
+13:30:07 UTC: 2 hours 45 minutes (9,914 s). Stage ends are the files'
+times; the times in brackets are the tools' own.
+
+.. table:: Release build, stage times
+
+   ==============================  ========  =====================================
+   stage                           ended     time
+   ==============================  ========  =====================================
+   synthesis                       10:47:23  2:30 (Yosys 2:07)
+   floorplan                       10:49:07  1:44
+   global placement                10:58:04  8:57 (the placer 8:24)
+   resizer, detailed placement     11:01:52  3:48
+   clock tree                      11:05:47  3:55
+   global routing                  11:29:20  23:33
+   detailed routing                12:51:41  1:22:21 (26.9 GB at peak)
+   fill, final report              12:57:19  5:38
+   ECO and its report              13:05:15  7:56, with its GDS
+   make checks                     13:13:56  8:41
+   sign-off                        13:30:07  16:11 (slowest check 963 s)
+   ==============================  ========  =====================================
+
+The machine was about twice as fast as the first build's: global
+placement 8:24 against 20:31, detailed routing 1:22:21 against 2:47:55.
+
+Result
+------
+
+* Detailed routing went through the same rounds as run ``closure``
+  (17,942, 2,398, 1,615, 41, 4, 4, 0 violations). Global routing gave
+  closure's +14.0 ps at SS and 63,919 cells without taps.
+* The ECO made closure's 20 threshold-voltage swaps (ten for setup, ten
+  for hold), with closure's figures: setup at SS -7.74 to +20.64 ps, hold
+  at FF +9.02 to +11.48 ps.
+* ``make checks`` passed, each negative run failing as written.
+* Sign-off: **SIGNOFF PASS agraffe_g2d: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults.** The ``record`` check passed 17 of 17
+  items: every main figure lies within 2% of ``runs/signoff.csv``. The
+  figures are closure's to the last digit: setup +20.641 ps (func, SS),
+  +5.3135 ns (shift, SS), hold +11.478 ps (FF), clock skew 91.4 ps, port
+  skew 39.7 ps, clock slew 32.5 ps, mean insertion 372 ps at SS, 63,919
+  cells, 9,191.3 um2 of cells, 56.6% utilization, 391,407 um of wire with
+  627,656 vias, 72.35 mW, IR drop 0.70% (4.44 mV), 66,219 stock DRC
+  markers and no other.
+* ``make views`` (four threads) passed every check on the ECO's database
+  and failed each negative run as written. Its port timing equals the
+  figures of the integration document: streams inputs 62.8 ps setup at SS
+  and 25.2 ps hold at FF, outputs 253.9 and 48.3 ps; register port 1300.8
+  and 21.9 ps, 1833.8 and 31.9 ps. The timing model check read every arc
+  within 0.000 ps of the block (420 clock-to-output arcs, 8 clock tree
+  arcs).
+* ``signoff run --release`` on the same build (eight jobs, beside
+  ``make views``), 13:30 to 13:50 UTC: **SIGNOFF PASS agraffe_g2d: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults**, with
+  every release bar met (``release`` true in its report) and nothing not
+  run. Its notes say what the checks left out or estimated, as in the
+  sign-off run: timing, power and IR drop through the SRAMs rest on their
+  typical-only views; the equivalence of the final netlist with the RTL is
+  not a full proof (153 of 32,098 compare points rest on 20,000 random
+  cycles, and the scan outputs are compared with ``scan_en`` low only); the
+  DRC deck ran on 72 of the die's 357 windows; LVS traced metal and vias to
+  the cells' pins, since the kit has no device deck; IR drop is static.
+
+The routed block, drawn by the ECO's final report:
+
+.. image:: pictures/routed_release.png
+   :width: 300

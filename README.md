@@ -9,38 +9,48 @@ compresses the result again. A register port on its own 250 MHz clock takes
 the commands. The routed design has 63,919 cells and nine SRAM macros, in
 SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 
-<img src="runs/pictures/routed_closure.png" width="300" alt="routed design">
+<img src="runs/pictures/routed_release.png" width="300" alt="routed design">
 
-The picture is the routed block of run `closure` after its ECO, drawn by
-the flow's final report.
+The picture is the routed block of release 1.0 (run `release`, commit
+04439f1) after its ECO, drawn by the flow's final report.
 
-**The block is signed off: SIGNOFF PASS at level agraffe_g2d, 28 checks
-passed, with an empty pending list.** Run `closure` (RTL frozen at commit
-35759a9, flow of commit ae8dc01) went through the whole flow, the
-post-route ECO and the full sign-off run, whose second pass, with the stale
-pending row of run `two_lanes` removed, read SIGNOFF PASS. The outline is
-the one fixed at the RTL freeze: a die of 168.480 x 202.230 um (34071.7104
-um2 as sign-off reports it), which the floorplan script sets as given.
+**Release 1.0, commit 04439f1, is signed off: SIGNOFF PASS at level
+agraffe_g2d, 29 checks passed (frozen, antenna, rebuilt, levels and faults
+not applicable), with an empty pending list, and `signoff run --release`
+passed every release bar.** Both ran on the build that `make signoff` made
+from a clean checkout of that commit with an empty build folder (run
+`release`, 2 hours 45 minutes). The build gave the figures of run `closure`
+(RTL frozen at commit 35759a9, flow of commit ae8dc01) to the last digit,
+and sign-off's `record` check found every main figure within 2% of
+`runs/signoff.csv`. The outline is the one fixed at the RTL freeze: a die
+of 168.480 x 202.230 um (34071.7104 um2 as sign-off reports it), which the
+floorplan script sets as given.
 
 ## Release 1.0
 
-Release 1.0 is being built: `make signoff` from a clean checkout of commit
-04439f1 with an empty build folder, started at 10:44 UTC on 2026-12-21. Its
-flow stages have the same inputs as those of commit f2c4026, whose clean
-build came out the same as run `closure` byte for byte in its routed and
-final databases and netlist, whose ECO made the same 20 swaps to the same
-slack and whose `make checks` passed, and which was stopped with the
-machine during its sign-off run (run record Release 1.0). Detailed routing,
-the ECO, the checks, sign-off and `signoff run --release` of the new build
-had not finished when this was written; the release record will give their
-outcome.
+Release 1.0 is commit 04439f1. It holds the RTL frozen at commit 35759a9
+(two pixel lanes, nine SRAM macros, full scan in eight chains), the flow of
+run `closure` with each stage pinned to closure's thread count, the
+post-route ECO, the checks of `make checks`, the hand-off views of `make
+views` with their checks, and the integration notes (doc, Integration
+notes). Its clean build, on 2026-12-21 from 10:44 to 13:30 UTC, read
+SIGNOFF PASS, and `signoff run --release` on the same build passed every
+bar (13:30 to 13:50 UTC). `make views` on that build passed all its checks
+and gave the port timing of the integration notes. An earlier clean build
+of commit f2c4026, whose flow stages have the same inputs, matched run
+`closure` through the ECO and `make checks` and was stopped with the
+machine during sign-off. The run record Release 1.0 has the stage times
+and the comparison. What stays open is listed below, under What is open.
+Later commits change documents and records; the README says so where one
+changes a flow stage.
 
 ## Targets
 
-The layout figures come from run `closure` (RTL 35759a9, flow of commit
-ae8dc01) after its ECO, and its full sign-off run; the verification
-figures from the same sign-off run. Sign-off times every mode at SS and FF
-with extracted parasitics and 5% OCV.
+The figures come from release 1.0: the sign-off run on the clean build of
+commit 04439f1 (run `release`) and, where named, its `make checks` and
+`make views`. They are run `closure`'s to the last digit (RTL 35759a9, flow
+of commit ae8dc01), and the records of that run explain them. Sign-off
+times every mode at SS and FF with extracted parasitics and 5% OCV.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -115,6 +125,10 @@ In the order that the next run should take them:
   floorplan script and its check, which the check keeps apart on purpose
   so that it does not reuse the code that it checks, and the six-line
   verdict procedure of four checks.
+* The equivalence of the final netlist with the RTL is not a full proof:
+  sign-off's note says that 153 of 32,098 compare points rest on 20,000
+  random cycles, and that the scan outputs are compared with `scan_en` low
+  only (release 1.0's sign-off and `--release` runs).
 * The SRAMs have only a typical timing view, so timing through them is an
   estimate (the constraints derate them by 10% either way).
 
