@@ -38,6 +38,9 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``release``     routed     -0.008 / -0.03  -       0         0    63,919  18,672      ``release.rst``
    ``release``     ECO        +0.006 / 0      +0.011  0         0    63,919  18,672      ``release.rst``
    ``release``     sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``release.rst``
+   ``rcfix``       routed     +0.021 / 0      +0.007  0         0    63,919  18,672      ``flow_extraction.rst``
+   ``rcfix``       ECO        +0.021 / 0      +0.011  0         0    63,919  18,672      ``flow_extraction.rst``
+   ``rcfix``       sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``flow_extraction.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's

@@ -39,6 +39,7 @@ ahead of the checks. Sign-off (``[files]`` names ``${variant}_eco``),
    ``reports/.../6_eco_drc.rpt``                        the router's violations, when it routed
    ``reports/.../6_eco_antennas.log``                   the antenna check after the ECO
    ``objects/.../eco_before.spef``, ``eco_after.spef``  the stage's own extractions
+   ``objects/.../eco_before.odb``                       the input with the platform's cut resistances
    ``logs/.../6_eco.log``                               the whole session
    ===================================================  ===========================================
 
@@ -48,14 +49,18 @@ A round
 The kit's rules (``rcx_patterns.rules``) hold a single model, so there is no
 extraction for each corner. One SPEF is read for both the slow and the fast
 corner, as sign-off does (its SS, TT and FF files are the same). The
-database carries the via resistances and the M8 and M9 values that the flow
-set, so the stage's first SPEF of run ``two_lanes`` equals sign-off's line
-for line, and so does the slack: setup -14.43 ps at SS and hold +10.03 ps
-at FF. The flow's SDC is read after the parasitics, with the clock tree
+database that the stage reads carries the cut resistances that
+``flow/rc.tcl`` scales for the parasitic estimate, since ORFS sources that
+file whenever it loads a stage. The stage therefore sets the platform's
+values (``setRC.tcl``) and extracts a copy written after that. On release
+1.0's routed database (run ``rcfix``) its first extraction gave sign-off's
+slack, setup +20.64 ps at SS and hold +11.48 ps at FF; with the scaled
+values it had read -7.74 ps and +9.02 ps and made ten setup swaps that were
+not needed. The flow's SDC is read after the parasitics, with the clock tree
 built, so the port budgets count from the routed tree as at sign-off.
 
 The extraction runs in an OpenROAD session of its own (``extract.tcl``), on
-the input database and then on the written one. The extractor reorders the
+that copy of the input database and then on the written one. The extractor reorders the
 wires of the database that it works on, and a database written after that
 lost some of the router's patches: sign-off's LVS then found 13 wires or
 vias of the database missing from the GDS.

@@ -95,7 +95,12 @@ proc shape {box} {
 }
 
 # Before
-extract $::env(ECO_DB) eco_before
+# The database read keeps the cut resistances that flow/rc.tcl scales for
+# the parasitic estimate, and the extractor reads them. The first extraction
+# therefore reads a copy written after the platform's values were set above,
+# as the last one reads 6_1_fill.odb.
+write_db $::env(OBJECTS_DIR)/eco_before.odb
+extract $::env(OBJECTS_DIR)/eco_before.odb eco_before
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set before [slacks]

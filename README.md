@@ -41,8 +41,19 @@ of commit f2c4026, whose flow stages have the same inputs, matched run
 `closure` through the ECO and `make checks` and was stopped with the
 machine during sign-off. The run record Release 1.0 has the stage times
 and the comparison. What stays open is listed below, under What is open.
-Later commits change documents and records; the README says so where one
-changes a flow stage.
+Later commits change documents and records, and one changes the flow: see
+below.
+
+The flow after release 1.0 differs in the finish and ECO stages only. The
+final report and the ECO's first extraction now read the platform's cut
+resistances, where they had read those that `flow/rc.tcl` scales for the
+parasitic estimate (44% more resistance per net than sign-off's
+extraction). On release 1.0's routed database (run `rcfix`) the final
+report then read +20.64 ps at SS, sign-off's figure, against -7.74 ps; the
+ECO made 3 swaps, all for hold, in place of 20; `make checks` read sign-off's
+clock latency and port skew; and sign-off read SIGNOFF PASS with release
+1.0's figures except power, 72.349 against 72.350 mW. A clean build of the
+commit with the change was not run.
 
 ## Targets
 
@@ -83,17 +94,10 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 In the order that the next run should take them:
 
-* The flow's final report and the ECO's first extraction read the cut
-  resistances that `flow/rc.tcl` scales for the parasitic estimate, since
-  ORFS sources that file when it loads a stage and the database keeps the
-  values. Their SPEF has 44% more resistance per net than sign-off's. Run
-  `closure` therefore read -7.74 ps after routing where sign-off's
-  extraction gives +20.64 ps, and the ECO made ten setup swaps that were not
-  needed. `make checks` reads that SPEF for its clock reports. Sign-off, the
-  ECO's final figures and the views are not affected (the views set the
-  platform's values before they extract). The fix, the same two lines in
-  `flow/finish/final_report.tcl` and `flow/eco/extract.tcl`, changes the
-  finish and ECO stages and waits for the next run.
+* The flow's final report reads hold below sign-off's: +7.20 ps before the
+  ECO and +10.41 ps after it, where the ECO's own extraction and sign-off
+  give +11.48 ps at FF on the same database (run `rcfix`). The cause was
+  not traced.
 * The clock tree of run `closure` is worse than run `two_lanes`'s (91.4 ps
   of skew over all registers at SS against 62.0, port skew 39.7 ps against
   31.3, 4,999 hold buffers against 4,491). Sizing it against M5's wire
