@@ -40,7 +40,7 @@ twelve threads, the ECO on twelve). ``make checks`` and a full sign-off run
    figure                                      release 1.0     ``rcfix``
    ==========================================  ==============  ==============
    final report, setup at SS (before ECO)      -7.74 ps        +20.64 ps
-   final report, hold (before ECO)             +4.99 ps        +7.20 ps
+   final report, hold (before ECO)             +4.99 ps        +7.20 ps (1)
    ECO's first extraction, setup at SS         -7.74 ps        +20.64 ps
    ECO's first extraction, hold at FF          +9.02 ps        +11.48 ps
    ECO swaps for setup                         10              0
@@ -48,7 +48,7 @@ twelve threads, the ECO on twelve). ``make checks`` and a full sign-off run
    ECO's last extraction, setup at SS         +20.64 ps       +20.64 ps
    ECO's last extraction, hold at FF          +11.48 ps       +11.48 ps
    ECO's final report, setup at SS             +5.95 ps        +20.64 ps
-   ECO's final report, hold                    +9.14 ps        +10.41 ps
+   ECO's final report, hold                    +9.14 ps        +10.41 ps (1)
    make checks, clk port skew at SS            41.7 ps         39.7 ps
    make checks, clk mean insertion at SS       378.8 ps        372.3 ps
    make checks, clk port skew at FF            23.4 ps         21.3 ps
@@ -56,6 +56,9 @@ twelve threads, the ECO on twelve). ``make checks`` and a full sign-off run
    make checks, SLVT cells                     5,835           5,828
    sign-off                                    PASS            PASS
    ==========================================  ==============  ==============
+
+(1) With the SPEF read once, as below; read for each corner, +7.08 ps and
++11.48 ps.
 
 Sign-off's clock figures are 39.7 ps of port skew and 372.3 ps of mean
 insertion at SS, and 221.1 ps at FF (release 1.0), so ``make checks`` now
@@ -79,11 +82,45 @@ The change is in the flow from the commit that adds this record. A clean
 release 1.0 did (same input hashes) and the finish and ECO stages as run
 ``rcfix`` did; that clean build was not run.
 
-What is still off
------------------
+Per-corner SPEF in the final report
+-----------------------------------
 
-The final report's hold slack (+7.20 ps before the ECO, +10.41 ps after)
-is below the ECO's and sign-off's +11.48 ps at FF on the same database. The
-cause was not traced. The sign-off command's guide to closing (``signoff help closing``) names the
-stock final report reading its SPEF for one corner only as a cause of such
-a gap at the fast corner.
+The final report's hold slack after the ECO (+10.41 ps) was below the ECO's
+and sign-off's +11.48 ps at FF on the same database. ORFS's final report
+reads its SPEF once, with no corner. Loaded in OpenROAD with both corners,
+run ``rcfix``'s final database read +10.405 ps of hold at FF with the SPEF
+read that way, and +11.478 ps with the same SPEF read with ``-corner`` for
+each corner (setup +20.641 ps either way). ``flow/finish/final_report.tcl``
+therefore wraps ``read_spef`` so that a call without ``-corner`` reads the
+file once for each corner of ``CORNERS``; this changes the finish stage's
+inputs again.
+
+With the wrapper, ``make eco-gds`` ran the finish stage, the ECO, its
+report and its GDS once more on the same build (second pass of ``rcfix``,
+work tree of commit c49f8df with the change):
+
+* The ECO's final report reads setup +20.64 ps and hold +11.48 ps, sign-off's
+  figures.
+* The final report before the ECO reads hold +7.08 ps (against +7.20 ps
+  with one read). Its worst hold path there runs inside ``cfg_clk``, behind
+  the clock gate of the command crossing, and ends on a scan input
+  (``u_cmd_cdc.clk_cmd_data[58]``, ``SI``). The ECO's session, which reads
+  the same database and SPEF but sources the flow's SDC anew with the
+  clock tree built, reads +11.48 ps at FF, as sign-off does in both modes.
+  The report reads the SDC that ORFS carried from the earlier stages; what
+  in it makes the 4.4 ps was not traced.
+* The ECO made the same three swaps. ``6_final.odb``, ``6_final.v`` and
+  ``6_final.def`` of both variants are the same byte for byte, their SPEF
+  differ only in the ``*DATE`` line, and their GDS only in its dates (KLayout's
+  ``LayoutDiff`` finds the same geometry). Sign-off reads these files, so
+  the first pass's sign-off stands for the second and was not run again.
+
+Other figures of the flow's reports
+-----------------------------------
+
+The final report's own drop analysis uses the flow's default activity
+(178 mW at 0.63 V) and reads 3.94% on VDD and 3.49% on VSS after the ECO
+(4.59% and 4.34% in release 1.0, with the scaled cut resistances).
+Sign-off's ``ir`` check, at the workload's 72.3 mW, reads 0.70%. No figure
+of the README or the integration notes comes from the flow's analysis, and
+the gap between the two was not traced beyond the power.

@@ -41,7 +41,7 @@ of commit f2c4026, whose flow stages have the same inputs, matched run
 `closure` through the ECO and `make checks` and was stopped with the
 machine during sign-off. The run record Release 1.0 has the stage times
 and the comparison. What stays open is listed below, under What is open.
-Later commits change documents and records, and one changes the flow: see
+Later commits change documents and records, and two change the flow: see
 below.
 
 The flow after release 1.0 differs in the finish and ECO stages only. The
@@ -52,8 +52,11 @@ extraction). On release 1.0's routed database (run `rcfix`) the final
 report then read +20.64 ps at SS, sign-off's figure, against -7.74 ps; the
 ECO made 3 swaps, all for hold, in place of 20; `make checks` read sign-off's
 clock latency and port skew; and sign-off read SIGNOFF PASS with release
-1.0's figures except power, 72.349 against 72.350 mW. A clean build of the
-commit with the change was not run.
+1.0's figures except power, 72.349 against 72.350 mW. The final report now
+also reads its SPEF for each corner, so that after the ECO it gives
+sign-off's hold, +11.48 ps at FF, where it gave +10.41 ps; the databases,
+netlist and GDS geometry stayed the same. A clean build of a commit with
+these changes was not run.
 
 ## Targets
 
@@ -94,10 +97,14 @@ The run records are in `runs/`, with their table in `runs/README.rst`.
 
 In the order that the next run should take them:
 
-* The flow's final report reads hold below sign-off's: +7.20 ps before the
-  ECO and +10.41 ps after it, where the ECO's own extraction and sign-off
-  give +11.48 ps at FF on the same database (run `rcfix`). The cause was
-  not traced.
+* The flow's final report before the ECO reads hold +7.08 ps, on a scan
+  input behind the `cfg_clk` clock gate of the command crossing, where the
+  ECO's session on the same database and SPEF, with the flow's SDC sourced
+  anew, reads +11.48 ps at FF as sign-off does (run `rcfix`). The report
+  reads the SDC that ORFS carried from the earlier stages; the cause of
+  the 4.4 ps was not traced. The final report's own drop analysis (3.94%
+  at the flow's default activity of 178 mW) is not sign-off's (0.70% at
+  the workload's 72.3 mW), and no figure here comes from it.
 * The clock tree of run `closure` is worse than run `two_lanes`'s (91.4 ps
   of skew over all registers at SS against 62.0, port skew 39.7 ps against
   31.3, 4,999 hold buffers against 4,491). Sizing it against M5's wire
