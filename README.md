@@ -91,7 +91,7 @@ times every mode at SS and FF with extracted parasitics and 5% OCV.
 | coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` | met |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | met |
 
-The run records are in `runs/`, with their table in `runs/README.rst`.
+The run records are in `runs/`, with their index, the table Runs.
 
 ## What is open
 
@@ -157,13 +157,13 @@ exceptions) on the placed database, and the floorplan check
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
 fail. The bench checks run on `NUM_CORES` less one beside synthesis and the
-floorplan, which need one. On a clean checkout of commit beccf9e with an
-empty HOME, `.ci/run` passed in 15 minutes (915 s) with `NUM_CORES=4`,
-beside the release build from synthesis to placement. Global placement took
-8 minutes of it (184% CPU on eight threads, beside the release build's own
-global placement), and its database was the release build's, byte for byte.
-An earlier machine took 34 minutes (2,058 s, commit 6212f8a), 21 of them in
-global placement.
+floorplan, which need one. On a clean checkout of commit 39bad64 with an
+empty HOME, `.ci/run` passed in 17 minutes (1,025 s) with `NUM_CORES=4`,
+with the machine otherwise idle; global placement took 10 minutes of it
+(180% CPU on eight threads). At commit beccf9e it passed in 15 minutes (915
+s) beside the release build, and its placed database was the release
+build's, byte for byte. An earlier machine took 34 minutes (2,058 s, commit
+6212f8a), 21 of them in global placement.
 
 Each flow stage runs at a fixed thread count (`THREADS_<stage>` in the
 Makefile, those of run `closure`), since placement, the resizer and the
