@@ -57,8 +57,8 @@ twelve threads, the ECO on twelve). ``make checks`` and a full sign-off run
    sign-off                                    PASS            PASS
    ==========================================  ==============  ==============
 
-(1) With the SPEF read once, as below; read for each corner, +7.08 ps and
-+11.48 ps.
+(1) With the SPEF read once and the carried SDC, as below. With both
+changes below, +11.48 ps before and after the ECO.
 
 Sign-off's clock figures are 39.7 ps of port skew and 372.3 ps of mean
 insertion at SS, and 221.1 ps at FF (release 1.0), so ``make checks`` now
@@ -102,18 +102,37 @@ work tree of commit c49f8df with the change):
 * The ECO's final report reads setup +20.64 ps and hold +11.48 ps, sign-off's
   figures.
 * The final report before the ECO reads hold +7.08 ps (against +7.20 ps
-  with one read). Its worst hold path there runs inside ``cfg_clk``, behind
-  the clock gate of the command crossing, and ends on a scan input
-  (``u_cmd_cdc.clk_cmd_data[58]``, ``SI``). The ECO's session, which reads
-  the same database and SPEF but sources the flow's SDC anew with the
-  clock tree built, reads +11.48 ps at FF, as sign-off does in both modes.
-  The report reads the SDC that ORFS carried from the earlier stages; what
-  in it makes the 4.4 ps was not traced.
+  with one read), on the path from ``scan_in[1]`` through
+  ``scan_in_1_buffer`` to ``u_src_unpack.u_decode.record_words[91]``
+  (``SI``). The ECO's session, on the same database and SPEF, reads +11.48
+  ps at FF, as sign-off does. The SDC that ORFS carries to the report holds
+  port budgets whose reference registers were chosen on the clock tree
+  before routing (``scan_in[1]`` against
+  ``u_encode.g_assembly[7].stored[42]``), while the ECO sources the flow's
+  SDC again after reading the parasitics and so takes them from the routed
+  tree (``scan_in[1]`` against a register of ``u_dst_unpack.u_decode``).
 * The ECO made the same three swaps. ``6_final.odb``, ``6_final.v`` and
   ``6_final.def`` of both variants are the same byte for byte, their SPEF
   differ only in the ``*DATE`` line, and their GDS only in its dates (KLayout's
   ``LayoutDiff`` finds the same geometry). Sign-off reads these files, so
   the first pass's sign-off stands for the second and was not run again.
+
+Port budgets from the routed tree in the final report
+-----------------------------------------------------
+
+The wrapper of ``read_spef`` in ``flow/finish/final_report.tcl`` therefore
+also sources the flow's SDC again, with the clock tree built, once the
+parasitics are read, as the ECO does. A third pass of ``make eco-gds`` on
+the same build (work tree of commit b2598b0 with the change):
+
+* The final report before the ECO reads setup +20.64 ps and hold +11.48 ps,
+  sign-off's figures, where it read +7.08 ps of hold.
+* The ECO made the same three swaps, and its final report reads +20.64 ps
+  and +11.48 ps as before.
+* ``6_final.odb``, ``6_final.v`` and ``6_final.def`` of the finish stage
+  and of the ECO are the same byte for byte as the first pass's, the SPEF
+  differs only in its ``*DATE`` line and the GDS only in its dates. The
+  first pass's sign-off stands for this one too and was not run again.
 
 Other figures of the flow's reports
 -----------------------------------

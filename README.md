@@ -53,9 +53,11 @@ report then read +20.64 ps at SS, sign-off's figure, against -7.74 ps; the
 ECO made 3 swaps, all for hold, in place of 20; `make checks` read sign-off's
 clock latency and port skew; and sign-off read SIGNOFF PASS with release
 1.0's figures except power, 72.349 against 72.350 mW. The final report now
-also reads its SPEF for each corner, so that after the ECO it gives
-sign-off's hold, +11.48 ps at FF, where it gave +10.41 ps; the databases,
-netlist and GDS geometry stayed the same. A clean build of a commit with
+also reads its SPEF for each corner and then sources the flow's SDC again,
+so that its port budgets follow the routed tree as in the ECO: before and
+after the ECO it gives sign-off's hold, +11.48 ps at FF, where it gave
++4.99 and +9.14 ps; the databases, netlist and GDS geometry stayed the
+same. A clean build of a commit with
 these changes was not run.
 
 ## Targets
@@ -97,14 +99,10 @@ The run records are in `runs/`, with their index, the table Runs.
 
 In the order that the next run should take them:
 
-* The flow's final report before the ECO reads hold +7.08 ps, on a scan
-  input behind the `cfg_clk` clock gate of the command crossing, where the
-  ECO's session on the same database and SPEF, with the flow's SDC sourced
-  anew, reads +11.48 ps at FF as sign-off does (run `rcfix`). The report
-  reads the SDC that ORFS carried from the earlier stages; the cause of
-  the 4.4 ps was not traced. The final report's own drop analysis (3.94%
-  at the flow's default activity of 178 mW) is not sign-off's (0.70% at
-  the workload's 72.3 mW), and no figure here comes from it.
+* No clean `make signoff` of the flow after release 1.0 was run. Its
+  changes touch the finish stage's report and the ECO's first extraction;
+  run `rcfix` ran those stages on release 1.0's routed database, and its
+  final databases stayed the same across the last two changes.
 * The clock tree of run `closure` is worse than run `two_lanes`'s (91.4 ps
   of skew over all registers at SS against 62.0, port skew 39.7 ps against
   31.3, 4,999 hold buffers against 4,491). Sizing it against M5's wire
@@ -129,6 +127,9 @@ In the order that the next run should take them:
 * The top third of channel 2 is thinly used.
 * The static drop (0.70%) holds every M9 strap at the supply along its full
   length. The drop with the top level's own feed points was not analysed.
+* The final report's own drop analysis (3.94% at the flow's default
+  activity of 178 mW, run `rcfix`) is not sign-off's (0.70% at the
+  workload's 72.3 mW), and no figure here comes from it.
 * Smaller repeated blocks stay in the scripts: the clock-source walk and
   the removal of unloaded drivers in the scan stitch and re-order, which
   differ in detail and are flow inputs of two stages, the chain walk of the
