@@ -228,6 +228,7 @@ checks:
 		SLICE_REPORT=$(CURDIR)/$(CHECKS)/slice_report.tsv
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers \
 		HOLD_DB=$(abspath $(CHECK_DATABASE)) HOLD_REPORT=$(CURDIR)/$(CHECKS)/hold_buffers.tsv
+	$(MAKE) --no-print-directory hold-pairs HOLD_PAIRS_DB=$(CHECK_DATABASE)
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/crossing_check.tcl RUN_LOG_NAME_STEM=crossings_func NUM_CORES=1 \
 		CROSSING_DB=$(abspath $(CHECK_DATABASE)) CROSSING_SDC=$(CURDIR)/flow/sdc/func.sdc CROSSING_LIST=$(CURDIR)/$(CHECKS)/crossings_func.tsv
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/crossing_check.tcl RUN_LOG_NAME_STEM=crossings_shift NUM_CORES=1 \
@@ -237,6 +238,27 @@ checks:
 	grep -q '^FAIL unsynchronized: 1 timed' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/crossings_bad.log
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck
+
+# Hold buffers by the clock groups that they serve, at FF
+# The SPEF is the one beside the database and the scan chains are those of
+# the variant before the ECO, as the checks read them. A second run names a
+# SPEF that does not exist and must fail on its inputs.
+HOLD_PAIRS_DB ?= $(CHECK_DATABASE)
+HOLD_PAIRS_CHAINS ?= $(wildcard $(patsubst %_eco/,%/,$(dir $(abspath $(HOLD_PAIRS_DB))))scan_chains.tsv)
+HOLD_PAIRS_LOGS := $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)
+
+.PHONY: hold-pairs
+hold-pairs:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_pairs.tcl RUN_LOG_NAME_STEM=hold_pairs \
+		HOLD_PAIRS_DB=$(abspath $(HOLD_PAIRS_DB)) HOLD_PAIRS_SPEF=$(wildcard $(abspath $(HOLD_PAIRS_DB:.odb=.spef))) \
+		HOLD_PAIRS_CHAINS=$(HOLD_PAIRS_CHAINS) HOLD_PAIRS_REPORT=$(CURDIR)/$(CHECKS)/hold_pairs.tsv
+	rm -f $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
+	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_pairs.tcl RUN_LOG_NAME_STEM=hold_pairs_bad \
+		HOLD_PAIRS_DB=$(abspath $(HOLD_PAIRS_DB)) HOLD_PAIRS_SPEF=$(CURDIR)/$(CHECKS)/missing.spef \
+		HOLD_PAIRS_REPORT=$(CURDIR)/$(CHECKS)/hold_pairs_bad.tsv > /dev/null
+	grep -q '^FAIL input: HOLD_PAIRS_SPEF .*/missing.spef is not readable' $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
+	grep -qx 'Hold pairs: FAIL' $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
 
 # Routability estimate of global placement by floorplan region
 # The estimate comes from OpenROAD's heat map, which is only filled under the

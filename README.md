@@ -178,7 +178,8 @@ hook after global placement. Other targets:
 | `make eco`, `eco-gds` | the post-route ECO on the finished database (`flow/eco`), run on every call, and its GDS; it writes variant `base_eco`, which sign-off, `make checks` and `make views` read |
 | `make trial` | synthesis at two and four lanes, the record of how the lane count was chosen |
 | `make scan-sim` | scan shift through every chain of a netlist |
-| `make checks` | the layout checks on the ECO's final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`), the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
+| `make checks` | the layout checks on the ECO's final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`) and by the clock groups they serve, the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
+| `make hold-pairs` | the hold buffers of a routed database at FF by the clock groups that they serve: class (same leaf, same group, between groups, from a port), launch and capture heads, skew, an estimate of the buffers that skew explains, scan-in buffers by chain and RAM-input buffers with the SRAM clock lead, then a run on a missing SPEF that must fail (`scripts/hold_pairs.tcl`, `HOLD_PAIRS_DB`, `HOLD_PAIRS_CHAINS`) |
 | `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
 | `make rudy-map` | the routability estimate of global placement (RUDY) on a placed database, its tiles over 1.0 by floorplan region and a picture (`scripts/rudy_map.tcl`, `scripts/rudy_map.py`, `RUDY_DATABASE`, `RUDY_DROP`), see the floorplan document, section Global placement |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail, and the port reports (worst setup and hold of each port group at SS and FF); see the integration document |
