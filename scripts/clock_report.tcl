@@ -63,6 +63,8 @@ foreach library [lsort -unique $libraries] {
 }
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set dbu_area [expr {$dbu * $dbu}]
 
 # Constraints with the built tree
 # The SDC's derates stay in. Sign-off takes each pin's latency midway between
@@ -265,9 +267,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Clock gates
-# Each register belongs to the nearest clock gate above it, or to no gate.
-# The walk runs through buffers and inverters from every clock port.
+# Clock gates and local buffers
+# Each register belongs to the nearest clock gate or local buffer above it,
+# or to neither. The walk runs through buffers and inverters from every
+# clock port.
+proc group_head {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clk|cfg_clk)_local_[0-9]+$} [$inst getName]]}]
+}
+
 proc gate_of_registers {net} {
   set owner [dict create]
   set nets [list [list $net -]]
@@ -282,7 +289,7 @@ proc gate_of_registers {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        set gated [string match ICG* [$master getName]]
+        set gated [group_head $inst]
         if {!$gated && ([$master isBlock] || [$master isSequential])} {
           dict set owner [$inst getName] $gate
           continue
@@ -415,6 +422,299 @@ foreach name $clocks {
   }
 }
 
+# Clock cells by kind
+# The walk from each clock port takes every cell with an input on a clock
+# net that is not a register or a macro. The builder's dummy loads are the
+# cells whose outputs drive nothing.
+proc clock_cell_kind {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set driven 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driven 1
+    }
+  }
+  if {[string match ICG* $master]} {
+    return gate
+  } elseif {!$driven} {
+    return dummy
+  } elseif {[regexp {_balance_[0-9]+$} $name]} {
+    return balance
+  } elseif {[string match delaybuf_* $name]} {
+    return delay
+  } elseif {[regexp {^(clk|cfg_clk)_local_[0-9]+$} $name]} {
+    return local
+  } elseif {[string match *_clock $name] && [regexp {^BUF} $master]} {
+    return sram
+  } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+    return tree
+  }
+  return other
+}
+
+proc clock_cells {net} {
+  set cells [dict create]
+  set nets [list $net]
+  set seen [dict create [$net getId] 1]
+  while {[llength $nets] > 0} {
+    set further {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+          continue
+        }
+        dict set cells [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
+            dict set seen [$next getId] 1
+            lappend further $next
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return $cells
+}
+
+# Power of each instance at the workload, from sign-off's power table
+set power [dict create]
+set power_source ""
+if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
+  if {![file readable $::env(CLOCK_POWER)]} {
+    fail_setup "CLOCK_POWER $::env(CLOCK_POWER) is not readable"
+  }
+  set table [open $::env(CLOCK_POWER)]
+  set header [gets $table]
+  if {$header ne [join {instance cell internal_w switching_w leakage_w total_w} \t]} {
+    fail_setup "CLOCK_POWER $::env(CLOCK_POWER) has the header '$header', not sign-off's power table"
+  }
+  while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      fail_setup "CLOCK_POWER line not read: $line"
+    }
+    dict set power [lindex $fields 0] [lrange $fields 2 5]
+  }
+  close $table
+  set power_source [file tail $::env(CLOCK_POWER)]
+}
+
+set kind_titles {tree "tree buffers" delay "delay buffers" balance "balance buffers" local "local buffers"
+  sram "SRAM buffers" dummy "dummy loads" gate "clock gates" other "other cells"}
+set kinds [dict create]
+foreach kind [dict keys $kind_titles] {
+  dict set kinds $kind {0 0.0 0.0 0.0 0.0 0.0}
+}
+set all_cells [dict create]
+foreach name $clock_names {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    set all_cells [dict merge $all_cells [clock_cells [$bterm getNet]]]
+  }
+}
+set unpowered {}
+dict for {inst_name inst} $all_cells {
+  set kind [clock_cell_kind $inst]
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu_area)}]
+  lassign [dict get $kinds $kind] count total_area internal switching leakage total
+  incr count
+  set total_area [expr {$total_area + $area}]
+  set key [string map {\\ {}} $inst_name]
+  if {[dict size $power] > 0} {
+    if {![dict exists $power $key]} {
+      lappend unpowered $key
+    } else {
+      lassign [dict get $power $key] cell_internal cell_switching cell_leakage cell_total
+      set internal [expr {$internal + 1e3 * $cell_internal}]
+      set switching [expr {$switching + 1e3 * $cell_switching}]
+      set leakage [expr {$leakage + 1e3 * $cell_leakage}]
+      set total [expr {$total + 1e3 * $cell_total}]
+    }
+  }
+  dict set kinds $kind [list $count $total_area $internal $switching $leakage $total]
+}
+if {[llength $unpowered] > 0} {
+  verdict "clock cell power" 0 "[llength $unpowered] clock cells are not in $power_source, for example [lindex $unpowered 0]"
+}
+if {[lindex [dict get $kinds other] 0] > 0} {
+  set others {}
+  dict for {inst_name inst} $all_cells {
+    if {[clock_cell_kind $inst] eq "other"} {
+      lappend others "$inst_name ([[$inst getMaster] getName])"
+    }
+  }
+  puts "NOTE clock cells: [llength $others] of no known kind, for example [lindex $others 0]"
+}
+
+# Latency along the tree
+# For each group the mean register latency splits into the trunk (port to
+# the first balance buffer or the head), the balance buffers ahead of the
+# head, the head itself (clock gate or local buffer) and the subtree below
+# it. Free-running registers on no head count as trunk only.
+proc midway {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc head_terms {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK A}} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+proc subtree {net} {
+  set buffers 0
+  set dummies 0
+  set depth 0
+  set sinks {}
+  set nets [list [list $net 0]]
+  set seen [dict create [$net getId] 1]
+  while {[llength $nets] > 0} {
+    set further {}
+    foreach entry $nets {
+      lassign $entry current level
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [group_head $inst]} {
+          lappend sinks [$iterm getAvgXY]
+          set depth [expr {max($depth, $level)}]
+          continue
+        }
+        set driven 0
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getId]]} {
+            dict set seen [$next getId] 1
+            lappend further [list $next [expr {$level + 1}]]
+            set driven 1
+          }
+        }
+        if {$driven} {
+          incr buffers
+        } else {
+          incr dummies
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list $buffers $dummies $depth $sinks]
+}
+
+set breakdown {}
+set breakdown_failures {}
+foreach name $clocks {
+  set owner [gate_of_registers [[$block findBTerm $name] getNet]]
+  set by_head [dict create]
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      continue
+    }
+    set head -
+    if {[dict exists $owner [$inst getName]]} {
+      set head [dict get $owner [$inst getName]]
+    }
+    dict lappend by_head $head [expr {($early + $late) / 2.0}]
+  }
+
+  dict for {head latencies} $by_head {
+    set count [llength $latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / $count}]
+    if {$head eq "-"} {
+      lappend breakdown [list $name - free $count $mean 0.0 0.0 0.0 $mean 0 0 0 0 0 0 0]
+      continue
+    }
+    set inst [$block findInst $head]
+    lassign [head_terms $inst] input output
+    if {$input eq "" || $output eq "" || [$output getNet] eq "NULL"} {
+      lappend breakdown_failures "$head has no clock input or output net"
+      continue
+    }
+    set head_in [midway $input]
+    set head_out [midway $output]
+
+    # Balance buffers ahead of the head
+    set first $input
+    set balance_count 0
+    while 1 {
+      set driver [[$first getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {_balance_[0-9]+$} [[$driver getInst] getName]]} {
+        break
+      }
+      set first [[$driver getInst] findITerm A]
+      incr balance_count
+    }
+    set trunk [midway $first]
+    if {$head_in eq "" || $head_out eq "" || $trunk eq ""} {
+      lappend breakdown_failures "$head has no arrival on its clock pins"
+      continue
+    }
+
+    lassign [subtree [$output getNet]] buffers dummies depth sinks
+    set sum_x 0
+    set sum_y 0
+    set low_x ""
+    foreach point $sinks {
+      lassign $point found x y
+      incr sum_x $x
+      incr sum_y $y
+      if {$low_x eq ""} {
+        lassign [list $x $x $y $y] low_x high_x low_y high_y
+      }
+      set low_x [expr {min($low_x, $x)}]
+      set high_x [expr {max($high_x, $x)}]
+      set low_y [expr {min($low_y, $y)}]
+      set high_y [expr {max($high_y, $y)}]
+    }
+    lassign [$inst getLocation] head_x head_y
+    set centroid_x [expr {$sum_x / double([llength $sinks])}]
+    set centroid_y [expr {$sum_y / double([llength $sinks])}]
+    set offset [expr {(abs($head_x - $centroid_x) + abs($head_y - $centroid_y)) / double($dbu)}]
+    set span [expr {($high_x - $low_x + $high_y - $low_y) / double($dbu)}]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "local"}]
+    lappend breakdown [list $name $head $kind $count $trunk [expr {$head_in - $trunk}] [expr {$head_out - $head_in}] \
+      [expr {$mean - $head_out}] $mean $balance_count $buffers $dummies $depth $offset $span [llength $sinks]]
+  }
+}
+foreach message $breakdown_failures {
+  verdict "latency breakdown" 0 $message
+}
+
 verdict "SRAM clock pins" [expr {$sram_total == $sram_count && $sram_elsewhere == 0}] \
   "$sram_total of $sram_count on the tree of $sram_clock, $sram_elsewhere on other trees"
 foreach name $clocks {
@@ -455,11 +755,71 @@ foreach row $rows {
   }
 }
 
-# Clock gates by worst slew, the free-running registers of each clock as "-"
+# Clock gates and local buffers by worst slew, registers on neither as "-"
 puts ""
 puts [format "%-8s %-56s %-24s %6s %9s %9s %9s %9s" clock gate master pins "min ps" "mean ps" "max ps" "slew ps"]
 foreach gate [lsort -real -decreasing -index 7 $gates] {
   puts [format "%-8s %-56s %-24s %6d %9.1f %9.1f %9.1f %9.1f" {*}$gate]
+}
+
+# Clock cells by kind
+puts ""
+if {$power_source ne ""} {
+  puts "Clock cells of [join $clock_names { and }], power at the workload from $power_source"
+  puts [format "%-16s %6s %9s %9s %9s %9s %9s" kind cells "area um2" "int mW" "sw mW" "leak mW" "total mW"]
+} else {
+  puts "Clock cells of [join $clock_names { and }], no power table given"
+  puts [format "%-16s %6s %9s" kind cells "area um2"]
+}
+set sums {0 0.0 0.0 0.0 0.0 0.0}
+dict for {kind values} $kinds {
+  if {$power_source ne ""} {
+    puts [format "%-16s %6d %9.1f %9.3f %9.3f %9.3f %9.3f" [dict get $kind_titles $kind] {*}$values]
+  } else {
+    puts [format "%-16s %6d %9.1f" [dict get $kind_titles $kind] {*}[lrange $values 0 1]]
+  }
+  set sums [lmap sum $sums value $values {expr {$sum + $value}}]
+}
+if {$power_source ne ""} {
+  puts [format "%-16s %6d %9.1f %9.3f %9.3f %9.3f %9.3f" total {*}$sums]
+} else {
+  puts [format "%-16s %6d %9.1f" total {*}[lrange $sums 0 1]]
+}
+
+# Latency along the tree, mean over the registers of each clock
+puts ""
+puts "Latency at $corner along the tree, register-weighted means (ps)"
+puts [format "%-8s %-6s %6s %7s %9s %9s %8s %9s %9s" clock kind heads pins trunk balance head subtree latency]
+foreach name $clocks {
+  foreach kind {gate local free all} {
+    set heads 0
+    set pins 0
+    set sums {0.0 0.0 0.0 0.0 0.0}
+    foreach row $breakdown {
+      if {[lindex $row 0] ne $name || ($kind ne "all" && [lindex $row 2] ne $kind)} {
+        continue
+      }
+      incr heads
+      set count [lindex $row 3]
+      incr pins $count
+      set sums [lmap sum $sums value [lrange $row 4 8] {expr {$sum + $count * $value}}]
+    }
+    if {$pins > 0} {
+      puts [format "%-8s %-6s %6d %7d %9.1f %9.1f %8.1f %9.1f %9.1f" $name $kind $heads $pins \
+        {*}[lmap sum $sums {expr {$sum / $pins}}]]
+    }
+  }
+}
+
+puts ""
+puts "Groups by mean latency: trunk, balance (buffers), head and subtree in ps; subtree buffers, dummy loads and\
+  levels; head to load centroid and load span (width plus height) in um"
+puts [format "%-8s %-56s %-5s %5s %7s %11s %6s %7s %7s %13s %7s %7s" clock head kind pins trunk balance head subtree \
+  mean "buf/dum/lev" offset span]
+foreach row [lsort -real -decreasing -index 8 $breakdown] {
+  lassign $row name head kind count trunk balance delay below mean balance_count buffers dummies depth offset span
+  puts [format "%-8s %-56s %-5s %5d %7.1f %7.1f (%d) %6.1f %7.1f %7.1f %13s %7.1f %7.1f" $name $head $kind $count \
+    $trunk $balance $balance_count $delay $below $mean "$buffers/$dummies/$depth" $offset $span]
 }
 
 set report [open $report_path w]
@@ -479,7 +839,7 @@ close $report
 
 set gate_path [file rootname $report_path]_gates.tsv
 set report [open $gate_path w]
-puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, registers by their nearest clock gate"
+puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, registers by their nearest clock gate or local buffer"
 puts $report [join {corner clock gate master pins min_ps mean_ps max_ps slew_ps} \t]
 foreach gate $gates {
   lassign $gate name instance master count earliest mean latest slew
@@ -487,7 +847,36 @@ foreach gate $gates {
     [format %.1f $latest] [format %.1f $slew]] \t]
 }
 close $report
-puts "Clock report: tables in $report_path and $gate_path"
+set cell_path [file rootname $report_path]_cells.tsv
+set report [open $cell_path w]
+puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)], clock cells by kind,\
+  power in mW [expr {$power_source ne "" ? "from $power_source" : "not given"}]"
+puts $report [join {kind cells area_um2 internal_mw switching_mw leakage_mw total_mw} \t]
+dict for {kind values} $kinds {
+  lassign $values count area internal switching leakage total
+  if {$power_source ne ""} {
+    puts $report [join [list $kind $count [format %.2f $area] [format %.4f $internal] [format %.4f $switching] \
+      [format %.4f $leakage] [format %.4f $total]] \t]
+  } else {
+    puts $report [join [list $kind $count [format %.2f $area] - - - -] \t]
+  }
+}
+close $report
+
+set group_path [file rootname $report_path]_groups.tsv
+set report [open $group_path w]
+puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, $parasitics,\
+  latency along the tree by group head"
+puts $report [join {corner clock head kind pins trunk_ps balance_ps head_ps subtree_ps mean_ps balance_buffers \
+  subtree_buffers dummy_loads levels offset_um span_um} \t]
+foreach row $breakdown {
+  lassign $row name head kind count trunk balance delay below mean balance_count buffers dummies depth offset span
+  puts $report [join [list $corner $name $head $kind $count [format %.1f $trunk] [format %.1f $balance] \
+    [format %.1f $delay] [format %.1f $below] [format %.1f $mean] $balance_count $buffers $dummies $depth \
+    [format %.1f $offset] [format %.1f $span]] \t]
+}
+close $report
+puts "Clock report: tables in $report_path, $gate_path, $cell_path and $group_path"
 
 if {$failures > 0} {
   puts "Clock report: FAIL ($failures)"
