@@ -18,11 +18,6 @@ SHELL := bash
 # so our list goes on the command line of every stage.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
-# The repair hook after global placement (flow/hooks/resize.tcl) is off
-# unless TREES=1: no routed run has used it yet.
-TREES ?= 0
-TREES_HOOK := $(if $(filter 1,$(TREES)),flow/hooks/resize.tcl)
-
 # Wire model of the clock tree builder
 # Left empty, the builder sizes the tree with the measured clock RC of
 # flow/rc.tcl. A layer name (CLOCK_BUILDER_RC=M5) sizes it against that
@@ -39,7 +34,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	LANES=$(LANES) \
 	DONT_USE_CELLS='$(DONT_USE)' \
-	$(if $(TREES_HOOK),PRE_RESIZE_TCL=$(CURDIR)/$(TREES_HOOK)) \
 	$(if $(CLOCK_BUILDER_RC),CLOCK_BUILDER_RC=$(CLOCK_BUILDER_RC) PRE_CTS_TCL=$(CURDIR)/flow/hooks/clock_builder_before.tcl \
 		POST_CTS_TCL=$(CURDIR)/flow/hooks/clock_builder_after.tcl)
 
@@ -81,14 +75,13 @@ INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard fl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/place/settings.mk flow/rc.tcl flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
 	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl flow/scan/walk.tcl
-INPUTS_place := flow/place/resize.mk $(TREES_HOOK)
+INPUTS_place := flow/place/resize.mk
 INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl flow/scan/walk.tcl $(CLOCK_BUILDER_HOOKS)
 INPUTS_route := $(sort $(wildcard flow/route/*))
 INPUTS_finish := $(sort $(wildcard flow/finish/*))
 INPUTS_eco := flow/eco/eco.tcl flow/eco/extract.tcl
 
 SETTINGS_synth := LANES=$(LANES) DONT_USE=$(DONT_USE)
-SETTINGS_place := $(if $(TREES_HOOK),TREES=1)
 SETTINGS_cts := $(if $(CLOCK_BUILDER_RC),CLOCK_BUILDER_RC=$(CLOCK_BUILDER_RC))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
@@ -259,6 +252,26 @@ hold-pairs:
 		HOLD_PAIRS_REPORT=$(CURDIR)/$(CHECKS)/hold_pairs_bad.tsv > /dev/null
 	grep -q '^FAIL input: HOLD_PAIRS_SPEF .*/missing.spef is not readable' $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
 	grep -qx 'Hold pairs: FAIL' $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
+
+# Clock cells and their power at the workload
+# Sign-off writes each instance's power at the workload, and the clock report
+# sums it by kind of clock cell on sign-off's own SS parasitics, so it runs
+# after make signoff. A second run is given the SPEF as its power table and
+# must fail on the table's header.
+SIGNOFF_OUT := $(BUILD)/signoff/agraffe_g2d
+CLOCK_POWER_LOGS := $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)
+
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_power CLOCK_CORNER=SS \
+		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \
+		CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_power.tsv
+	rm -f $(CLOCK_POWER_LOGS)/clock_power_bad.log
+	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_power_bad CLOCK_CORNER=SS \
+		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \
+		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_power_bad.tsv > /dev/null
+	grep -q "^FAIL setup: CLOCK_POWER .* not sign-off's power table" $(CLOCK_POWER_LOGS)/clock_power_bad.log
 
 # Routability estimate of global placement by floorplan region
 # The estimate comes from OpenROAD's heat map, which is only filled under the

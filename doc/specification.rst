@@ -439,10 +439,20 @@ Clocking
 --------
 
 ``clk`` and ``cfg_clk`` enter on the north edge and each drives its own tree.
-The SRAMs' clock pins hang on the register tree of ``clk``, so the RAMs are
-clocked with the flops that feed and read them. Clock gates stand ahead of
-the register groups they gate, and the tree builder balances the gated
-branches with the free ones.
+Clock gates stand ahead of the register groups they gate, and the
+free-running registers are grouped under local buffers. The trunk of ``clk``
+is an H-tree of two buffered levels over the core. A ``BUFx24_ASAP7_75t_L``
+at the centre drives a ``BUFx16f_ASAP7_75t_L`` at the centre of each quarter,
+and each of those drives one ``BUFx16f_ASAP7_75t_L`` for every 24 clock
+gates and local buffers in each sixteenth of the core, which drive them
+directly. A clock gate with more than 96 registers is copied in the layout,
+and each copy drives at most 96 of the registers next to it. All copies of a
+gate share its enable and test enable and hang on one branch of the trunk.
+The tree builder grows the nets below the gates and the local buffers and
+the whole tree of ``cfg_clk``, and the flow then delays the earliest groups
+of ``clk`` to balance them. The SRAMs' clock pins hang on the trunk through
+a buffer each, so the RAMs are clocked ahead of the flops that feed and read
+them, which gives their inputs the hold that they need.
 
 A stage has 889 ps. At SS, 0.63 V and 100 C the scan flop's clock-to-output
 is about 115 ps and its setup about 40 ps, the uncertainty is 27 ps and the

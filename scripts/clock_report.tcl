@@ -439,6 +439,8 @@ proc clock_cell_kind {inst} {
     return gate
   } elseif {!$driven} {
     return dummy
+  } elseif {[string match clk_trunk_* $name]} {
+    return trunk
   } elseif {[regexp {_balance_[0-9]+$} $name]} {
     return balance
   } elseif {[string match delaybuf_* $name]} {
@@ -507,7 +509,7 @@ if {[info exists ::env(CLOCK_POWER)] && $::env(CLOCK_POWER) ne ""} {
   set power_source [file tail $::env(CLOCK_POWER)]
 }
 
-set kind_titles {tree "tree buffers" delay "delay buffers" balance "balance buffers" local "local buffers"
+set kind_titles {trunk "trunk buffers" tree "tree buffers" delay "delay buffers" balance "balance buffers" local "local buffers"
   sram "SRAM buffers" dummy "dummy loads" gate "clock gates" other "other cells"}
 set kinds [dict create]
 foreach kind [dict keys $kind_titles] {

@@ -39,12 +39,12 @@ proc gate_level_nets {root heads} {
 }
 
 # SRAM clock pins
-# Each SRAM takes its clock, through a BUFx8 of its own, from one level above
-# the gate-level net whose driver lies nearest its clock pin. Its pin loads
-# like 40 flops (25 fF), and on a shared register leaf it made the registers
-# there 50 ps late at SS. Clocked this way it runs some 35 ps ahead of the
-# registers at SS, which the hold of its inputs needs: at gate level it took
-# 900 more hold buffers.
+# Each SRAM takes its clock, through a BUFx8 of its own, from the trunk
+# branch whose buffer lies nearest its clock pin. Its pin loads like 40
+# flops (25 fF), and on a shared register leaf it made the registers there
+# 50 ps late at SS. Clocked from the trunk it runs ahead of the registers,
+# which the hold of its inputs needs: at gate level it took 900 more hold
+# buffers.
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # The nets are found before the first SRAM buffer joins the tree.
@@ -73,7 +73,6 @@ foreach entry $::sram_clock_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $candidate
-      set best_parent $parent
       set best_distance $distance
     }
   }
@@ -87,11 +86,11 @@ foreach entry $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best_parent
+  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  utl::info FLW 944 [format "SRAM %s clocked from %s, above %s whose driver is %.1f um away." \
-    $inst_name [$best_parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  utl::info FLW 944 [format "SRAM %s clocked from %s, whose driver is %.1f um away." \
+    $inst_name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Gated and local subtrees
@@ -129,11 +128,10 @@ proc subtree_heads {root heads} {
 }
 
 # Subtree balance
-# The builder balances the clock gates and the local buffers by its own
-# estimate of their trees' insertion delay, which leaves the groups' mean
-# latencies some 60 ps apart. Each group that comes more than half a delay
+# The builder grows each gated and local net on its own and does not balance
+# them against each other. Each group that comes more than half a delay
 # buffer before the mean of all registers gets one more buffer ahead of its
-# gate, for a few rounds. Late groups are left as they are.
+# head, for a few rounds. Late groups are left as they are.
 set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 20.0
 set balance_rounds 3
@@ -199,6 +197,14 @@ estimate_parasitics -placement
 # of flow/rc.tcl came out above extraction on run two_lanes' 200 worst
 # endpoints (scripts/correlation.tcl).
 set ::env(SETUP_SLACK_MARGIN) 14
+
+# Hold is repaired to 5 ps here and to the flow's 15 ps after global
+# routing. The placement estimate reads the port paths' hold 10 to 25 ps
+# worse than global routing does: repaired to 15 ps here, 2,865 of 4,294
+# hold buffers sat on endpoints with 25 to 40 ps of hold at global routing.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 detailed_placement
 check_placement -verbose

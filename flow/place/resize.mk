@@ -8,6 +8,6 @@
 
 # Timing-driven global placement buffers each high-fan-out net along one
 # Steiner tree and keeps the result, so a select with a few hundred loads
-# reaches this step as a chain of buffers. flow/hooks/resize.tcl rebuilds
-# such nets as trees under a fan-out limit before detailed placement; the
-# Makefile sets it as PRE_RESIZE_TCL with TREES=1 (run trees).
+# reaches this step as a chain of buffers. A hook that rebuilt such nets as
+# trees (run trees) was never used by a routed run and is no longer part of
+# the flow, so the placement stays that of release 1.0.

@@ -114,9 +114,9 @@ In the order that the next run should take them:
 * Hold buffers: 4,999 in run `closure`, of which 3,790 are on functional
   paths, 1,186 on scan-in pins and 23 at RAM inputs.
 * High-fan-out nets reach placement as chains of buffers, which
-  timing-driven global placement builds. The repair hook
-  `flow/hooks/resize.tcl` rebuilds them as trees (run `trees`), but it is
-  off unless `TREES=1`, since no routed run has used it.
+  timing-driven global placement builds. A repair hook that rebuilt them as
+  trees (run `trees`) was never used by a routed run and is no longer part
+  of the flow.
 * Global placement's routability mode stays off. Its estimate (RUDY) counts
   the SRAM obstructions, the M7 strips over them, the straps and the layer
   adjustment as used tracks, 0.977 of the target with no net at all on run
@@ -169,8 +169,7 @@ build's, byte for byte. An earlier machine took 34 minutes (2,058 s, commit
 Each flow stage runs at a fixed thread count (`THREADS_<stage>` in the
 Makefile, those of run `closure`), since placement, the resizer and the
 router repeat their result exactly only at the same count. `NUM_CORES`
-serves the bench, the checks and sign-off. `TREES=1` turns on the repair
-hook after global placement. Other targets:
+serves the bench, the checks and sign-off. Other targets:
 
 | target | what it builds |
 |---|---|
@@ -180,6 +179,7 @@ hook after global placement. Other targets:
 | `make scan-sim` | scan shift through every chain of a netlist |
 | `make checks` | the layout checks on the ECO's final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`) and by the clock groups they serve, the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
 | `make hold-pairs` | the hold buffers of a routed database at FF by the clock groups that they serve: class (same leaf, same group, between groups, from a port), launch and capture heads, skew, an estimate of the buffers that skew explains, scan-in buffers by chain and RAM-input buffers with the SRAM clock lead, then a run on a missing SPEF that must fail (`scripts/hold_pairs.tcl`, `HOLD_PAIRS_DB`, `HOLD_PAIRS_CHAINS`) |
+| `make clock-power` | after `make signoff`: the clock report at SS on sign-off's parasitics with the clock cells' power at the workload by kind, from sign-off's power table, then a run given a wrong table that must fail |
 | `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
 | `make rudy-map` | the routability estimate of global placement (RUDY) on a placed database, its tiles over 1.0 by floorplan region and a picture (`scripts/rudy_map.tcl`, `scripts/rudy_map.py`, `RUDY_DATABASE`, `RUDY_DROP`), see the floorplan document, section Global placement |
 | `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail, and the port reports (worst setup and hold of each port group at SS and FF); see the integration document |
