@@ -256,7 +256,7 @@ hold-pairs:
 # Clock cells and their power at the workload
 # Sign-off writes each instance's power at the workload, and the clock report
 # sums it by kind of clock cell on sign-off's own SS parasitics, so it runs
-# after make signoff. A second run is given the SPEF as its power table and
+# after make signoff. The picture shows the clock cells by latency. A second run is given the SPEF as its power table and
 # must fail on the table's header.
 SIGNOFF_OUT := $(BUILD)/signoff/agraffe_g2d
 CLOCK_POWER_LOGS := $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)
@@ -267,6 +267,7 @@ clock-power:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_power CLOCK_CORNER=SS \
 		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \
 		CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_power.tsv
+	python3 scripts/clock_picture.py $(CHECKS)/clock_power_map.tsv $(CHECKS)/clock_tree.png
 	rm -f $(CLOCK_POWER_LOGS)/clock_power_bad.log
 	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_power_bad CLOCK_CORNER=SS \
 		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef \

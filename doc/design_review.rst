@@ -6,7 +6,11 @@ by reviewers who had no part in it, and a second time by reading the plan
 against the requirements alone. Each finding below is a case worked through
 the plan that fails, with the fix now in the specification and the test or
 run that covers it. Findings R1 to R9 come from the first review, R10 to R14
-from the second, and R15 to R20 from the design work since.
+from the second, and R15 to R20 from the design work since. R21 to R24 come
+from a review of the clock structure of run ``trunk`` (Agraffe-G2D
+specification, Clocking), made apart from its design against the
+requirements and the specification's clocking section, and T1 to T4 from a
+review of that run's recovery targets.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -117,3 +121,43 @@ from the second, and R15 to R20 from the design work since.
      - major
      - The encoder keeps four copies of the slot for the channel selects and four for the raw-row selects (``channel_slot``, ``row_slot``), each unpack window one copy of the read position for each 32-bit group of its span and each quarter of its item select (``span_beat``, ``item_offset``), and the source writer one copy of the rotation and half for each 32-bit word of its write data (``word_rotation``, ``word_half``). Each copy has a process of its own with a keep attribute. All 88 copy registers survive synthesis, and none drives more than 8 loads there (commit 35759a9). Registers with the same chains but 100 ps or more of slack (the decoders' ``residual_raw``, the skid buffers' ``spare_valid``, the source fetch's page and base registers) are left as they are.
      - bench, coverage and mutants at commit 35759a9; sign-off ``equiv`` and ``slack`` in the run on that commit
+   * - R21
+     - The copies of one clock gate landed on different quarters of the trunk, so two registers of one lane pipeline under different copies shared only the root. At FF the path from ``u_lane[0].v_alpha_q[3]`` to ``u_lane[0].h_alpha_q[3]`` (37.6 ps of data path) kept 11.8 ps of reconvergence credit where the single gate's shared leaf had kept 33.2 ps, and its hold went from +24.4 ps to -7.8 ps before repair. Lane 0 had 566 such endpoints and lane 1 322.
+     - serious
+     - All copies of a gate hang on one trunk branch, chosen by the centroid of all the gate's registers.
+     - run ``trunk`` (hold at FF in sign-off ``slack``, hold buffers by pair in ``make hold-pairs``)
+   * - R22
+     - Each copy of a gate sits at the centroid of its own registers, so one enable net reaches copies up to 68 um apart. Before repair the clock-gating setup at SS from ``out_tready`` to ``u_out_skid.u_main_gate.u_icg_clone_1/ENA`` read -115 ps (a 340 ps slew on the enable driver), and the copies of ``u_src_unpack.u_write.u_pixel_gate`` -63 to -72 ps.
+     - serious
+     - None in the structure. The repair after the tree buffers and sizes the enables like any other path, and the gating checks are timed in every run from then on.
+     - run ``trunk`` (setup at SS in the flow's reports after the tree and after global routing, and sign-off ``slack``, whose items include the gating checks)
+   * - R23
+     - The specification said that the tree builder balances the gated branches with the free ones and that the SRAMs hang on the register tree, and the integration notes gave release 1.0's latency. A top level balanced to 372 ps at SS would see the block's outputs earlier than it allows for and lose that difference of its output hold.
+     - minor
+     - The specification's clocking section describes the trunk, the copies and the balance, and the integration notes and the release note give the new latency at SS, TT and FF beside release 1.0's.
+     - ``make views`` on run ``trunk`` (port timing and timing-model check), integration notes, section Clocks
+   * - R24
+     - A sixteenth of the core with 39 clock gates on one ``BUFx16f_ASAP7_75t_L`` gave 87.8 ps of slew at its gates' clock pins at SS on the placement estimate, which could break the 60 ps clock slew limit at TT if the gates' pins count.
+     - minor
+     - A sixteenth gets one branch buffer for every 24 heads, cut along its longer side by gate families.
+     - clock report at TT (``make checks``) and sign-off ``clocks`` on run ``trunk``
+   * - T1
+     - A lower mean latency moves the reference of every port budget, which counts from the mean arrival at the port registers. A group left where it was moves against the budgets by the whole change, and a top level closed against release 1.0's latency misses by it.
+     - serious
+     - Every group is balanced to the new mean, the port-register skew is a target of the run, and the integration notes and the release note state both latencies and that a top level must balance its clock to the new one.
+     - port skew in sign-off ``clocks`` and the clock report; integration notes, section Clocks; release note
+   * - T2
+     - The targets are set on the final database, but the structure is judged at global routing, where the estimate reads the clock later than extraction does (release 1.0: 418.4 ps against 372.3 ps).
+     - minor
+     - Each target has a global-route figure derived from release 1.0's two stages, and detailed routing starts only when those are met.
+     - run record Clock trunk to sign-off, section Global routing
+   * - T3
+     - Hold buffers between two flops on one clock leaf do not depend on the tree (release 1.0: 435 scan-in buffers), so a target on the total can be met or missed by the repair margin alone.
+     - minor
+     - The hold buffers are reported by class (same leaf, same group, between groups, from a port) beside the total.
+     - ``make hold-pairs`` in ``make checks``
+   * - T4
+     - Recovery targets are not limits of the specification, so an item on the pending list for them would let a release pass with them unmet or hide a real miss among them.
+     - minor
+     - The targets stay out of ``signoff/pending``. The run record, the release note and the README list each one against its figure, and a miss after three attempts is listed as open.
+     - run record Clock trunk to sign-off; README, What is open

@@ -8,14 +8,15 @@ must provide around the block. The ports and registers are given in the
 interface document (Agraffe-G2D interface), and the layout of the block in
 the floorplan document (Agraffe-G2D floorplan).
 
-The figures come from run ``closure`` (RTL 35759a9): its views and port
-reports (``make views`` on the final database after the ECO), its full
-sign-off run and its ``make checks``. Each table names its source. Release
-1.0 (commit 04439f1, run ``release``), built from a clean checkout with an
-empty build folder, gave the same sign-off figures and ``make checks``
-figures, and its ``make views`` passed every check and wrote port reports
-equal to the port budget table below in every entry (run record Release
-1.0).
+The clock, port and hold figures come from run ``trunk`` (commit 3ea2900,
+RTL 35759a9), a clean build with the clock tree that follows release 1.0
+(run record Clock trunk to sign-off): its views and port reports (``make
+views`` on the final database after the ECO), its sign-off run and its
+``make checks``. The rest come from run ``closure``, whose layout release
+1.0 (commit 04439f1, run ``release``) reproduced to the last digit, and
+which run ``trunk`` keeps up to the clock tree. Each table names its
+source. Release 1.0's clock and port figures are given beside the new ones
+where a top level closed against them must change.
 
 Views
 -----
@@ -129,12 +130,12 @@ more on a bad input that must fail.
                                  read, no path, no Tcl variable or command   sources the helper
    ============================  ==========================================  ==============================
 
-On run closure's final database all 1,936 arcs of each model agree with
-the block to within 0.001 ps, at SS and at FF, and each bad input fails as
-the table says (``build/views/logs``). The tolerance of 1 ps is far below the smallest figure the top
+On the final databases of runs closure and trunk all 1,936 arcs of each
+model agree with the block to within 0.001 ps, at SS and at FF, and each bad
+input fails as the table says (``build/views/logs``). The tolerance of 1 ps is far below the smallest figure the top
 level budgets with (8 ps of hold uncertainty), while a wrong corner, SPEF
 or constraint file moves the arcs by tens of ps (the SS model checked at FF
-is off by up to 237 ps on run closure).
+is off by up to 237 ps on run closure and 239 ps on run trunk).
 
 The SRAMs have only a typical timing view. No path from a port or to a port
 starts or ends at an SRAM, so no data arc of the models rests on that view.
@@ -242,20 +243,25 @@ port budgets count from the mean clock arrival at the registers behind the
 ports, so that latency is what the top level must balance its own clock to
 at the registers that talk to the block.
 
-.. table:: Clock latency at the port registers (sign-off clocks, run closure)
+.. table:: Clock latency at the port registers (sign-off clocks, run trunk)
 
    ===========  ======  ======  ======  ==========================
    clock        SS      TT      FF      spread at SS (limit)
    ===========  ======  ======  ======  ==========================
-   ``clk``      372 ps  276 ps  221 ps  39.7 ps (44.45 ps)
-   ``cfg_clk``  159 ps  117 ps   94 ps  13.3 ps (200 ps)
+   ``clk``      299 ps  230 ps  191 ps  19.0 ps (44.45 ps)
+   ``cfg_clk``  155 ps  114 ps   91 ps  10.7 ps (200 ps)
    ===========  ======  ======  ======  ==========================
+
+Release 1.0's tree put ``clk`` at 372, 276 and 221 ps at SS, TT and FF (run
+closure). A top level closed against those must balance its clock to the
+new latency, 73 ps earlier at SS and 30 ps earlier at FF, or every port
+budget moves by the difference. ``cfg_clk`` moved by 4 ps at SS.
 
 The timing models carry the insertion delay over all registers as the
 clock tree path arcs of the clock pins, and the data arcs count from the
-clock pins. On run closure these arcs span 199 to 409 ps for ``clk`` at SS
-(124 to 248 ps at FF), where the earliest pin is an SRAM clock pin, and 126
-to 160 ps for ``cfg_clk`` at SS (77 to 97 ps at FF). The earliest ``clk``
+clock pins. On run trunk these arcs span 194 to 298 ps for ``clk`` at SS
+(132 to 206 ps at FF), where the earliest pin is an SRAM clock pin, and 123
+to 150 ps for ``cfg_clk`` at SS (75 to 92 ps at FF). The earliest ``clk``
 arcs rest on the SRAMs' typical view and are estimates.
 
 Port budgets
@@ -270,19 +276,19 @@ top level's hold requirement on an output is zero. The slack is the margin
 beyond each budget, with 5% on-chip variation and the clock uncertainty
 (27 ps for setup, 8 ps for hold) included.
 
-.. table:: Port budgets and margins in func (port reports, run closure)
+.. table:: Port budgets and margins in func (port reports, run trunk)
 
    ===========================  ========  ==========  ==========  ==========  ==========
    ports                        budget    input       input       output      output
                                           setup, SS   hold, FF    setup, SS   hold, FF
    ===========================  ========  ==========  ==========  ==========  ==========
-   ``src_*``, ``dst_*``         400 ps    62.8 ps     25.2 ps     253.9 ps    48.3 ps
-   ``srch_*``, ``dsth_*``       360 ps    131.6 ps    16.1 ps     356.2 ps    47.4 ps
-   ``out_*``, ``outh_*``        445 ps    48.0 ps     22.8 ps     200.5 ps    26.0 ps
-   ``reg_*``                    2.0 ns    1300.8 ps   21.9 ps     1833.8 ps   31.9 ps
-   ``scan_in*``, ``scan_out*``  356 ps,   255.5 ps    15.6 ps     166.3 ps    34.9 ps
+   ``src_*``, ``dst_*``         400 ps    52.3 ps     18.1 ps     242.9 ps    57.3 ps
+   ``srch_*``, ``dsth_*``       360 ps    154.7 ps    16.7 ps     358.9 ps    49.0 ps
+   ``out_*``, ``outh_*``        445 ps    56.1 ps     23.5 ps     201.0 ps    35.5 ps
+   ``reg_*``                    2.0 ns    1309.8 ps   14.3 ps     1818.4 ps   38.7 ps
+   ``scan_in*``, ``scan_out*``  356 ps,   283.4 ps    7.6 ps      219.6 ps    50.5 ps
                                 1.6 ns
-   ``rst_n``, ``cfg_rst_n``     889 ps    800.7 ps    none        none        none
+   ``rst_n``, ``cfg_rst_n``     889 ps    800.4 ps    none        none        none
    ===========================  ========  ==========  ==========  ==========  ==========
 
 A stream's budget holds in both directions, so the input column of
@@ -297,10 +303,12 @@ Hold at the top level
 ---------------------
 
 With its inputs arriving exactly at the clock edge at the port registers,
-the block still has 16.1 ps of hold at FF on every functional input and
-15.6 ps on ``scan_in``, and its outputs change no earlier than 26.0 ps
+the block still has 14.3 ps of hold at FF on every functional input and
+7.6 ps on ``scan_in``, and its outputs change no earlier than 35.5 ps
 after the edge, uncertainty and variation included. Inside the block the
-worst hold slack is 11.5 ps at FF (sign-off, run closure). A top level that
+worst hold slack is 7.9 ps at FF (sign-off, run trunk), on a scan-in path
+from ``scan_in[5]``. Release 1.0 kept 16.1 ps on the functional inputs,
+15.6 ps on ``scan_in`` and 11.5 ps inside. A top level that
 times the block flat should expect hold inside it to read a few ps worse
 than the block alone, since the top level's own variation and parasitics
 come on top, and the block's margin was kept for that. The timing models
@@ -361,7 +369,7 @@ allow for it.
 
 In shift both clocks run at 100 MHz, and every port gets 40% of the period
 outside the block (``agraffe_g2d_shift.sdc``). Sign-off read a setup slack
-of 5.31 ns at SS and a hold slack of 11.5 ps at FF in shift (run closure).
+of 5.31 ns at SS and a hold slack of 7.9 ps at FF in shift (run trunk).
 The timing models are written in the functional mode, with ``scan_mode``
 and ``scan_en`` held low, so these two pins have no arcs and the top level
 must hold both low in functional operation. The models still carry setup

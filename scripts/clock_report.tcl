@@ -865,6 +865,45 @@ dict for {kind values} $kinds {
 }
 close $report
 
+# Map of the clock cells for scripts/clock_picture.py
+# Each cell with its kind, place and the latency at its clock input, the
+# registers as points, and the die and macros as boxes, all in um.
+set map_path [file rootname $report_path]_map.tsv
+set report [open $map_path w]
+puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, $parasitics"
+puts $report [join {kind name x_um y_um latency_ps x1_um y1_um} \t]
+set die [$block getDieArea]
+puts $report [join [list die - [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] - \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \t]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $report [join [list macro [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] - \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \t]
+  }
+}
+dict for {inst_name inst} $all_cells {
+  set kind [clock_cell_kind $inst]
+  set latency -
+  if {$kind ne "dummy"} {
+    lassign [head_terms $inst] input output
+    if {$input ne ""} {
+      set value [midway $input]
+      if {$value ne ""} {
+        set latency [format %.1f $value]
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  puts $report [join [list $kind [string map {\\ {}} $inst_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $latency - -] \t]
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  puts $report [join [list register - [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] - - -] \t]
+}
+close $report
+
 set group_path [file rootname $report_path]_groups.tsv
 set report [open $group_path w]
 puts $report "# Written by scripts/clock_report.tcl from [file tail $::env(CLOCK_DB)] at $corner, $parasitics,\
@@ -878,7 +917,7 @@ foreach row $breakdown {
     [format %.1f $offset] [format %.1f $span]] \t]
 }
 close $report
-puts "Clock report: tables in $report_path, $gate_path, $cell_path and $group_path"
+puts "Clock report: tables in $report_path, $gate_path, $cell_path, $group_path and $map_path"
 
 if {$failures > 0} {
   puts "Clock report: FAIL ($failures)"
