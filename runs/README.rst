@@ -41,6 +41,12 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``rcfix``       routed     +0.021 / 0      +0.007  0         0    63,919  18,672      ``flow_extraction.rst``
    ``rcfix``       ECO        +0.021 / 0      +0.011  0         0    63,919  18,672      ``flow_extraction.rst``
    ``rcfix``       sign-off   +0.021 / 0      +0.011  0         0    63,919  18,672      ``flow_extraction.rst``
+   trunk, att. 1   global rt  +0.014 / 0      +0.015  0         -    62,206  -           ``clock_trunk.rst``
+   trunk, att. 2   global rt  +0.016 / 0      +0.015  0         -    62,499  -           ``clock_trunk.rst``
+   ``trunk``       global rt  +0.015 / 0      +0.015  0         -    61,791  18,490      ``clock_trunk.rst``
+   ``trunk``       routed     +0.017 / 0      +0.005  0         0    61,791  18,490      ``clock_trunk.rst``
+   ``trunk``       ECO        +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
+   ``trunk``       sign-off   +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
@@ -48,5 +54,10 @@ final report; the sign-off row is the sign-off command's, with hold at FF,
 and its DRC column is the deck's count outside the rules that stock blocks
 break too. Run ``release`` is release 1.0: its first build (commit f2c4026,
 row "ECO, 1st") was stopped with the machine during sign-off, and its second
-(commit 04439f1) is the release. The cell counts leave out the tap cells
-(6,616 at four lanes, 6,003 at two).
+(commit 04439f1) is the release. Run ``trunk`` is the clock structure of
+run record Clock trunk to sign-off, built from a clean checkout of commit
+3ea2900; its first two rows are the attempts at global routing that came
+before it, on release 1.0's placement. The diagnosis of release 1.0's tree
+that led to it (run ``clockdiag``, ``clock_diagnosis.rst``) built no
+layout. The cell counts leave out the tap cells (6,616 at four lanes, 6,003
+at two).

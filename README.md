@@ -26,6 +26,41 @@ and sign-off's `record` check found every main figure within 2% of
 of 168.480 x 202.230 um (34071.7104 um2 as sign-off reports it), which the
 floorplan script sets as given.
 
+## Clock recovery after release 1.0 (run `trunk`)
+
+Run `trunk` rebuilt the clock of the same RTL and placement (run records
+Clock tree of release 1.0 and Clock trunk to sign-off). The trunk of `clk`
+is now an H-tree of two buffered levels of our own, clock gates with more
+than 96 registers are copied next to their registers, the builder grows only
+the nets below the gates, without dummy loads, and hold is repaired to 5 ps
+after the tree and to 15 ps after global routing. `make signoff` on a clean
+checkout of commit 3ea2900 with an empty build folder took 1 hour 52
+minutes, and sign-off on that build read **SIGNOFF PASS at level
+agraffe_g2d, 28 passed** once `runs/signoff.csv` had been renewed with
+`--record` (before that, `record` alone failed, on release 1.0's figures).
+`make views`, `make checks` and `make clock-power` passed on the same
+build. Every clock target of the work was met, and power, leakage and cell
+area went down:
+
+| figure (final database, SS unless stated) | release 1.0 | run `trunk` | target |
+|---|---|---|---|
+| clk mean insertion delay | 372.3 ps | 299.5 ps | at most 300 ps, met |
+| clk skew over all registers | 91.4 ps | 41.5 ps | at most 60 ps, met |
+| port-register skew (limit 44.45 ps) | 39.7 ps | 19.0 ps | at most 35 ps, met |
+| clock buffers and dummy loads | 2,465 cells, 440.5 um2 | 1,698 cells, 349.4 um2 | below 440 um2, met |
+| clock power at the workload | 5.05 mW | 4.38 mW | below 5.05 mW, met |
+| hold buffers (scan-in / RAM input / functional) | 4,999 (1,186 / 23 / 3,790) | 3,588 (742 / 0 / 2,846) | at most 4,000, met |
+| power, leakage, cell area | 72.35 mW, 2.040 mW, 9,191.3 um2 | 71.61 mW, 2.002 mW, 9,009.8 um2 | not above, met |
+| setup at SS, hold at FF | +20.6 ps, +11.5 ps | +16.7 ps, +7.9 ps | sign-off passes |
+
+A top level closed against release 1.0 must balance its clock to the new
+latency (299, 230 and 191 ps at SS, TT and FF, against 372, 276 and 221 ps),
+as the integration notes say. Hold at FF came out 3.55 ps lower than
+release 1.0's, which is listed below. The clean build of commit c8e1119,
+which holds run `trunk`'s flow with its integration notes and sign-off
+record, becomes release 1.1 once it passes. It was started on 2026-12-21 at
+23:49 UTC, and until it has passed, release 1.0 stays the hand-off.
+
 ## Release 1.0
 
 Release 1.0 is commit 04439f1. It holds the RTL frozen at commit 35759a9
@@ -57,8 +92,7 @@ also reads its SPEF for each corner and then sources the flow's SDC again,
 so that its port budgets follow the routed tree as in the ECO: before and
 after the ECO it gives sign-off's hold, +11.48 ps at FF, where it gave
 +4.99 and +9.14 ps; the databases, netlist and GDS geometry stayed the
-same. A clean build of a commit with
-these changes was not run.
+same. Run `trunk`, above, is a clean build of a commit with these changes.
 
 ## Targets
 
@@ -99,20 +133,19 @@ The run records are in `runs/`, with their index, the table Runs.
 
 In the order that the next run should take them:
 
-* No clean `make signoff` of the flow after release 1.0 was run. Its
-  changes touch the finish stage's report and the ECO's first extraction;
-  run `rcfix` ran those stages on release 1.0's routed database, and its
-  final databases stayed the same across the last two changes.
-* The clock tree of run `closure` is worse than run `two_lanes`'s (91.4 ps
-  of skew over all registers at SS against 62.0, port skew 39.7 ps against
-  31.3, 4,999 hold buffers against 4,491). Sizing it against M5's wire
-  again (run `m5tree`, `CLOCK_BUILDER_RC=M5`, to global routing) did not
-  bring it back: skew 92.0 ps against 94.4 at global routing, port skew
-  43.8 ps against 38.9 (limit 44.45), 5,028 hold buffers against 4,999. The
-  late destination gates, which the balance after the tree does not move,
-  set the spread. Delaying late groups as well was not tried.
-* Hold buffers: 4,999 in run `closure`, of which 3,790 are on functional
-  paths, 1,186 on scan-in pins and 23 at RAM inputs.
+* Release 1.1, the clean build of commit c8e1119 with `make views` and
+  `signoff run --release`, had not finished when this README was written.
+  Release 1.0 stays the hand-off until it passes.
+* Hold at FF is +7.93 ps after run `trunk`'s ECO, against +11.48 ps in
+  release 1.0: one endpoint lies under 8 ps, 22 under 11.5 ps and 390 under
+  the flow's 15 ps margin. Repair after global routing works to 15 ps on the
+  estimate, which extraction reads up to 10 ps lower, and the ECO adds no
+  buffer above the slack that the block came with. `scan_in` keeps 7.6 ps
+  and the register port 14.3 ps at the top level, against 15.6 and 21.9 ps.
+* The mean clk latency meets its 300 ps target by 0.5 ps.
+* The estimate after the tree still reads some port paths' hold short of
+  global routing's: 1,218 of run `trunk`'s 3,588 hold buffers serve
+  endpoints with more than 25 ps of hold at global routing.
 * High-fan-out nets reach placement as chains of buffers, which
   timing-driven global placement builds. A repair hook that rebuilt them as
   trees (run `trees`) was never used by a routed run and is no longer part
@@ -130,6 +163,9 @@ In the order that the next run should take them:
 * The final report's own drop analysis (3.94% at the flow's default
   activity of 178 mW, run `rcfix`) is not sign-off's (0.70% at the
   workload's 72.3 mW), and no figure here comes from it.
+* The clock report walks the clock nets in several procedures of the same
+  shape (clock network, gate owners, clock cells, subtrees), each keeping
+  what its table needs.
 * Smaller repeated blocks stay in the scripts: the clock-source walk and
   the removal of unloaded drivers in the scan stitch and re-order, which
   differ in detail and are flow inputs of two stages, the chain walk of the
@@ -158,10 +194,11 @@ exceptions) on the placed database, and the floorplan check
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
 fail. The bench checks run on `NUM_CORES` less one beside synthesis and the
-floorplan, which need one. On a clean checkout of commit 39bad64 with an
-empty HOME, `.ci/run` passed in 17 minutes (1,025 s) with `NUM_CORES=4`,
-with the machine otherwise idle; global placement took 10 minutes of it
-(180% CPU on eight threads). At commit beccf9e it passed in 15 minutes (915
+floorplan, which need one. On a clean checkout of commit 3ea2900 with an
+empty HOME, `.ci/run` passed in 12 minutes (713 s) with `NUM_CORES=4`,
+beside the build of run `trunk`. On commit 39bad64 it passed in 17 minutes
+(1,025 s) with the machine otherwise idle; global placement took 10 minutes
+of it (180% CPU on eight threads). At commit beccf9e it passed in 15 minutes (915
 s) beside the release build, and its placed database was the release
 build's, byte for byte. An earlier machine took 34 minutes (2,058 s, commit
 6212f8a), 21 of them in global placement.
