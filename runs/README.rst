@@ -47,6 +47,7 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``trunk``       routed     +0.017 / 0      +0.005  0         0    61,791  18,490      ``clock_trunk.rst``
    ``trunk``       ECO        +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
    ``trunk``       sign-off   +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
+   release 1.1     sign-off   +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
@@ -57,7 +58,8 @@ row "ECO, 1st") was stopped with the machine during sign-off, and its second
 (commit 04439f1) is the release. Run ``trunk`` is the clock structure of
 run record Clock trunk to sign-off, built from a clean checkout of commit
 3ea2900; its first two rows are the attempts at global routing that came
-before it, on release 1.0's placement. The diagnosis of release 1.0's tree
+before it, on release 1.0's placement. Release 1.1 (commit c8e1119) is its
+clean build with the documents brought to its tree, and gave its figures. The diagnosis of release 1.0's tree
 that led to it (run ``clockdiag``, ``clock_diagnosis.rst``) built no
 layout. The cell counts leave out the tap cells (6,616 at four lanes, 6,003
 at two).

@@ -249,3 +249,23 @@ What went worse, and what was not checked
 * The hold-buffer estimate of skew uses midway latencies and leaves out the
   on-chip variation of the parted clock paths.
 * Timing through the SRAMs rests on their typical-only views, as before.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c8e1119, which holds run ``trunk``'s flow with the
+integration notes, the design review and the sign-off record brought to its
+tree. ``make signoff`` ran on a clean checkout of that commit with an empty
+build folder and the locked limits beside it (2026-12-21 23:49 to 2026-12-22
+01:39 UTC, 1 h 50 min, eleven cores for the checks and sign-off, each flow
+stage at its pinned thread count). Every stage database from ``1_synth.odb``
+to the ECO's ``6_final.odb``, with its netlist and DEF, was run ``trunk``'s
+byte for byte, and the detailed router went through the same rounds (18,463
+violations to none). Sign-off read **SIGNOFF PASS agraffe_g2d: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults**, with every
+figure of run ``trunk``'s sign-off but the RTL simulation's run time, and
+``record`` found every main figure within 2% of ``runs/signoff.csv``. On the
+same build, ``signoff run --release`` (01:40 to 01:52 UTC) passed every
+release bar with ``release`` true, and ``make views`` and ``make clock-
+power`` passed (01:40 to 01:47 UTC), with run ``trunk``'s port reports and
+clock cells.

@@ -6,27 +6,30 @@ source and destination tiles from 128-bit AXI4-Stream ports, rotates and
 scales the source bilinearly in two pixel lanes, blends it over the
 destination (premultiplied source-over with a plane alpha, bit-exact), and
 compresses the result again. A register port on its own 250 MHz clock takes
-the commands. The routed design has 63,919 cells and nine SRAM macros, in
+the commands. The routed design has 61,791 cells and nine SRAM macros, in
 SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 
-<img src="runs/pictures/routed_release.png" width="300" alt="routed design">
+<img src="runs/pictures/routed_trunk.png" width="300" alt="routed design">
 
-The picture is the routed block of release 1.0 (run `release`, commit
-04439f1) after its ECO, drawn by the flow's final report.
+The picture is the routed block of release 1.1 (commit c8e1119) after its
+ECO, drawn by the flow's final report. Its database is run `trunk`'s byte
+for byte.
 
-**Release 1.0, commit 04439f1, is signed off: SIGNOFF PASS at level
+**Release 1.1, commit c8e1119, is signed off: SIGNOFF PASS at level
 agraffe_g2d, 29 checks passed (frozen, antenna, rebuilt, levels and faults
 not applicable), with an empty pending list, and `signoff run --release`
 passed every release bar.** Both ran on the build that `make signoff` made
-from a clean checkout of that commit with an empty build folder (run
-`release`, 2 hours 45 minutes). The build gave the figures of run `closure`
-(RTL frozen at commit 35759a9, flow of commit ae8dc01) to the last digit,
-and sign-off's `record` check found every main figure within 2% of
-`runs/signoff.csv`. The outline is the one fixed at the RTL freeze: a die
-of 168.480 x 202.230 um (34071.7104 um2 as sign-off reports it), which the
-floorplan script sets as given.
+from a clean checkout of that commit with an empty build folder (2026-12-21
+23:49 to 2026-12-22 01:39 UTC, 1 hour 50 minutes), and `make views` on that
+build passed every check. The build gave the figures of run `trunk` to the
+last digit, and sign-off's `record` check found every main figure within 2%
+of `runs/signoff.csv`. Release 1.1 keeps release 1.0's RTL (frozen at commit
+35759a9), placement and outline (a die of 168.480 x 202.230 um, 34071.7104
+um2 as sign-off reports it) and brings a new clock tree, described in the
+next section. Release 1.0 (commit 04439f1) stays buildable from its commit
+with `make signoff` on a clean checkout of it.
 
-## Clock recovery after release 1.0 (run `trunk`)
+## Release 1.1: the clock tree after release 1.0
 
 Run `trunk` rebuilt the clock of the same RTL and placement (run records
 Clock tree of release 1.0 and Clock trunk to sign-off). The trunk of `clk`
@@ -55,11 +58,14 @@ area went down:
 
 A top level closed against release 1.0 must balance its clock to the new
 latency (299, 230 and 191 ps at SS, TT and FF, against 372, 276 and 221 ps),
-as the integration notes say. Hold at FF came out 3.55 ps lower than
-release 1.0's, which is listed below. The clean build of commit c8e1119,
-which holds run `trunk`'s flow with its integration notes and sign-off
-record, becomes release 1.1 once it passes. It was started on 2026-12-21 at
-23:49 UTC, and until it has passed, release 1.0 stays the hand-off.
+as the integration notes say. Hold at FF came out 3.55 ps lower than release
+1.0's, which is listed below. The clean build of commit c8e1119, which holds
+run `trunk`'s flow with its integration notes and sign-off record, is
+release 1.1. Its clean build (2026-12-21 23:49 to 2026-12-22 01:39 UTC, 1
+hour 50 minutes) and `signoff run --release` (01:40 to 01:52 UTC) passed,
+with run `trunk`'s figures. The run records Clock tree of release 1.0 and
+Clock trunk to sign-off have the diagnosis, the attempts and the tables, and
+the integration notes the new clock latency and port margins.
 
 ## Release 1.0
 
@@ -96,36 +102,36 @@ same. Run `trunk`, above, is a clean build of a commit with these changes.
 
 ## Targets
 
-The figures come from release 1.0: the sign-off run on the clean build of
-commit 04439f1 (run `release`) and, where named, its `make checks` and
-`make views`. They are run `closure`'s to the last digit (RTL 35759a9, flow
-of commit ae8dc01), and the records of that run explain them. Sign-off
-times every mode at SS and FF with extracted parasitics and 5% OCV.
+The figures come from the sign-off runs on the clean builds of release 1.0
+(commit 04439f1, run `release`, whose figures are run `closure`'s) and
+release 1.1 (commit c8e1119, whose figures are run `trunk`'s) and, where
+named, their `make checks` and `make views`. Sign-off times every mode at
+SS and FF with extracted parasitics and 5% OCV.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| main clock, setup at SS | 889 ps, 27 ps uncertainty | +20.6 ps (func), +5.31 ns (shift) | sign-off `slack` | met |
-| hold at FF | 8 ps uncertainty | +11.5 ps in func and in shift | sign-off `slack` | met |
-| configuration clock | 4 ns | met | sign-off `slack` | met |
-| modes | func, and shift at 100 MHz | both timed at SS, TT and FF | sign-off `slack`, `sdc` | met |
-| full scan | every flop | 10,289 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | `make checks` | met |
-| port budgets | 400, 360, 445 ps; 2.0 ns | sdc, constrained and exceptions pass; port-register skew 39.7 ps at SS (limit 44.45) | sign-off `clocks` | met |
-| clock slew | 60 ps at TT | 32.5 ps worst | sign-off `clocks` | met |
-| clock skew | no limit of its own | 91.4 ps over all clk registers at SS, mean insertion 372 ps | sign-off `clocks` | reported |
-| exceptions between the clocks | only the crossings' own registers | 305 endpoints in func (329 in shift); a planted unsynchronized path fails | `make checks`, sign-off `exceptions`, `crossings` | met |
-| SLVT share | at most 25% of cells | 9.1% | `make checks` | met |
-| outline | rectangle 1:1.2, 53% utilization | 168.480 x 202.230 um (1.2003), 53.37% at the floorplan, 56.6% routed; a wrong die fails the check | sign-off `placement`, `goals`, `make checks` | met, fixed at RTL freeze |
-| pins | streams west and east, control north | 600 ports on their edges | `make checks` | met |
-| layers | signals M1 to M7, a third of M7 reserved | 879 of 2,633 M7 tracks (33.4%) in three strips, no signal wire in them | `make checks` | met |
-| static IR drop | 3% per rail | 0.70% (4.4 mV) at 72.3 mW (workload, SS) | sign-off `ir` | met (SRAM power as stated in the limits) |
-| slice placement | every scripted register within 2 um | 1,344 registers, worst 0.027 um | `make checks` | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 72 of 357 windows drawn by the command, with 66,219 markers in 17 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | sign-off `drc`, `lvs`, `routing` | met as judged |
-| sustained rate at unity scale | at most 8.00 cycles a block | 8.00 | bench `test=workload` | met |
-| size | about 50,000 cells, ceiling 100,000 | 56,336 synthesized, 63,919 routed | sign-off `size` | met, at the lane count nearest the estimate |
-| bench, gate level | every run on RTL and both netlists | 16 of 16 items; 24 of 24 gate-level items | sign-off `bench`, `gatesim` | met |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | sign-off `equiv`, `rtl` | met |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | sign-off `coverage` | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` | met |
+| target | limit | release 1.0 | release 1.1 | checked by | state |
+|---|---|---|---|---|---|
+| main clock, setup at SS | 889 ps, 27 ps uncertainty | +20.6 ps (func), +5.31 ns (shift) | +16.7 ps (func), +5.31 ns (shift) | sign-off `slack` | met |
+| hold at FF | 8 ps uncertainty | +11.5 ps in func and in shift | +7.9 ps in func and in shift | sign-off `slack` | met |
+| configuration clock | 4 ns | met | met | sign-off `slack` | met |
+| modes | func, and shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off `slack`, `sdc` | met |
+| full scan | every flop | 10,289 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | the same | `make checks` | met |
+| port budgets | 400, 360, 445 ps; 2.0 ns | port-register skew 39.7 ps at SS (limit 44.45) | port-register skew 19.0 ps at SS | sign-off `clocks`, `sdc`, `constrained`, `exceptions` | met |
+| clock slew | 60 ps at TT | 32.5 ps worst | 33.4 ps worst | sign-off `clocks` | met |
+| clock latency and skew | no limit of their own | mean 372 ps, skew 91.4 ps over all clk registers at SS | mean 299 ps, skew 41.5 ps | sign-off `clocks` | reported |
+| exceptions between the clocks | only the crossings' own registers | 305 endpoints in func (329 in shift); a planted unsynchronized path fails | 305 in func (332 in shift); the planted path fails | `make checks`, sign-off `exceptions`, `crossings` | met |
+| SLVT share | at most 25% of cells | 9.1% | 8.9% | `make checks` | met |
+| outline | rectangle 1:1.2, 53% utilization | 168.480 x 202.230 um (1.2003), 53.37% at the floorplan, 56.6% routed; a wrong die fails the check | the same outline, 56.1% routed | sign-off `placement`, `goals`, `make checks` | met, fixed at RTL freeze |
+| pins | streams west and east, control north | 600 ports on their edges | the same | `make checks` | met |
+| layers | signals M1 to M7, a third of M7 reserved | 879 of 2,633 M7 tracks (33.4%) in three strips, no signal wire in them | the same | `make checks` | met |
+| static IR drop | 3% per rail | 0.70% (4.4 mV) at 72.3 mW (workload, SS) | 0.70% (4.4 mV) at 71.6 mW | sign-off `ir` | met (SRAM power as stated in the limits) |
+| slice placement | every scripted register within 2 um | 1,344 registers, worst 0.027 um | worst 0.000 um | `make checks` | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 72 of 357 windows drawn by the command, with 66,219 markers in 17 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | 66,166 markers in the same 17 rules, the rest as release 1.0 | sign-off `drc`, `lvs`, `routing` | met as judged |
+| sustained rate at unity scale | at most 8.00 cycles a block | 8.00 | 8.00 | bench `test=workload` | met |
+| size | about 50,000 cells, ceiling 100,000 | 56,336 synthesized, 63,919 routed | 56,336 synthesized, 61,791 routed | sign-off `size` | met, at the lane count nearest the estimate |
+| bench, gate level | every run on RTL and both netlists | 16 of 16 items; 24 of 24 gate-level items | the same | sign-off `bench`, `gatesim` | met |
+| equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | equiv and rtl pass, with the gate copies | sign-off `equiv`, `rtl` | met |
+| coverage | 90% of lines and branches | 99.9% and 99.8% | the same | sign-off `coverage` | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same | sign-off `mutants` | met |
 
 The run records are in `runs/`, with their index, the table Runs.
 
@@ -133,9 +139,6 @@ The run records are in `runs/`, with their index, the table Runs.
 
 In the order that the next run should take them:
 
-* Release 1.1, the clean build of commit c8e1119 with `make views` and
-  `signoff run --release`, had not finished when this README was written.
-  Release 1.0 stays the hand-off until it passes.
 * Hold at FF is +7.93 ps after run `trunk`'s ECO, against +11.48 ps in
   release 1.0: one endpoint lies under 8 ps, 22 under 11.5 ps and 390 under
   the flow's 15 ps margin. Repair after global routing works to 15 ps on the
