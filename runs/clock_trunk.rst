@@ -266,6 +266,6 @@ not applicable: frozen, antenna, rebuilt, levels, faults**, with every
 figure of run ``trunk``'s sign-off but the RTL simulation's run time, and
 ``record`` found every main figure within 2% of ``runs/signoff.csv``. On the
 same build, ``signoff run --release`` (01:40 to 01:52 UTC) passed every
-release bar with ``release`` true, and ``make views`` and ``make clock-
-power`` passed (01:40 to 01:47 UTC), with run ``trunk``'s port reports and
-clock cells.
+release bar with ``release`` true, and ``make views`` and ``make
+clock-power`` passed (01:40 to 01:47 UTC), with run ``trunk``'s port reports
+and clock cells.
