@@ -197,8 +197,9 @@ exceptions) on the placed database, and the floorplan check
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
 fail. The bench checks run on `NUM_CORES` less one beside synthesis and the
-floorplan, which need one. On a clean checkout of commit 3ea2900 with an
-empty HOME, `.ci/run` passed in 12 minutes (713 s) with `NUM_CORES=4`,
+floorplan, which need one. On a clean checkout of commit 1248f24 with an
+empty HOME, `.ci/run` passed in 11 minutes (652 s) with `NUM_CORES=4` and
+the machine otherwise idle, and on commit 3ea2900 in 12 minutes (713 s)
 beside the build of run `trunk`. On commit 39bad64 it passed in 17 minutes
 (1,025 s) with the machine otherwise idle; global placement took 10 minutes
 of it (180% CPU on eight threads). At commit beccf9e it passed in 15 minutes (915
