@@ -162,6 +162,20 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
+# ECO 1: STATUS.LAST_REJECT and ID revision 2
+# The released RTL and bench stay as they are, so that make still builds
+# release 1.1's database. The ECO's synthesis and sign-off read copies under
+# build/eco1 with the patches of eco/ applied.
+ECO1 := $(BUILD)/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1)/rtl $(ECO1)/tb
+	mkdir -p $(ECO1)
+	cp -r rtl tb $(ECO1)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+
 # Scan shift through every chain of a stitched database, as it stands
 SCAN_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 
