@@ -176,6 +176,68 @@ eco1-sources:
 	cp -r rtl tb $(ECO1)/
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --quiet --no-backup-if-mismatch < $$patch; done
 
+# The patched RTL is synthesized with the release's settings, scan swap
+# included, as variant eco1_synth. Its stamp follows the release's synthesis
+# inputs and the patches.
+ECO1_SYNTH := $(FLOW_WORK)/results/asap7/agraffe_g2d/eco1_synth
+ECO1_STAMPS := $(FLOW_WORK)/stamps/eco1
+ECO1_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+INPUTS_eco1_synth := $(INPUTS_synth) $(ECO1_PATCHES) eco/design.json
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)/1_synth.odb
+
+$(ECO1_STAMPS)/synth.hash: FORCE
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(INPUTS_eco1_synth) /dev/null; echo '$(SETTINGS_synth)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SYNTH)/1_synth.odb: $(ECO1_STAMPS)/synth.hash
+	rm -f $@
+	$(MAKE) --no-print-directory eco1-sources
+	$(ORFS) FLOW_VARIANT=eco1_synth NUM_CORES=$(THREADS_synth) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO1_FILES))' \
+		do-yosys-canonicalize do-yosys do-1_synth
+
+# The ECO itself
+# cone_patch.py compares the start database with the new netlist and lists
+# the edits, which eco1.tcl makes on the start database. It writes
+# 6_1_fill.odb of variant eco1, from which the stock final report and GDS
+# steps make 6_final.*, as for the release's ECO.
+ECO1_START ?= $(ECO_RESULTS)/6_final.odb
+ECO1_RESULTS := $(FLOW_WORK)/results/asap7/agraffe_g2d/eco1
+ECO1_WORK := $(ECO1)/work
+ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(THREADS_eco1)
+ECO1_HOLD_MARGIN := 10
+THREADS_eco1 := 8
+LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
+
+.PHONY: eco1 eco1-gds
+eco1: $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/synth.hash $(STAMPS)/eco.hash FORCE
+	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl flow/eco/extract.tcl; \
+		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb $(ECO1_START)
+	rm -f $@ $(ECO1_RESULTS)/6_1_fill.odb
+	@mkdir -p $(ECO1_WORK) $(ECO1_RESULTS)
+	DUMP_DB=$(ECO1_START) DUMP_TABLE=$(ECO1_WORK)/start.tsv openroad -no_init -no_splash -exit eco/dump_netlist.tcl \
+		> $(ECO1_WORK)/dump_start.log
+	DUMP_DB=$(ECO1_SYNTH)/1_synth.odb DUMP_TABLE=$(ECO1_WORK)/new.tsv openroad -no_init -no_splash -exit eco/dump_netlist.tcl \
+		> $(ECO1_WORK)/dump_new.log
+	python3 eco/cone_patch.py --start $(ECO1_WORK)/start.tsv --new $(ECO1_WORK)/new.tsv --liberty '$(LIBERTY_SS)' \
+		--chains $(RESULTS)/scan_chains.tsv --chain 7 --clock cfg_clk --scan-enable scan_en --inserted 'scan_out*' \
+		--patch $(ECO1_WORK)/patch.tsv --chains-out $(ECO1_RESULTS)/scan_chains.tsv --report $(ECO1_WORK)/cone_patch.rpt
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
+		ECO1_DB=$(abspath $(ECO1_START)) ECO1_PATCH=$(abspath $(ECO1_WORK))/patch.tsv ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ECO1_ORFS) do-6_report
+
+eco1-gds: $(ECO1_RESULTS)/6_final.gds
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
+	$(ECO1_ORFS) do-gds
+
 # Scan shift through every chain of a stitched database, as it stands
 SCAN_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -202,6 +264,8 @@ fanout-report:
 # written to the flow's.
 CHECK_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 CHECK_WORK ?= $(BUILD)/checks
+CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
+CHECK_RTL ?= rtl
 CHECKS := $(CHECK_WORK)/$(VARIANT)
 CHECK_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(CHECK_WORK) run
 
@@ -243,8 +307,16 @@ checks:
 	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/crossing_check.tcl RUN_LOG_NAME_STEM=crossings_bad NUM_CORES=1 \
 		CROSSING_DB=$(abspath $(CHECK_DATABASE)) CROSSING_SDC=$(CURDIR)/flow/sdc/func.sdc CROSSING_BAD=1 > /dev/null
 	grep -q '^FAIL unsynchronized: 1 timed' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/crossings_bad.log
-	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(RESULTS)/scan_chains.tsv $(CHECKS)/scan
-	sh scripts/xcheck.sh $(CHECKS)/xcheck
+	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(CHECK_CHAINS) $(CHECKS)/scan
+	sh scripts/xcheck.sh $(CHECKS)/xcheck $(CHECK_RTL)
+
+# The same checks on the ECO's database, with its chain table and the
+# patched RTL, in a work folder of their own
+.PHONY: checks-eco1
+checks-eco1:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(ECO1_RESULTS)/6_final.odb CHECK_WORK=$(BUILD)/checks_eco1 \
+		CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.tsv CHECK_RTL=$(ECO1)/rtl
 
 # Hold buffers by the clock groups that they serve, at FF
 # The SPEF is the one beside the database and the scan chains are those of
@@ -334,16 +406,22 @@ trial:
 # the early sign-off side by side.
 TEST_JOBS := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )))
 
-.PHONY: test test-bench test-xcheck test-flow test-floorplan test-early
+.PHONY: test test-bench test-xcheck test-flow test-floorplan test-early test-eco1
 test:
 	$(MAKE) --no-print-directory -j 3 test-bench test-xcheck test-flow
 	$(MAKE) --no-print-directory -j 2 test-floorplan test-early
+	$(MAKE) --no-print-directory test-eco1
 
 test-bench:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench
 
 test-xcheck:
 	sh scripts/xcheck.sh $(BUILD)/xcheck
+
+# The ECO's bench, coverage and mutants on the patched RTL and bench
+test-eco1:
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run $(ECO1_CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_eco1
 
 # The flow makes get -j 1 because the stock Makefile would otherwise take
 # the goals of one stage (do-yosys-canonicalize do-yosys ...) in parallel.
@@ -361,12 +439,21 @@ test-floorplan:
 test-early:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
 
-# Full sign-off from the routed design, after the ECO
-.PHONY: signoff
+# Full sign-off of release 1.1's database, after its timing ECO, and then of
+# ECO 1 on that database
+ECO1_CONFIG := signoff/agraffe_g2d_eco1.toml
+
+.PHONY: signoff signoff-eco1
 signoff: eco
 	$(MAKE) eco-gds
 	$(MAKE) checks
 	signoff run $(CONFIG) -j $(NUM_CORES)
+	$(MAKE) signoff-eco1
+
+signoff-eco1:
+	$(MAKE) eco1-gds
+	$(MAKE) checks-eco1
+	signoff run $(ECO1_CONFIG) -j $(NUM_CORES)
 
 # Hand-off views
 # Each view is written from the final database in an OpenROAD session of its

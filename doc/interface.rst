@@ -233,10 +233,10 @@ Registers
    =======  ==========  ======  ==================================================================
    address  name        access  fields
    =======  ==========  ======  ==================================================================
-   0x000    ID          RO      0x47324401
+   0x000    ID          RO      0x47324402 (0x47324401 in releases 1.0 and 1.1)
    0x004    CTRL        RW      bit 0 DONE_IE, bit 1 REJECT_IE
    0x008    STATUS      RO      bit 0 BUSY, bits 2:1 QUEUE_LEVEL, bit 3 CMD_PENDING,
-                                bit 4 CLK_READY, bits 31:16 DONE_COUNT
+                                bit 4 CLK_READY, bits 6:5 LAST_REJECT, bits 31:16 DONE_COUNT
    0x00C    IRQ         W1C     bit 0 DONE, bit 1 REJECT
    0x010    MODE        RW      bits 1:0 ROTATION, bits 15:8 ALPHA
    0x014    RECT        RW      bits 6:0 WIDTH_TILES, bits 22:16 HEIGHT_TILES, each minus one
@@ -261,6 +261,27 @@ modulo 65536. CMD_PENDING is high from a PUSH until the ``clk`` domain has
 taken the command into its queue. CLK_READY is high while the ``clk`` domain
 is out of reset and can take commands.
 
+LAST_REJECT tells why the most recent rejected PUSH was rejected. It gives
+the first condition of rule 2 under Command push that held, in that rule's
+order:
+
+.. table:: LAST_REJECT
+
+   =====  ===========================================================
+   value  meaning
+   =====  ===========================================================
+   0      no PUSH rejected since the last clear or ``cfg_rst_n`` reset
+   1      CMD_PENDING was high
+   2      WIDTH or HEIGHT of SRC_SIZE was out of range
+   3      DX or DY was out of range
+   =====  ===========================================================
+
+A write of 1 to IRQ.REJECT clears it to 0. An accepted PUSH and a ``rst_n``
+reset alone leave it as it is. CMD_PENDING, CLK_READY and LAST_REJECT are
+current in the transfer after the one that changed them, whereas BUSY,
+QUEUE_LEVEL and DONE_COUNT wait for the next status update. LAST_REJECT is
+new in release 1.2, and earlier releases read 0 there.
+
 IRQ.DONE is set by a status update whose DONE_COUNT differs from that of the
 previous update. The first update after a ``cfg_clk`` reset sets nothing.
 IRQ.REJECT is set by a rejected PUSH. ``reg_irq`` is high while a bit of IRQ
@@ -275,14 +296,20 @@ A write to PUSH is handled as follows, in this order:
 
 1. While CLK_READY is low, the write is not acknowledged. It is acknowledged
    and handled once the ``clk`` domain is ready again.
-2. The command is rejected, and IRQ.REJECT set, when CMD_PENDING is high
-   (the queue and the crossing are full), or when WIDTH or HEIGHT of SRC_SIZE
-   is 0 or above 4096, or DX or DY is 0 or above 0x10000.
+2. The command is rejected, IRQ.REJECT set and LAST_REJECT written, when
+   CMD_PENDING is high, or when WIDTH or HEIGHT of SRC_SIZE is 0 or above
+   4096, or when DX or DY is 0 or above 0x10000.
 3. Otherwise the command is sent to the ``clk`` domain and CMD_PENDING rises.
 
-The ``clk`` domain holds two waiting commands and the crossing a third, so
-three pushes in a row are accepted while a command runs, and a fourth is
-rejected until one has started.
+CMD_PENDING high means that the crossing still holds an earlier command,
+whether or not the queue behind it is full. It rises with every accepted
+PUSH and falls a few ``cfg_clk`` cycles later, once the ``clk`` domain has
+taken the command. A PUSH in the transfer right after an accepted one is
+therefore rejected with LAST_REJECT 1, even with the queue empty. Software
+waits for CMD_PENDING to fall before each PUSH. The ``clk`` domain holds two
+waiting commands and the crossing a third, so while a command runs at most
+three pushes are accepted, each after CMD_PENDING has fallen, and CMD_PENDING
+then stays high until one has started.
 
 Where requests meet
 -------------------
@@ -294,7 +321,15 @@ Where requests meet
    ==============================================  ===============================================================
    a staging register written while a command      the running and queued commands are unchanged; the next PUSH
    runs                                            takes the new value
-   PUSH while the queue and crossing are full      rejected, IRQ.REJECT set, nothing else changes
+   PUSH while CMD_PENDING is high                  rejected, IRQ.REJECT set, LAST_REJECT 1, nothing else changes
+   PUSH in the transfer right after an accepted    rejected with LAST_REJECT 1, since CMD_PENDING is high even
+   PUSH                                            with the queue empty
+   PUSH that fails several conditions of rule 2    LAST_REJECT gives the first in the rule's order
+   write of 1 to IRQ.REJECT and a rejected PUSH    they are separate transfers on the register port, so
+                                                   LAST_REJECT shows the later of the two: 0 after the clear,
+                                                   the code after the PUSH
+   PUSH held while CLK_READY is low                acknowledged once the ``clk`` domain is ready, then accepted or
+                                                   rejected by rule 2 with its code in LAST_REJECT
    IRQ written with a 1 in the cycle that a        the new event wins: the bit stays set
    status update sets the same bit
    ``out_tready`` low while input streams run      the inputs are accepted until the page buffers and the

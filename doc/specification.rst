@@ -24,6 +24,12 @@ commit 63e0f34. With the copies the same outline is 53.4% full. The floorplan sc
 netlist keeps the outline. The die area is 34071.7104 um2 as sign-off's
 ``die_area_um2`` reports it (aspect 1.2003).
 
+Release 1.2 adds STATUS.LAST_REJECT and reads ID 0x47324402. It is made as
+a functional ECO on release 1.1's routed database, so ``rtl/`` stays as
+frozen and ``make`` still builds release 1.1. The RTL change is a patch in
+``eco/`` that ``make`` applies to a copy under ``build/eco1``. The ECO's run
+record (ECO 1) gives the patch, the edits of the layout and its sign-off.
+
 Data flow
 ---------
 
@@ -672,6 +678,14 @@ way whenever it changes. Each toggle crossing has a sender and a receiver:
   acknowledge toggle, so a request in flight is dropped, and two cycles later
   it raises its ready level.
 
+From release 1.2, two flops beside IRQ's pending bits hold LAST_REJECT. A
+rejected PUSH writes the code of the first condition that failed, and a
+write of 1 to IRQ.REJECT clears it. Both run on the ungated ``cfg_clk`` with
+a hold term, as the pending bits do, so the ECO adds no clock gate to the
+frozen clock tree. A PUSH is handled only while CLK_READY is high, where
+``cfg_cmd_ready`` low means that the crossing holds a command, so that term
+gives code 1.
+
 Each reset is synchronized into the other domain, and both ends of every
 crossing are held in reset while either domain is. The status sender sends
 the current status as soon as the receiver is ready after either reset, so a
@@ -685,13 +699,14 @@ Reset of one domain alone
    ================  =====================================================  =====================================================
    reset             ``clk`` domain                                         ``cfg_clk`` domain
    ================  =====================================================  =====================================================
-   ``rst_n`` alone   everything returns to reset: queue emptied, the        registers keep their values; a CMD_PUSH is not
-                     running command and partial tiles dropped, all         acknowledged until the ``clk`` side is ready again;
-                     stream ``tready`` and ``tvalid`` low while in reset    STATUS is updated once after the reset ends
-   ``cfg_rst_n``     the queued and running commands go on; a command       registers, STATUS and IRQ return to their reset
-   alone             still in the crossing is dropped                       values; the register port does not acknowledge while
-                                                                            in reset; STATUS is updated once after the reset
-                                                                            ends, without an interrupt
+   ``rst_n`` alone   everything returns to reset: queue emptied, the        registers and LAST_REJECT keep their values; a
+                     running command and partial tiles dropped, all         CMD_PUSH is not acknowledged until the ``clk`` side
+                     stream ``tready`` and ``tvalid`` low while in reset    is ready again; STATUS is updated once after the
+                                                                            reset ends
+   ``cfg_rst_n``     the queued and running commands go on; a command       registers, STATUS (LAST_REJECT too) and IRQ return to
+   alone             still in the crossing is dropped                       their reset values; the register port does not
+                                                                            acknowledge while in reset; STATUS is updated once
+                                                                            after the reset ends, without an interrupt
    ================  =====================================================  =====================================================
 
 After a ``clk`` reset the fetch and write-back engines restart their streams
@@ -702,7 +717,10 @@ Scan
 
 Every flop is a scan flop. The flow stitches eight chains by placement:
 chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk`` flops, so no
-lockup latch is needed. In the RTL the chain ports are present, ``scan_out``
+lockup latch is needed. The ECO of release 1.2 stitches its two flops into
+chain 7 beside them, which makes that chain 372 flops long.
+
+In the RTL the chain ports are present, ``scan_out``
 is tied low and ``scan_in`` is unused. In ``scan_mode`` the reset and data
 synchronizers are bypassed and the clock gates pass the clock.
 

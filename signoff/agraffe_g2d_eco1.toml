@@ -10,3 +10,37 @@ design = "eco/design.json"
 synth = "build/flow/results/asap7/agraffe_g2d/eco1_synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/agraffe_g2d/eco1/6_final.odb"
 gds = "build/flow/results/asap7/agraffe_g2d/eco1/6_final.gds"
+
+# Start of the ECO: release 1.1's final database after its timing ECO. Only
+# the register file's new and changed cones may differ.
+[frozen]
+start = "build/flow/results/asap7/agraffe_g2d/base_eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the routed release 1.1: the new cells go into free sites and every start cell stays where it is"
+
+# Goals of the ECO
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+# 1% of the block's nets
+[[goal]]
+figure = "nets_rerouted"
+max = 640
+
+# Release 1.1's worst setup at SS (+16.66 ps) and hold at FF (+7.93 ps), less 2 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.014657
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005934
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005934

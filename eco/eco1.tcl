@@ -1,0 +1,310 @@
+# ECO 1 on release 1.1's routed database: STATUS.LAST_REJECT and ID revision 2
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO1_DB)
+
+# The database carries the cut resistances that flow/rc.tcl scales for the
+# parasitic estimate. The extraction at the end needs the platform's.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set ::notes {}
+proc note {line} {
+  puts "ECO1: $line"
+  lappend ::notes $line
+}
+
+# Extraction
+# The extractor reorders the wires of the database that it reads, so it runs
+# in a session of its own, on a copy written after the platform's cut
+# resistances were set. The kit's rules hold one model, read for both corners.
+proc extract {database name} {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(ECO1_EXTRACT) >& $::env(LOG_DIR)/6_$name.log
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slacks {} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      dict set found $corner $side [sta::format_time [sta::worst_slack_scene $scene $side] 2]
+    }
+  }
+  return $found
+}
+
+write_db $::env(OBJECTS_DIR)/eco1_before.odb
+extract $::env(OBJECTS_DIR)/eco1_before.odb eco1_before
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set before [slacks]
+
+# Start state
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc connections {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set start_nets [connections $block]
+
+global_route -start_incremental
+
+# Patch
+# eco/cone_patch.py lists the edits: new nets and cells, pins to connect and
+# disconnect, and the swept gates. New cells start at the middle of what they
+# connect to.
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 980 "ECO1: net $name is not in the database."
+  }
+  return $net
+}
+
+proc find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 981 "ECO1: instance $name is not in the database."
+  }
+  return $inst
+}
+
+set new_cells {}
+set removed_cells {}
+set endpoint_names {}
+set patch [open $::env(ECO1_PATCH)]
+while {[gets $patch line] >= 0} {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    net {
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    inst {
+      lassign $fields - name master x y
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend new_cells $inst
+    }
+    connect {
+      lassign $fields - name pin net
+      [[find_inst $block $name] findITerm $pin] connect [find_net $block $net]
+      if {$pin in {D SI}} {
+        lappend endpoint_names $name
+      }
+    }
+    disconnect {
+      lassign $fields - name pin
+      [[find_inst $block $name] findITerm $pin] disconnect
+    }
+    remove {
+      set name [lindex $fields 1]
+      odb::dbInst_destroy [find_inst $block $name]
+      lappend removed_cells $name
+    }
+    default {
+      utl::error FLW 982 "ECO1: unknown edit '$line'."
+    }
+  }
+}
+close $patch
+
+proc destroy_wires {block names} {
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Nets that lost every pin with the swept gates
+set emptied {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend emptied [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+
+# Placement
+# Every start cell is locked, so that only the new cells move into free sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Timing of the new paths
+# Nets that the patch made or changed have no extracted parasitics until
+# they are routed, which makes their data early: the hold estimate is on the
+# safe side. Repair may buffer only those nets, so no start path changes.
+proc changed_nets {block start_nets} {
+  set found {}
+  dict for {name pins} [connections $block] {
+    if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc worst {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+proc new_endpoints {block names} {
+  set found {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pin {D SI} {
+      lappend found [sta::find_pin $name/$pin]
+    }
+  }
+  return $found
+}
+
+proc endpoint_slacks {pins} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin $pins {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  return [list [format %.2f $setup] [format %.2f $hold]]
+}
+
+set changed [changed_nets $block $start_nets]
+foreach net [$block getNets] {
+  if {[$net getName] ni $changed} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Endpoints of the new paths: the changed and new registers, and the
+# register after the new ones in the scan chain
+set endpoints [new_endpoints $block [lsort -unique $endpoint_names]]
+lassign [endpoint_slacks $endpoints] setup hold
+note "new paths before repair: setup $setup ps, hold $hold ps ([llength $endpoints] register pins)"
+report_checks -path_delay min -to $endpoints -group_path_count 3 -format full_clock_expanded
+
+repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -setup_margin 0 -verbose
+lassign [endpoint_slacks $endpoints] setup hold
+note "new paths after repair: setup $setup ps, hold $hold ps"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+set reroute [changed_nets $block $start_nets]
+destroy_wires $block $reroute
+global_route -end_incremental
+
+# Detailed routing of the changed nets
+set_thread_count $::env(NUM_CORES)
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antennas.log]
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# After
+extract $::env(RESULTS_DIR)/6_1_fill.odb eco1_after
+set after [slacks]
+lassign [endpoint_slacks $endpoints] setup hold
+note "new paths after routing: setup $setup ps, hold $hold ps (both corners)"
+
+# Changes by kind
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match "FILLER*" $name] || [string match "TAPCELL*" $name]} {
+    continue
+  }
+  if {![dict exists $start_cells $name]} {
+    dict incr added $master
+  } elseif {[lrange [dict get $start_cells $name] 1 2] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+set removed_kinds {}
+foreach name $removed_cells {
+  dict incr removed_kinds [lindex [dict get $start_cells $name] 0]
+}
+proc by_kind {kinds} {
+  return [join [lmap {master count} $kinds {list $count $master}] {, }]
+}
+note "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([by_kind $added])"
+note "cells removed: [llength $removed_cells] ([by_kind $removed_kinds])"
+note "nets emptied and removed: [llength $emptied]"
+note "cells moved: [llength $moved]"
+note "nets with changed pins, routed again: [llength $reroute]"
+note "antenna violations: $antennas"
+note [format "%-12s %10s %10s" "slack (ps)" before after]
+foreach corner $::env(CORNERS) {
+  foreach side {max min} check {setup hold} {
+    note [format "%-12s %10s %10s" "$check $corner" \
+      [dict get $before $corner $side] [dict get $after $corner $side]]
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/6_eco1.rpt w]
+puts $report [join $::notes \n]
+close $report
+
+if {[llength $moved]} {
+  utl::error FLW 983 "ECO1: [llength $moved] start cells moved, for example [lindex $moved 0]."
+}
+if {![design_is_routed]} {
+  utl::error FLW 984 "ECO1: nets are left without wires."
+}
