@@ -182,7 +182,7 @@ eco1-sources:
 ECO1_SYNTH := $(FLOW_WORK)/results/asap7/agraffe_g2d/eco1_synth
 ECO1_STAMPS := $(FLOW_WORK)/stamps/eco1
 ECO1_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
-INPUTS_eco1_synth := $(INPUTS_synth) $(ECO1_PATCHES) eco/design.json
+INPUTS_eco1_synth := $(INPUTS_synth) $(filter %_rtl.patch,$(ECO1_PATCHES)) eco/design.json
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH)/1_synth.odb
@@ -208,6 +208,9 @@ ECO1_RESULTS := $(FLOW_WORK)/results/asap7/agraffe_g2d/eco1
 ECO1_WORK := $(ECO1)/work
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(THREADS_eco1)
 ECO1_HOLD_MARGIN := 10
+# A violation against a fixed wire outlasts any number of router
+# iterations, so a round stops early and the next frees the nets beside it.
+ECO1_ROUTE_ITERATIONS := 16
 THREADS_eco1 := 8
 LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
 
@@ -215,8 +218,9 @@ LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nl
 eco1: $(ECO1_RESULTS)/6_final.odb
 
 $(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/synth.hash $(STAMPS)/eco.hash FORCE
-	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl flow/eco/extract.tcl; \
-		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)'; } | sha256sum > $@.new
+	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl eco/route_nets.tcl eco/copy_wires.tcl \
+		flow/eco/extract.tcl; \
+		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)'; } | sha256sum > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb $(ECO1_START)
@@ -230,7 +234,8 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb
 		--chains $(RESULTS)/scan_chains.tsv --chain 7 --clock cfg_clk --scan-enable scan_en --inserted 'scan_out*' \
 		--patch $(ECO1_WORK)/patch.tsv --chains-out $(ECO1_RESULTS)/scan_chains.tsv --report $(ECO1_WORK)/cone_patch.rpt
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
-		ECO1_DB=$(abspath $(ECO1_START)) ECO1_PATCH=$(abspath $(ECO1_WORK))/patch.tsv ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
+		ECO1_DB=$(abspath $(ECO1_START)) ECO1_PATCH=$(abspath $(ECO1_WORK))/patch.tsv ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+		ECO1_EXTRACT=$(CURDIR)/flow/eco/extract.tcl ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report
 
@@ -464,9 +469,9 @@ signoff-eco1:
 # input that must fail: an abstract one row taller (BAD_DIE), the source
 # constraints, which read a file of the sign-off tool, and the SS timing
 # model checked at FF.
-VIEWS := $(BUILD)/views
-VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
-VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEWS ?= $(BUILD)/views
+VIEW_DATABASE ?= $(ECO1_RESULTS)/6_final.odb
+VIEW_GDS ?= $(ECO1_RESULTS)/6_final.gds
 VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 VIEW_REPORTS := $(VIEWS)/port_timing_ss.tsv $(VIEWS)/port_timing_ff.tsv
 VIEW_LOGS := $(VIEWS)/logs
@@ -494,6 +499,30 @@ views: $(VIEW_FILES) $(VIEW_REPORTS)
 		VIEW_SDC=$(CURDIR)/flow/sdc/func.sdc > /dev/null
 	grep -q '^FAIL setup: ' $(VIEW_LOGS)/check_timing_model_bad.log
 	grep -q '^Timing model check: FAIL' $(VIEW_LOGS)/check_timing_model_bad.log
+	$(MAKE) --no-print-directory views-change
+
+# What the top level sees change from release 1.1: the abstract of release
+# 1.1's database and its port reports are built beside the ECO's views. The
+# pins must be the same, and a copy of the abstract with one pin moved must
+# fail the comparison. The port reports are set side by side.
+VIEWS_BEFORE := $(BUILD)/views_1.1
+
+.PHONY: views-change
+views-change: $(VIEW_REPORTS)
+	$(MAKE) --no-print-directory VIEWS=$(VIEWS_BEFORE) VIEW_DATABASE=$(ECO_RESULTS)/6_final.odb \
+		$(VIEWS_BEFORE)/agraffe_g2d.lef $(VIEWS_BEFORE)/port_timing_ss.tsv $(VIEWS_BEFORE)/port_timing_ff.tsv
+	python3 scripts/compare_pins.py $(VIEWS_BEFORE)/agraffe_g2d.lef $(VIEWS)/agraffe_g2d.lef | tee $(VIEW_LOGS)/compare_pins.log
+	sed '/PIN reg_addr\[2\]$$/,/END reg_addr\[2\]/ s/RECT  [0-9.]*/RECT  9.999/' $(VIEWS)/agraffe_g2d.lef \
+		> $(VIEW_BAD)/agraffe_g2d_moved_pin.lef
+	! python3 scripts/compare_pins.py $(VIEWS_BEFORE)/agraffe_g2d.lef $(VIEW_BAD)/agraffe_g2d_moved_pin.lef \
+		> $(VIEW_LOGS)/compare_pins_bad.log
+	grep -qx 'FAIL pin reg_addr\[2\] differs' $(VIEW_LOGS)/compare_pins_bad.log
+	for corner in ss ff; do \
+		paste $(VIEWS_BEFORE)/port_timing_$$corner.tsv $(VIEWS)/port_timing_$$corner.tsv | awk -F '\t' -v OFS='\t' ' \
+			NR == 1 { print "group", "direction", "ports", "setup_1.1_ps", "hold_1.1_ps", "setup_ps", "hold_ps"; next } \
+			$$1 != $$6 || $$2 != $$7 || $$3 != $$8 { print "port groups differ: " $$0 > "/dev/stderr"; exit 1 } \
+			{ print $$1, $$2, $$3, $$4, $$5, $$9, $$10 }' > $(VIEWS)/port_timing_change_$$corner.tsv; \
+	done
 
 $(VIEWS)/agraffe_g2d.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)

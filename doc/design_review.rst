@@ -10,7 +10,10 @@ from the second, and R15 to R20 from the design work since. R21 to R24 come
 from a review of the clock structure of run ``trunk`` (Agraffe-G2D
 specification, Clocking), made apart from its design against the
 requirements and the specification's clocking section, and T1 to T4 from a
-review of that run's recovery targets.
+review of that run's recovery targets. E1 comes from a review of ECO 1
+(STATUS.LAST_REJECT and ID revision 2, release 1.2), made by a reviewer who
+had no part in it with the requirements, the interface document's register
+section and the patch, and J1 to J5 from a review of that job's description.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -161,3 +164,33 @@ review of that run's recovery targets.
      - minor
      - The targets stay out of ``signoff/pending``. The run record, the release note and the README list each one against its figure, and a miss after three attempts is listed as open.
      - run record Clock trunk to sign-off; README, What is open
+   * - E1
+     - The ECO's copy of the testbench was the released one, so ``+test=regs`` failed 13 checks on the patched RTL (ID read 0x47324402 where 0x47324401 was expected, and STATUS read 0x70 and 0x50 after rejected PUSHes where 0x10 was expected), and no run read LAST_REJECT.
+     - serious
+     - The testbench change is a patch of its own (``eco/last_reject_tb.patch``). It expects the new ID, checks STATUS bits 6:5 in every full STATUS compare, and adds the field's cases to the runs ``regs``, ``reset_clk`` and ``reset_cfg``.
+     - the ECO configuration's ``bench``, ``gatesim``, ``coverage`` and ``mutants``; the released bench on the patched RTL fails only on ID and LAST_REJECT reads (run record ECO 1)
+   * - J1
+     - A table row for a write of 1 to IRQ.REJECT in the same cycle as a rejected PUSH would need a priority, but the two are writes to different addresses and each transfer is one access, so the case cannot happen.
+     - minor
+     - The interface document's table of simultaneous requests says that the two are separate transfers and that LAST_REJECT shows the later of the two.
+     - bench run ``regs`` (a clear in the transfer right after a reject, and a reject right after a clear)
+   * - J2
+     - Section Command push said that CMD_PENDING high means that the queue and the crossing are full. A PUSH in the transfer right after an accepted one is rejected with the queue empty, and LAST_REJECT then reads 1, which that text would call impossible.
+     - minor
+     - The section says that CMD_PENDING high means that the crossing holds an earlier command, whether or not the queue is full.
+     - bench run ``regs`` (a PUSH right after an accepted one reads code 1 with the queue empty)
+   * - J3
+     - A field written through a clock gate of its own, as the staging registers are, needs an ICG cell and a gated clock net, which the frozen clock tree of release 1.1 does not have, so the ECO's ``frozen`` check would fail on the new clock cell.
+     - serious
+     - The two flops run on the ungated ``cfg_clk`` with a hold term, as IRQ's pending bits do, and take the clock leaf of ``u_regs.irq_pending[1]``.
+     - sign-off ``frozen`` (clock tree, with only the two flops excepted as sinks) in the ECO configuration
+   * - J4
+     - A goal of the ECO that every attempt misses would leave its configuration at SIGNOFF FAIL, and release 1.2 would have neither a verdict nor a record of the miss.
+     - minor
+     - A goal missed by three well-founded attempts goes to ``signoff/pending`` with its best figure and cause, the configuration then reads SIGNOFF OPEN, and the README says that release 1.2 is not signed off.
+     - the ECO configuration's goals; run record ECO 1
+   * - J5
+     - If LAST_REJECT came with the status update, as BUSY and DONE_COUNT do, software reading STATUS right after a rejected PUSH would read the code of an older reject, or 0.
+     - minor
+     - The field is a register in ``cfg_clk``, current in the transfer after the rejected PUSH like CMD_PENDING and CLK_READY, and the interface document says so.
+     - bench run ``regs`` (STATUS read in the transfer right after the reject and after the clear)

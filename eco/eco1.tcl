@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO1_DB)
+set ::env(ECO1_DIR) [file dirname [file normalize [info script]]]
 
 # The database carries the cut resistances that flow/rc.tcl scales for the
 # parasitic estimate. The extraction at the end needs the platform's.
@@ -242,11 +243,70 @@ destroy_wires $block $reroute
 global_route -end_incremental
 
 # Detailed routing of the changed nets
-set_thread_count $::env(NUM_CORES)
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+# route_nets.tcl routes them alone in a scratch session, where every other
+# net is fixed, and their wires are copied back from its database. Where the
+# router cannot clear a violation against a fixed wire, the nets that the
+# violation names are routed again with the changed ones, four rounds at
+# most.
+write_guides $::env(OBJECTS_DIR)/eco1.guide
+write_def $::env(OBJECTS_DIR)/eco1_open.def
+set route_names $reroute
+set neighbours {}
+for {set round 1} {1} {incr round} {
+  set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
+  puts $listing [join $route_names \n]
+  close $listing
+  set drc $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
+  set log $::env(LOG_DIR)/6_eco1_route_$round.log
+  exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$::env(OBJECTS_DIR)/eco1_open.def ROUTE_NETS=$::env(OBJECTS_DIR)/eco1_nets.txt \
+    ROUTE_GUIDES=$::env(OBJECTS_DIR)/eco1.guide ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(ECO1_DIR)/route_nets.tcl >& $log
+  set handle [open $log]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
+  close $handle
+  if {![llength $counts]} {
+    utl::error FLW 988 "ECO1: the scratch route reported no violation count, see $log."
+  }
+  set violations [lindex $counts end]
+  if {$violations == 0 || $round == 4} {
+    break
+  }
+  set handle [open $drc]
+  set named {}
+  foreach {match name} [regexp -all -inline {net:([^\s,]+)} [read $handle]] {
+    lappend named $name
+  }
+  close $handle
+  set added {}
+  foreach name [lsort -unique $named] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $name ni $route_names} {
+      lappend added $name
+    }
+  }
+  note "routing round $round: $violations violations, [llength $added] fixed nets beside them routed again: [join $added { }]"
+  if {![llength $added]} {
+    break
+  }
+  lappend neighbours {*}$added
+  lappend route_names {*}$added
+}
+
+source $::env(ECO1_DIR)/copy_wires.tcl
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(OBJECTS_DIR)/eco1_routed.odb
+set routed_block [[$routed getChip] getBlock]
+foreach name $route_names {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set source [[$routed_block findNet $name] getWire]
+  if {$source ne "NULL"} {
+    copy_wire $source $net
+  }
+}
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antennas.log]
 
 # Fill and supplies
@@ -289,6 +349,8 @@ note "cells removed: [llength $removed_cells] ([by_kind $removed_kinds])"
 note "nets emptied and removed: [llength $emptied]"
 note "cells moved: [llength $moved]"
 note "nets with changed pins, routed again: [llength $reroute]"
+note "nets beside them routed again: [llength $neighbours]"
+note "detailed routing violations: $violations"
 note "antenna violations: $antennas"
 note [format "%-12s %10s %10s" "slack (ps)" before after]
 foreach corner $::env(CORNERS) {
@@ -307,4 +369,7 @@ if {[llength $moved]} {
 }
 if {![design_is_routed]} {
   utl::error FLW 984 "ECO1: nets are left without wires."
+}
+if {$violations > 0} {
+  utl::error FLW 989 "ECO1: detailed routing left $violations violations, see $::env(REPORTS_DIR)/6_eco1_drc.rpt."
 }

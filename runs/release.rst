@@ -1,22 +1,42 @@
-Release 1.0 (run ``release``)
-==============================
+Releases
+========
 
-Release 1.0 is ``make signoff`` on a clean checkout of one commit, with an
+A release is ``make signoff`` on a clean checkout of one commit, with an
 empty build folder, followed by ``make views`` and ``signoff run
 --release`` on that build. Each flow stage runs at the thread count of its
-``THREADS_<stage>`` line in the Makefile, the counts that run ``closure``
-used, so that the placer, the resizer and the router can give closure's
-result again. The release has to give the sign-off verdict and the README's
-figures, which come from run ``closure``, within the limits'
-``record_percent``.
+``THREADS_<stage>`` line in the Makefile, so that the placer, the resizer and
+the router give the same result again. A release has to give the sign-off
+verdict and the figures of the run that it repeats, within the limits'
+``record_percent``. Every build below ran on a clone of the repository in a
+folder of its own, with the locked limits beside it and ``build`` linked to
+an empty folder.
 
-Both builds below ran on a clone of the repository in a folder of its own,
-with the locked limits beside it and ``build`` linked to an empty folder,
-by ``make signoff NUM_CORES=11`` (``NUM_CORES`` serves the checks and
-sign-off; the stages keep their own counts).
+.. table:: Releases
+
+   =======  =======  ===============  ==================================================  ==========
+   release  commit   run              what it brought                                     build
+   =======  =======  ===============  ==================================================  ==========
+   1.0      04439f1  ``release``      RTL frozen at 35759a9, flow of run ``closure``      2 h 45 min
+   1.1      c8e1119  ``trunk``        the clock tree of run record Clock trunk to         1 h 50 min
+                                      sign-off
+   1.2      -        ``eco1``         STATUS.LAST_REJECT and ID 0x47324402 by ECO 1 on    -
+                                      release 1.1's database
+   =======  =======  ===============  ==================================================  ==========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 04439f1. It holds the RTL frozen at commit 35759a9
+(two pixel lanes, nine SRAM macros, full scan in eight chains), the flow of
+run ``closure`` with each stage pinned to closure's thread count, the
+post-route ECO, the checks of ``make checks``, the hand-off views of ``make
+views`` with their checks, and the integration notes.
+
+Both builds of release 1.0 ran ``make signoff NUM_CORES=11`` (``NUM_CORES``
+serves the checks and sign-off; the stages keep their own counts).
 
 First build: commit f2c4026, stopped with the machine
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Started at 05:41 UTC on 2026-12-21. The machine was stopped at about 10:43
 UTC, during the build's sign-off run, which ended with it; its logs and
@@ -57,7 +77,7 @@ FF from +9.02 ps to +11.48 ps. ``make checks`` passed, with each of its
 negative runs failing as written. The sign-off verdict was not obtained.
 
 Second build: commit 04439f1, the release
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The commits between f2c4026 and 04439f1 change documents, run records and
 the scripts of ``make views``, ``make correlation`` and ``make rudy-map``;
@@ -92,7 +112,7 @@ The machine was about twice as fast as the first build's: global
 placement 8:24 against 20:31, detailed routing 1:22:21 against 2:47:55.
 
 Result
-------
+~~~~~~
 
 * Detailed routing went through the same rounds as run ``closure``
   (17,942, 2,398, 1,615, 41, 4, 4, 0 violations). Global routing gave
@@ -133,3 +153,44 @@ The routed block, drawn by the ECO's final report:
 
 .. image:: pictures/routed_release.png
    :width: 300
+
+After release 1.0 the flow changed in the finish and ECO stages only. The
+final report and the ECO's first extraction now read the platform's cut
+resistances, where they had read those that ``flow/rc.tcl`` scales for the
+parasitic estimate (44% more resistance per net than sign-off's
+extraction). On release 1.0's routed database (run ``rcfix``) the final
+report then read +20.64 ps at SS, sign-off's figure, against -7.74 ps, and
+the ECO made 3 swaps, all for hold, in place of 20. The final report also
+reads its SPEF for each corner and sources the flow's SDC again, so that its
+port budgets follow the routed tree: it gives sign-off's hold, +11.48 ps at
+FF, where it gave +4.99 and +9.14 ps. Run ``trunk`` and release 1.1 are clean
+builds with these changes.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c8e1119. It keeps release 1.0's RTL, placement and
+outline and brings the clock tree of run ``trunk`` (run records Clock tree
+of release 1.0 and Clock trunk to sign-off): an H-tree trunk of two buffered
+levels of our own, clock gates with more than 96 registers copied next to
+their registers, the builder only below the gates and without dummy loads,
+and hold repaired to 5 ps after the tree and to 15 ps after global routing.
+
+``make signoff NUM_CORES=11`` on a clean checkout of commit c8e1119 ran from
+23:49 UTC on 2026-12-21 to 01:39 UTC on 2026-12-22 (1 hour 50 minutes).
+Every stage database through the ECO's ``6_final.odb`` was byte-identical
+with run ``trunk``'s, a clean build of commit 3ea2900 that took 1 hour 52
+minutes, and every sign-off figure was equal but the RTL simulation time.
+
+* Sign-off: **SIGNOFF PASS agraffe_g2d, 29 passed** (``record`` 17 of 17;
+  not applicable: frozen, antenna, rebuilt, levels, faults). On run
+  ``trunk`` the ``record`` check had failed alone, on release 1.0's
+  figures, until ``runs/signoff.csv`` was renewed with ``--record``.
+* ``signoff run --release`` on the same build, 01:40 to 01:52 UTC: passed,
+  with ``release`` true and nothing not run.
+* ``make views`` passed, with port reports equal to the integration notes,
+  and ``make clock-power`` passed.
+
+A top level closed against release 1.0 must balance its clock to the new
+latency (299, 230 and 191 ps at SS, TT and FF, against 372, 276 and 221 ps),
+as the integration notes say.

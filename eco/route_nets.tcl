@@ -1,0 +1,76 @@
+# Detailed routing of the ECO's changed nets alone, in a scratch session
+#
+# The router works through every tile of the die and may rip up any regular
+# net near a violation, so on the full database it reroutes neighbours and
+# takes as long as a first route. Here every other net is made special, with
+# its wires as special wires, so that the router sees them as fixed shapes and
+# routes only the listed nets. The session reads the DEF, since the special
+# conversion crashes on a database read from .odb.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ROUTE_DEF)
+set block [ord::get_db_block]
+
+set listed {}
+set list_file [open $::env(ROUTE_NETS)]
+while {[gets $list_file name] >= 0} {
+  dict set listed $name 1
+}
+close $list_file
+
+# Listed nets lose the wires that they have, and every other net is held.
+foreach name [dict keys $listed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set held 0
+set shapes 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $listed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+utl::info FLW 990 "Held $held nets as special, with $shapes shapes; [dict size $listed] nets to route."
+
+# Routing
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_guides $::env(ROUTE_GUIDES)
+set_thread_count $::env(NUM_CORES)
+detailed_route \
+  -output_drc $::env(ROUTE_DRC) \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1
+write_db $::env(ROUTE_DB)
