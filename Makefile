@@ -218,7 +218,7 @@ LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nl
 eco1: $(ECO1_RESULTS)/6_final.odb
 
 $(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/synth.hash $(STAMPS)/eco.hash FORCE
-	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl eco/route_nets.tcl eco/copy_wires.tcl \
+	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl eco/route_nets.tcl eco/copy_wires.tcl eco/check_routing.tcl \
 		flow/eco/extract.tcl; \
 		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)'; } | sha256sum > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -238,6 +238,16 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb
 		ECO1_EXTRACT=$(CURDIR)/flow/eco/extract.tcl ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report
+
+# The ECO's region for the run record: new cells, swept gates' sites and the
+# wires routed again (runs/pictures/eco1_region.png)
+.PHONY: eco1-picture
+eco1-picture:
+	PICTURE_DB=$(ECO1_RESULTS)/6_final.odb PICTURE_TABLE=$(ECO1_WORK)/picture.tsv \
+		PICTURE_NETS=$(FLOW_WORK)/objects/asap7/agraffe_g2d/eco1/eco1_nets.txt \
+		openroad -no_init -no_splash -exit eco/picture_shapes.tcl > $(ECO1_WORK)/picture.log
+	python3 eco/eco1_picture.py $(ECO1_WORK)/picture.tsv $(ECO1_WORK)/patch.tsv $(ECO1_WORK)/start.tsv \
+		$(ECO1_WORK)/eco1_region.png 700
 
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb

@@ -20,6 +20,10 @@ goals.
    ``dump_netlist.tcl``          a database's cells, pins and ports as a table
    ``cone_patch.py``             the edits that turn the start netlist into the new one
    ``eco1.tcl``                  the edits, placement, repair and routing on the database
+   ``route_nets.tcl``            detailed routing of listed nets alone, in a scratch session
+   ``copy_wires.tcl``            wire shapes, patches and the copy of wires between databases
+   ``picture_shapes.tcl``        cells and rerouted wires for ``eco1_picture.py``
+   ``eco1_picture.py``           the picture of the ECO's region
    ============================  ==========================================================
 
 Running
@@ -70,7 +74,9 @@ The layout
 
 ``eco1.tcl`` works on release 1.1's final database after its timing ECO:
 
-#. Extraction of the start, for the timing of the unchanged nets.
+#. Extraction of the start, for the timing of the unchanged nets, and the
+   router's checker (``drt::check_drc``) on the whole start, whose findings
+   are not the ECO's.
 #. ``remove_fillers`` and ``global_route -start_incremental``.
 #. The edits, as odb calls, and the removal of nets left without pins.
 #. ``detailed_placement`` with every start cell locked, so that only the new
@@ -78,7 +84,18 @@ The layout
 #. Hold repair on the new paths only: every net that the patch left as it
    was is ``dont_touch``.
 #. ``global_route -end_incremental`` for the nets whose pins changed, after
-   their wires are removed, and ``detailed_route``.
+   their wires are removed. Nets whose wires or patches on M1 and M2 run
+   over a new cell lose theirs too, since SDFH has pins on M2.
+#. Detailed routing of those nets alone (``route_nets.tcl``): a scratch
+   session reads the DEF, makes every other net special with its wires and
+   patches as special wiring, and routes the listed nets with their guides.
+   On the whole database the router works through every tile of the die
+   and moves nets far from the change. The wires are copied back by the
+   wire decoder and encoder (``copy_wires.tcl``).
+#. The router's checker on the whole patched block. It holds corner spacing
+   against the fixed wires, which the scratch route does not, and what it
+   finds beyond the start's list is new. The nets that a violation names are
+   routed again in the next round, four rounds at most.
 #. Fill, ``global_connect``, the database, and a second extraction for the
    report.
 

@@ -381,6 +381,9 @@ class Patch:
             inst, pin = source
             if inst and start.insts[inst][4] not in ('CORE', 'CORE_TIELOW', 'BLOCK'):
                 continue
+            # Every input port is buffered, and logic may read only the buffer's output.
+            if not inst:
+                continue
             word = start_sim.value(net)
             ones = popcount(word)
             if min(ones, WIDTH - ones) < RARE and not (inst and start.insts[inst][0].startswith('TIE')):

@@ -1,4 +1,4 @@
-# Copies the wires of listed nets from another database into the loaded one
+# Wire shapes of a net, and the copy of its wires from another database
 
 proc wire_shapes {wire} {
   set found {}
@@ -21,6 +21,39 @@ proc wire_shapes {wire} {
     }
   }
   return [lsort $found]
+}
+
+# Patches of a wire, each as layer and box. They are offsets from the last
+# point, which the path iterator leaves out; the decoder returns the offsets
+# only through references, which Tcl cannot pass, so they are read from the
+# wire's data words.
+proc wire_patches {wire} {
+  set found {}
+  set points {}
+  set x 0
+  set y 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+      lassign [dict get $points [$decoder getJunctionValue]] x y
+      continue
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] left bottom right top
+      lappend found [list [$decoder getLayer] [expr {$x + $left}] [expr {$y + $bottom}] \
+        [expr {$x + $right}] [expr {$y + $top}]]
+      continue
+    } elseif {$op != $::odb::dbWireDecoder_VIA && $op != $::odb::dbWireDecoder_TECH_VIA} {
+      continue
+    }
+    dict set points [$decoder getJunctionId] [list $x $y]
+  }
+  return $found
 }
 
 # A non-default rule of the other database, found by name in this one
@@ -84,8 +117,6 @@ proc copy_wire {source net} {
     } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
       dict set junctions [$decoder getJunctionId] [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
     } elseif {$op == $::odb::dbWireDecoder_RECT} {
-      # The decoder returns a patch's offsets only through references, which
-      # Tcl cannot pass, so they are read from the wire's data words.
       set index [$decoder getJunctionId]
       $encoder addRect {*}[lmap offset {0 1 2 3} {$source getData [expr {$index + $offset}]}]
     } elseif {$op == $::odb::dbWireDecoder_ITERM} {

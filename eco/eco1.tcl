@@ -5,6 +5,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO1_DB)
 set ::env(ECO1_DIR) [file dirname [file normalize [info script]]]
+source $::env(ECO1_DIR)/copy_wires.tcl
 
 # The database carries the cut resistances that flow/rc.tcl scales for the
 # parasitic estimate. The extraction at the end needs the platform's.
@@ -74,6 +75,39 @@ proc connections {block} {
   return $found
 }
 set start_nets [connections $block]
+
+proc drc_items {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set items {}
+  foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    regexp {^\s*([^\n]+)} $block -> kind
+    regexp {bbox = (.*)} $block -> where
+    set names {}
+    foreach {match name} [regexp -all -inline {net:([^\s,]+)} $block] {
+      lappend names $name
+    }
+    lappend items [list "$kind [string trim $where]" $names]
+  }
+  return $items
+}
+
+# The checker keeps the design that it first loaded, so each check runs in
+# a session of its own on a database file.
+proc check_block {database name} {
+  set file $::env(REPORTS_DIR)/6_eco1_$name.rpt
+  exec env CHECK_DB=$database CHECK_REPORT=$file \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(ECO1_DIR)/check_routing.tcl >& $::env(LOG_DIR)/6_eco1_$name.log
+  return [drc_items $file]
+}
+
+# The router's checker on the start, whose findings are not the ECO's
+set start_items {}
+foreach item [check_block $::env(ECO1_DB) start] {
+  dict set start_items [lindex $item 0] 1
+}
 
 global_route -start_incremental
 
@@ -242,24 +276,101 @@ set reroute [changed_nets $block $start_nets]
 destroy_wires $block $reroute
 global_route -end_incremental
 
+# Nets whose wires on M1, M2 or the vias between run over a new cell, which
+# the cell's pins and obstructions would short
+proc nets_over {block cells} {
+  set boxes [lmap inst $cells {$inst getBBox}]
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom} {
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set layer [$via getBottomLayer]
+          } else {
+            set layer [$shape getTechLayer]
+          }
+          lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    if {![llength $shapes]} {
+      continue
+    }
+    set over 0
+    foreach shape [concat $shapes [wire_patches $wire]] {
+      lassign $shape layer x1 y1 x2 y2
+      if {[$layer getName] ni {M1 M2}} {
+        continue
+      }
+      foreach box $boxes {
+        if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+          set over 1
+        }
+      }
+    }
+    if {$over} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+set added_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend added_insts $inst
+  }
+}
+set covering {}
+foreach name [nets_over $block $added_insts] {
+  if {$name ni $reroute} {
+    lappend covering $name
+  }
+}
+destroy_wires $block $covering
+note "nets whose wires run over a new cell, routed again: [llength $covering] ([join $covering { }])"
+
 # Detailed routing of the changed nets
 # route_nets.tcl routes them alone in a scratch session, where every other
-# net is fixed, and their wires are copied back from its database. Where the
-# router cannot clear a violation against a fixed wire, the nets that the
-# violation names are routed again with the changed ones, four rounds at
-# most.
+# net is fixed, and their wires are copied back from its database. The
+# router does not hold corner spacing against fixed wires, so once it reports
+# no violation the router's checker runs on the whole patched block, and
+# what it finds beyond the start's own list is new. Where a violation remains
+# against a fixed wire, the nets that it names are routed again with the
+# changed ones in the next round, four rounds at most.
 write_guides $::env(OBJECTS_DIR)/eco1.guide
 write_def $::env(OBJECTS_DIR)/eco1_open.def
-set route_names $reroute
-set neighbours {}
-for {set round 1} {1} {incr round} {
+set route_names [concat $reroute $covering]
+set neighbours $covering
+set violations -1
+for {set round 1} {$round <= 4} {incr round} {
   set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
   puts $listing [join $route_names \n]
   close $listing
   set drc $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
   set log $::env(LOG_DIR)/6_eco1_route_$round.log
-  exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$::env(OBJECTS_DIR)/eco1_open.def ROUTE_NETS=$::env(OBJECTS_DIR)/eco1_nets.txt \
-    ROUTE_GUIDES=$::env(OBJECTS_DIR)/eco1.guide ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc \
+  exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$::env(OBJECTS_DIR)/eco1_open.def \
+    ROUTE_NETS=$::env(OBJECTS_DIR)/eco1_nets.txt ROUTE_GUIDES=$::env(OBJECTS_DIR)/eco1.guide \
+    ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(ECO1_DIR)/route_nets.tcl >& $log
   set handle [open $log]
@@ -269,43 +380,53 @@ for {set round 1} {1} {incr round} {
     utl::error FLW 988 "ECO1: the scratch route reported no violation count, see $log."
   }
   set violations [lindex $counts end]
-  if {$violations == 0 || $round == 4} {
-    break
-  }
-  set handle [open $drc]
-  set named {}
-  foreach {match name} [regexp -all -inline {net:([^\s,]+)} [read $handle]] {
-    lappend named $name
-  }
-  close $handle
-  set added {}
-  foreach name [lsort -unique $named] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $name ni $route_names} {
-      lappend added $name
+  if {$violations > 0} {
+    set items [drc_items $drc]
+    set where "the scratch route"
+  } else {
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $::env(OBJECTS_DIR)/eco1_routed.odb
+    set routed_block [[$routed getChip] getBlock]
+    foreach name $route_names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set source [[$routed_block findNet $name] getWire]
+      if {$source ne "NULL"} {
+        copy_wire $source $net
+      }
+    }
+    odb::dbDatabase_destroy $routed
+    set items {}
+    write_db $::env(OBJECTS_DIR)/eco1_check.odb
+    foreach item [check_block $::env(OBJECTS_DIR)/eco1_check.odb check_$round] {
+      if {![dict exists $start_items [lindex $item 0]]} {
+        lappend items $item
+      }
+    }
+    set violations [llength $items]
+    set where "the checker"
+    if {$violations == 0} {
+      break
     }
   }
-  note "routing round $round: $violations violations, [llength $added] fixed nets beside them routed again: [join $added { }]"
+  set added {}
+  foreach item $items {
+    foreach name [lindex $item 1] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $name ni $route_names && $name ni $added} {
+        lappend added $name
+      }
+    }
+  }
+  note "routing round $round: $violations violations from $where, [llength $added] fixed nets\
+    that they name routed again: [join $added { }]"
   if {![llength $added]} {
     break
   }
   lappend neighbours {*}$added
   lappend route_names {*}$added
-}
-
-source $::env(ECO1_DIR)/copy_wires.tcl
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(OBJECTS_DIR)/eco1_routed.odb
-set routed_block [[$routed getChip] getBlock]
-foreach name $route_names {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set source [[$routed_block findNet $name] getWire]
-  if {$source ne "NULL"} {
-    copy_wire $source $net
-  }
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antennas.log]
 

@@ -7,6 +7,8 @@
 # routes only the listed nets. The session reads the DEF, since the special
 # conversion crashes on a database read from .odb.
 
+source [file join [file dirname [file normalize [info script]]] copy_wires.tcl]
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -57,6 +59,10 @@ foreach net [$block getNets] {
         }
         incr shapes
       }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch NONE
+      incr shapes
     }
     odb::dbWire_destroy $wire
   }
