@@ -211,6 +211,7 @@ ECO1_HOLD_MARGIN := 10
 # A violation against a fixed wire outlasts any number of router
 # iterations, so a round stops early and the next frees the nets beside it.
 ECO1_ROUTE_ITERATIONS := 16
+ECO1_ROUTE_MARGIN := 0.2
 THREADS_eco1 := 8
 LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
 
@@ -220,7 +221,7 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 $(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/synth.hash $(STAMPS)/eco.hash FORCE
 	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl eco/route_nets.tcl eco/copy_wires.tcl eco/check_routing.tcl \
 		flow/eco/extract.tcl; \
-		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)'; } | sha256sum > $@.new
+		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN)'; } | sha256sum > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb $(ECO1_START)
@@ -235,7 +236,8 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb
 		--patch $(ECO1_WORK)/patch.tsv --chains-out $(ECO1_RESULTS)/scan_chains.tsv --report $(ECO1_WORK)/cone_patch.rpt
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
 		ECO1_DB=$(abspath $(ECO1_START)) ECO1_PATCH=$(abspath $(ECO1_WORK))/patch.tsv ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
-		ECO1_EXTRACT=$(CURDIR)/flow/eco/extract.tcl ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
+		ECO1_EXTRACT=$(CURDIR)/flow/eco/extract.tcl ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+		ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN)
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report
 

@@ -93,6 +93,61 @@ proc drc_items {file} {
   return $items
 }
 
+# Signal nets with a wire shape or patch within a margin of any of the boxes,
+# which are given in microns
+proc nets_near {block boxes margin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set grown {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend grown [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+      [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  set found {}
+  if {![llength $grown]} {
+    return $found
+  }
+  set left [tcl::mathfunc::min {*}[lmap box $grown {lindex $box 0}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $grown {lindex $box 1}]]
+  set right [tcl::mathfunc::max {*}[lmap box $grown {lindex $box 2}]]
+  set top [tcl::mathfunc::max {*}[lmap box $grown {lindex $box 3}]]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set shapes {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape xMin] <= $right && [$shape xMax] >= $left && [$shape yMin] <= $top && [$shape yMax] >= $bottom} {
+          lappend shapes [list - [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    if {![llength $shapes]} {
+      continue
+    }
+    set near 0
+    foreach shape [concat $shapes [wire_patches $wire]] {
+      lassign $shape layer x1 y1 x2 y2
+      foreach box $grown {
+        if {$x1 <= [lindex $box 2] && $x2 >= [lindex $box 0] && $y1 <= [lindex $box 3] && $y2 >= [lindex $box 1]} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # The checker keeps the design that it first loaded, so each check runs in
 # a session of its own on a database file.
 proc check_block {database name} {
@@ -355,14 +410,16 @@ note "nets whose wires run over a new cell, routed again: [llength $covering] ([
 # router does not hold corner spacing against fixed wires, so once it reports
 # no violation the router's checker runs on the whole patched block, and
 # what it finds beyond the start's own list is new. Where a violation remains
-# against a fixed wire, the nets that it names are routed again with the
-# changed ones in the next round, four rounds at most.
+# against a fixed wire, the nets that it names, and every signal net within
+# ECO1_ROUTE_MARGIN of it, are routed again with the changed ones in the
+# next round, six rounds at most. Routed together, they hold corner spacing
+# among themselves.
 write_guides $::env(OBJECTS_DIR)/eco1.guide
 write_def $::env(OBJECTS_DIR)/eco1_open.def
 set route_names [concat $reroute $covering]
 set neighbours $covering
 set violations -1
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
   puts $listing [join $route_names \n]
   close $listing
@@ -412,6 +469,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   set added {}
+  set boxes {}
   foreach item $items {
     foreach name [lindex $item 1] {
       set net [$block findNet $name]
@@ -419,9 +477,19 @@ for {set round 1} {$round <= 4} {incr round} {
         lappend added $name
       }
     }
+    if {[regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $item 0] -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
   }
-  note "routing round $round: $violations violations from $where, [llength $added] fixed nets\
-    that they name routed again: [join $added { }]"
+  set named [llength $added]
+  foreach name [nets_near $block $boxes $::env(ECO1_ROUTE_MARGIN)] {
+    if {$name ni $route_names && $name ni $added} {
+      lappend added $name
+    }
+  }
+  note "routing round $round: $violations violations from $where, $named fixed nets that they name\
+    and [expr {[llength $added] - $named}] more within $::env(ECO1_ROUTE_MARGIN) um of them routed again:\
+    [join $added { }]"
   if {![llength $added]} {
     break
   }
