@@ -409,23 +409,25 @@ note "nets whose wires run over a new cell, routed again: [llength $covering] ([
 # net is fixed, and their wires are copied back from its database. The
 # router does not hold corner spacing against fixed wires, so once it reports
 # no violation the router's checker runs on the whole patched block, and
-# what it finds beyond the start's own list is new. Where a violation remains
-# against a fixed wire, the nets that it names, and every signal net within
-# ECO1_ROUTE_MARGIN of it, are routed again with the changed ones in the
-# next round, six rounds at most. Routed together, they hold corner spacing
-# among themselves.
+# what it finds beyond the start's own list is new. The nets that a new
+# finding names, and every signal net within ECO1_ROUTE_MARGIN of it, are
+# routed again in the next round, alone, with the rest fixed as they are
+# then, six rounds at most. Routed together, they hold corner spacing among
+# themselves.
 write_guides $::env(OBJECTS_DIR)/eco1.guide
-write_def $::env(OBJECTS_DIR)/eco1_open.def
 set route_names [concat $reroute $covering]
 set neighbours $covering
+set pending $route_names
+set open_def $::env(OBJECTS_DIR)/eco1_open_1.def
+write_def $open_def
 set violations -1
 for {set round 1} {$round <= 6} {incr round} {
   set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
-  puts $listing [join $route_names \n]
+  puts $listing [join $pending \n]
   close $listing
   set drc $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
   set log $::env(LOG_DIR)/6_eco1_route_$round.log
-  exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$::env(OBJECTS_DIR)/eco1_open.def \
+  exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$open_def \
     ROUTE_NETS=$::env(OBJECTS_DIR)/eco1_nets.txt ROUTE_GUIDES=$::env(OBJECTS_DIR)/eco1.guide \
     ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
@@ -437,6 +439,7 @@ for {set round 1} {$round <= 6} {incr round} {
     utl::error FLW 988 "ECO1: the scratch route reported no violation count, see $log."
   }
   set violations [lindex $counts end]
+  set copied 0
   if {$violations > 0} {
     set items [drc_items $drc]
     set where "the scratch route"
@@ -444,7 +447,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set routed [odb::dbDatabase_create]
     odb::read_db $routed $::env(OBJECTS_DIR)/eco1_routed.odb
     set routed_block [[$routed getChip] getBlock]
-    foreach name $route_names {
+    foreach name $pending {
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -455,6 +458,7 @@ for {set round 1} {$round <= 6} {incr round} {
       }
     }
     odb::dbDatabase_destroy $routed
+    set copied 1
     set items {}
     write_db $::env(OBJECTS_DIR)/eco1_check.odb
     foreach item [check_block $::env(OBJECTS_DIR)/eco1_check.odb check_$round] {
@@ -468,12 +472,16 @@ for {set round 1} {$round <= 6} {incr round} {
       break
     }
   }
+
+  # After a clean scratch route the wires stay, and only the nets near the
+  # checker's findings are routed again. After a scratch route that left
+  # violations, the same round runs again with the nets near them added.
   set added {}
   set boxes {}
   foreach item $items {
     foreach name [lindex $item 1] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && $name ni $route_names && $name ni $added} {
+      if {$net ne "NULL" && ![$net isSpecial] && $name ni $added && !($name in $pending && !$copied)} {
         lappend added $name
       }
     }
@@ -483,18 +491,30 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set named [llength $added]
   foreach name [nets_near $block $boxes $::env(ECO1_ROUTE_MARGIN)] {
-    if {$name ni $route_names && $name ni $added} {
+    if {$name ni $added && !($name in $pending && !$copied)} {
       lappend added $name
     }
   }
-  note "routing round $round: $violations violations from $where, $named fixed nets that they name\
+  note "routing round $round: $violations violations from $where, $named nets that they name\
     and [expr {[llength $added] - $named}] more within $::env(ECO1_ROUTE_MARGIN) um of them routed again:\
     [join $added { }]"
   if {![llength $added]} {
     break
   }
-  lappend neighbours {*}$added
-  lappend route_names {*}$added
+  foreach name $added {
+    if {$name ni $route_names} {
+      lappend neighbours $name
+      lappend route_names $name
+    }
+  }
+  if {$copied} {
+    destroy_wires $block $added
+    set pending $added
+    set open_def $::env(OBJECTS_DIR)/eco1_open_[expr {$round + 1}].def
+    write_def $open_def
+  } else {
+    lappend pending {*}$added
+  }
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antennas.log]
 
