@@ -211,7 +211,7 @@ ECO1_HOLD_MARGIN := 10
 # A violation against a fixed wire outlasts any number of router
 # iterations, so a round stops early and the next frees the nets beside it.
 ECO1_ROUTE_ITERATIONS := 16
-ECO1_ROUTE_MARGIN := 0.2
+ECO1_ROUTE_MARGIN := 0
 THREADS_eco1 := 8
 LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
 

@@ -413,7 +413,8 @@ note "nets whose wires run over a new cell, routed again: [llength $covering] ([
 # finding names, and every signal net within ECO1_ROUTE_MARGIN of it, are
 # routed again in the next round, alone, with the rest fixed as they are
 # then, six rounds at most. Routed together, they hold corner spacing among
-# themselves.
+# themselves. A wider margin frees more nets than the findings that their
+# new wires bring, and the rounds diverge.
 write_guides $::env(OBJECTS_DIR)/eco1.guide
 set route_names [concat $reroute $covering]
 set neighbours $covering
