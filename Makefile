@@ -212,6 +212,10 @@ ECO1_HOLD_MARGIN := 10
 # iterations, so a round stops early and the next frees the nets beside it.
 ECO1_ROUTE_ITERATIONS := 16
 ECO1_ROUTE_MARGIN := 0
+# With a keep-out margin above 0, a checker finding against a held net
+# routes only the ECO's own net again, around an obstruction over the
+# finding grown by this much (um), and the held net stays as it is.
+ECO1_ROUTE_KEEPOUT := 0.03
 THREADS_eco1 := 8
 LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
 
@@ -221,7 +225,7 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 $(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/synth.hash $(STAMPS)/eco.hash FORCE
 	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl eco/route_nets.tcl eco/copy_wires.tcl eco/check_routing.tcl \
 		flow/eco/extract.tcl; \
-		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN)'; } | sha256sum > $@.new
+		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN) ECO1_ROUTE_KEEPOUT=$(ECO1_ROUTE_KEEPOUT)'; } | sha256sum > $@.new
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb $(ECO1_START)
@@ -237,7 +241,7 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb
 	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
 		ECO1_DB=$(abspath $(ECO1_START)) ECO1_PATCH=$(abspath $(ECO1_WORK))/patch.tsv ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
 		ECO1_EXTRACT=$(CURDIR)/flow/eco/extract.tcl ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
-		ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN)
+		ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN) ECO1_ROUTE_KEEPOUT=$(ECO1_ROUTE_KEEPOUT)
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO1_ORFS) do-6_report
 
@@ -420,14 +424,14 @@ trial:
 # flow through global placement, and the early sign-off
 # Synthesis and the floorplan keep one core busy, so the bench runs beside
 # them on the others. The placed database then gets its floorplan check and
-# the early sign-off side by side.
+# the early sign-off side by side, and the ECO's bench checks run beside
+# them.
 TEST_JOBS := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )))
 
 .PHONY: test test-bench test-xcheck test-flow test-floorplan test-early test-eco1
 test:
 	$(MAKE) --no-print-directory -j 3 test-bench test-xcheck test-flow
-	$(MAKE) --no-print-directory -j 2 test-floorplan test-early
-	$(MAKE) --no-print-directory test-eco1
+	$(MAKE) --no-print-directory -j 3 test-floorplan test-early test-eco1
 
 test-bench:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench

@@ -149,19 +149,76 @@ proc nets_near {block boxes margin} {
 }
 
 # The checker keeps the design that it first loaded, so each check runs in
-# a session of its own on a database file.
-proc check_block {database name} {
+# a session of its own on a database file. It checks the boxes listed in a
+# file, in database units.
+proc check_block {database name boxes} {
   set file $::env(REPORTS_DIR)/6_eco1_$name.rpt
-  exec env CHECK_DB=$database CHECK_REPORT=$file \
+  exec env CHECK_DB=$database CHECK_REPORT=$file CHECK_BOXES=$boxes \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(ECO1_DIR)/check_routing.tcl >& $::env(LOG_DIR)/6_eco1_$name.log
   return [drc_items $file]
 }
 
-# The router's checker on the start, whose findings are not the ECO's
-set start_items {}
-foreach item [check_block $::env(ECO1_DB) start] {
-  dict set start_items [lindex $item 0] 1
+# The boxes that a round's checker reads: every 10 um square of the die that
+# a wire or patch of the listed nets comes within 1 um of, joined along each
+# row. On the whole die the checker needs about 37 GB; on these boxes a few.
+# The start is checked on the same boxes, so that a finding at a box's edge,
+# or one that the start already has, is not taken for the ECO's.
+proc check_boxes {block names file} {
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [expr {10 * $dbu}]
+  set grow $dbu
+  set die [$block getDieArea]
+  set cells {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set shapes [wire_patches $wire]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        lappend shapes [list - [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape - x1 y1 x2 y2
+      for {set ix [expr {max(0, ($x1 - $grow) / $grid)}]} {$ix <= ($x2 + $grow) / $grid} {incr ix} {
+        for {set iy [expr {max(0, ($y1 - $grow) / $grid)}]} {$iy <= ($y2 + $grow) / $grid} {incr iy} {
+          dict set cells $iy $ix 1
+        }
+      }
+    }
+  }
+  set boxes {}
+  foreach iy [lsort -integer [dict keys $cells]] {
+    set run {}
+    foreach ix [lsort -integer [dict keys [dict get $cells $iy]]] {
+      if {[llength $run] && $ix == [lindex $run 1] + 1} {
+        lset run 1 $ix
+      } else {
+        if {[llength $run]} {
+          lappend boxes [list {*}$run $iy]
+        }
+        set run [list $ix $ix]
+      }
+    }
+    lappend boxes [list {*}$run $iy]
+  }
+  set handle [open $file w]
+  foreach box $boxes {
+    lassign $box ix1 ix2 iy
+    puts $handle [list [expr {max([$die xMin], $ix1 * $grid)}] [expr {max([$die yMin], $iy * $grid)}] \
+      [expr {min([$die xMax], ($ix2 + 1) * $grid)}] [expr {min([$die yMax], ($iy + 1) * $grid)}]]
+  }
+  close $handle
+  return [llength $boxes]
 }
 
 global_route -start_incremental
@@ -407,14 +464,16 @@ note "nets whose wires run over a new cell, routed again: [llength $covering] ([
 # Detailed routing of the changed nets
 # route_nets.tcl routes them alone in a scratch session, where every other
 # net is fixed, and their wires are copied back from its database. The
-# router does not hold corner spacing against fixed wires, so once it reports
-# no violation the router's checker runs on the whole patched block, and
-# what it finds beyond the start's own list is new. The nets that a new
-# finding names, and every signal net within ECO1_ROUTE_MARGIN of it, are
-# routed again in the next round, alone, with the rest fixed as they are
-# then, six rounds at most. Routed together, they hold corner spacing among
-# themselves. A wider margin frees more nets than the findings that their
-# new wires bring, and the rounds diverge.
+# router does not hold corner spacing or end-of-line keep-out against fixed
+# wires, so once it reports no violation the router's checker runs on the
+# patched block around the nets just copied back, and what it finds beyond
+# the start's own findings in the same boxes is new. With ECO1_ROUTE_KEEPOUT
+# above 0, the ECO's own nets that a finding names are routed again in the
+# next round around an obstruction over the finding, and the fixed net stays
+# as it is; a finding that names none of the ECO's nets frees the nets that
+# it names, and every signal net within ECO1_ROUTE_MARGIN of it. Six rounds
+# at most. Freeing the fixed neighbours instead (ECO1_ROUTE_KEEPOUT 0) moved
+# the findings from net to net rather than closing them.
 write_guides $::env(OBJECTS_DIR)/eco1.guide
 set route_names [concat $reroute $covering]
 set neighbours $covering
@@ -422,6 +481,8 @@ set pending $route_names
 set open_def $::env(OBJECTS_DIR)/eco1_open_1.def
 write_def $open_def
 set violations -1
+set keepouts {}
+file delete $::env(OBJECTS_DIR)/eco1_keepouts.txt
 for {set round 1} {$round <= 6} {incr round} {
   set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
   puts $listing [join $pending \n]
@@ -430,7 +491,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set log $::env(LOG_DIR)/6_eco1_route_$round.log
   exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$open_def \
     ROUTE_NETS=$::env(OBJECTS_DIR)/eco1_nets.txt ROUTE_GUIDES=$::env(OBJECTS_DIR)/eco1.guide \
-    ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc \
+    ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc ROUTE_KEEPOUTS=$::env(OBJECTS_DIR)/eco1_keepouts.txt \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(ECO1_DIR)/route_nets.tcl >& $log
   set handle [open $log]
@@ -462,11 +523,21 @@ for {set round 1} {$round <= 6} {incr round} {
     set copied 1
     set items {}
     write_db $::env(OBJECTS_DIR)/eco1_check.odb
-    foreach item [check_block $::env(OBJECTS_DIR)/eco1_check.odb check_$round] {
-      if {![dict exists $start_items [lindex $item 0]]} {
+    set boxes $::env(OBJECTS_DIR)/eco1_check_$round.boxes
+    set box_count [check_boxes $block $pending $boxes]
+    set start_items {}
+    foreach item [check_block $::env(ECO1_DB) start_$round $boxes] {
+      dict set start_items [lindex $item 0] 1
+    }
+    set seen {}
+    foreach item [check_block $::env(OBJECTS_DIR)/eco1_check.odb check_$round $boxes] {
+      if {![dict exists $start_items [lindex $item 0]] && ![dict exists $seen [lindex $item 0]]} {
+        dict set seen [lindex $item 0] 1
         lappend items $item
       }
     }
+    note "routing round $round: the checker read $box_count boxes around the [llength $pending] nets copied back,\
+      which hold [dict size $start_items] findings of the start's own"
     set violations [llength $items]
     set where "the checker"
     if {$violations == 0} {
@@ -480,7 +551,30 @@ for {set round 1} {$round <= 6} {incr round} {
   set added {}
   set boxes {}
   foreach item $items {
-    foreach name [lindex $item 1] {
+    set names [lindex $item 1]
+    # With keep-outs, a checker finding against a held net sends only the
+    # ECO's own nets that it names into the next round, with an obstruction
+    # over the finding's box, grown by ECO1_ROUTE_KEEPOUT, on its layer.
+    set own {}
+    if {$copied && $::env(ECO1_ROUTE_KEEPOUT) > 0} {
+      foreach name $names {
+        if {$name in $route_names} {
+          lappend own $name
+        }
+      }
+    }
+    if {[llength $own] && [regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $item 0] \
+          -> x1 y1 x2 y2 layer]} {
+      set grow $::env(ECO1_ROUTE_KEEPOUT)
+      lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+      foreach name $own {
+        if {$name ni $added} {
+          lappend added $name
+        }
+      }
+      continue
+    }
+    foreach name $names {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial] && $name ni $added && !($name in $pending && !$copied)} {
         lappend added $name
@@ -491,11 +585,15 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   set named [llength $added]
+  set keepout_file [open $::env(OBJECTS_DIR)/eco1_keepouts.txt w]
+  puts -nonewline $keepout_file [join [concat $keepouts {{}}] \n]
+  close $keepout_file
   foreach name [nets_near $block $boxes $::env(ECO1_ROUTE_MARGIN)] {
     if {$name ni $added && !($name in $pending && !$copied)} {
       lappend added $name
     }
   }
+  note "routing round $round: [llength $keepouts] keep-outs so far"
   note "routing round $round: $violations violations from $where, $named nets that they name\
     and [expr {[llength $added] - $named}] more within $::env(ECO1_ROUTE_MARGIN) um of them routed again:\
     [join $added { }]"

@@ -71,6 +71,28 @@ foreach net [$block getNets] {
 }
 utl::info FLW 990 "Held $held nets as special, with $shapes shapes; [dict size $listed] nets to route."
 
+# Keep-outs: routing obstructions over the places where an earlier round's
+# wires broke a spacing rule against a held wire, which the router does not
+# check against special wiring. The listed nets must route around them.
+set keepouts 0
+if {[info exists ::env(ROUTE_KEEPOUTS)] && [file exists $::env(ROUTE_KEEPOUTS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set keepout_file [open $::env(ROUTE_KEEPOUTS)]
+  while {[gets $keepout_file line] >= 0} {
+    lassign $line name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 991 "No layer $name for the keep-out '$line'."
+    }
+    odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    incr keepouts
+  }
+  close $keepout_file
+}
+utl::info FLW 992 "$keepouts keep-outs."
+
 # Routing
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 read_guides $::env(ROUTE_GUIDES)
