@@ -88,7 +88,7 @@ proc drc_items {file} {
     foreach {match name} [regexp -all -inline {net:([^\s,]+)} $block] {
       lappend names $name
     }
-    lappend items [list "$kind [string trim $where]" $names]
+    lappend items [list "$kind [string trim $where]" $names [regexp {srcs:[^\n]*obstruction:} $block]]
   }
   return $items
 }
@@ -482,6 +482,7 @@ set open_def $::env(OBJECTS_DIR)/eco1_open_1.def
 write_def $open_def
 set violations -1
 set keepouts {}
+set dropped 0
 file delete $::env(OBJECTS_DIR)/eco1_keepouts.txt
 for {set round 1} {$round <= 6} {incr round} {
   set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
@@ -552,6 +553,29 @@ for {set round 1} {$round <= 6} {incr round} {
   set boxes {}
   foreach item $items {
     set names [lindex $item 1]
+    # A scratch route that cannot keep a net clear of a keep-out, where the
+    # net's pin lies next to it, drops that keep-out and frees the nets of
+    # the finding that made it, the fixed neighbour too.
+    if {!$copied && [lindex $item 2] &&
+        [regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $item 0] -> x1 y1 x2 y2 layer]} {
+      set kept {}
+      foreach keepout $keepouts {
+        lassign $keepout klayer kx1 ky1 kx2 ky2 knames
+        if {$klayer eq $layer && $kx1 <= $x2 + 0.001 && $kx2 >= $x1 - 0.001 && $ky1 <= $y2 + 0.001 && $ky2 >= $y1 - 0.001} {
+          foreach name $knames {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && $name ni $added && $name ni $pending} {
+              lappend added $name
+            }
+          }
+          incr dropped
+        } else {
+          lappend kept $keepout
+        }
+      }
+      set keepouts $kept
+      continue
+    }
     # With keep-outs, a checker finding against a held net sends only the
     # ECO's own nets that it names into the next round, with an obstruction
     # over the finding's box, grown by ECO1_ROUTE_KEEPOUT, on its layer.
@@ -566,7 +590,7 @@ for {set round 1} {$round <= 6} {incr round} {
     if {[llength $own] && [regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $item 0] \
           -> x1 y1 x2 y2 layer]} {
       set grow $::env(ECO1_ROUTE_KEEPOUT)
-      lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+      lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}] $names]
       foreach name $own {
         if {$name ni $added} {
           lappend added $name
@@ -586,14 +610,19 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set named [llength $added]
   set keepout_file [open $::env(OBJECTS_DIR)/eco1_keepouts.txt w]
-  puts -nonewline $keepout_file [join [concat $keepouts {{}}] \n]
+  puts -nonewline $keepout_file [join [concat [lmap keepout $keepouts {lrange $keepout 0 4}] {{}}] \n]
   close $keepout_file
+  # A clock net is freed only where a finding names it, so that the tree's
+  # wires move no more than they must.
   foreach name [nets_near $block $boxes $::env(ECO1_ROUTE_MARGIN)] {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+      continue
+    }
     if {$name ni $added && !($name in $pending && !$copied)} {
       lappend added $name
     }
   }
-  note "routing round $round: [llength $keepouts] keep-outs so far"
+  note "routing round $round: [llength $keepouts] keep-outs so far, $dropped dropped"
   note "routing round $round: $violations violations from $where, $named nets that they name\
     and [expr {[llength $added] - $named}] more within $::env(ECO1_ROUTE_MARGIN) um of them routed again:\
     [join $added { }]"
