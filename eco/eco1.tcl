@@ -463,17 +463,15 @@ note "nets whose wires run over a new cell, routed again: [llength $covering] ([
 
 # Detailed routing of the changed nets
 # route_nets.tcl routes them alone in a scratch session, where every other
-# net is fixed, and their wires are copied back from its database. The
-# router does not hold corner spacing or end-of-line keep-out against fixed
-# wires, so once it reports no violation the router's checker runs on the
-# patched block around the nets just copied back, and what it finds beyond
-# the start's own findings in the same boxes is new. With ECO1_ROUTE_KEEPOUT
-# above 0, the ECO's own nets that a finding names are routed again in the
-# next round around an obstruction over the finding, and the fixed net stays
-# as it is; a finding that names none of the ECO's nets frees the nets that
-# it names, and every signal net within ECO1_ROUTE_MARGIN of it. Six rounds
-# at most. Freeing the fixed neighbours instead (ECO1_ROUTE_KEEPOUT 0) moved
-# the findings from net to net rather than closing them.
+# net's wires are routing obstructions, and their wires are copied back from
+# its database. Once it reports no violation, the router's checker runs on
+# the patched block around the nets just copied back, and what it finds
+# beyond the start's own findings in the same boxes is new. With
+# ECO1_ROUTE_KEEPOUT above 0, the ECO's own nets that a finding names are
+# routed again in the next round around an obstruction over the finding, and
+# the fixed net stays as it is; a finding that names none of the ECO's nets
+# frees the nets that it names, and every signal net within
+# ECO1_ROUTE_MARGIN of it. Six rounds at most.
 write_guides $::env(OBJECTS_DIR)/eco1.guide
 set route_names [concat $reroute $covering]
 set neighbours $covering

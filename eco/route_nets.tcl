@@ -2,10 +2,13 @@
 #
 # The router works through every tile of the die and may rip up any regular
 # net near a violation, so on the full database it reroutes neighbours and
-# takes as long as a first route. Here every other net is made special, with
-# its wires as special wires, so that the router sees them as fixed shapes and
-# routes only the listed nets. The session reads the DEF, since the special
-# conversion crashes on a database read from .odb.
+# takes as long as a first route. Here every other net's wires become
+# routing obstructions, shape for shape, and the net is made special with no
+# wiring, so that the router routes only the listed nets. Held as special
+# wiring instead, the other nets' wires were not checked for corner spacing
+# and end-of-line keep-out, which the router holds against obstructions. The
+# session reads the DEF, since the conversion crashes on a database read
+# from .odb.
 
 source [file join [file dirname [file normalize [info script]]] copy_wires.tcl]
 
@@ -42,7 +45,6 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
@@ -53,15 +55,19 @@ foreach net [$block getNets] {
             set via [$shape getVia]
           }
           lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
+          foreach box [$via getBoxes] {
+            odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            incr shapes
+          }
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          incr shapes
         }
-        incr shapes
       }
     }
     foreach patch [wire_patches $wire] {
-      odb::dbSBox_create $swire {*}$patch NONE
+      odb::dbObstruction_create $block {*}$patch
       incr shapes
     }
     odb::dbWire_destroy $wire
@@ -69,7 +75,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-utl::info FLW 990 "Held $held nets as special, with $shapes shapes; [dict size $listed] nets to route."
+utl::info FLW 990 "Held $held nets, with $shapes obstructions; [dict size $listed] nets to route."
 
 # Keep-outs: routing obstructions over the places where an earlier round's
 # wires broke a spacing rule against a held wire, which the router does not
