@@ -246,11 +246,17 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb
 	$(ECO1_ORFS) do-6_report
 
 # The ECO's region for the run record: new cells, swept gates' sites and the
-# wires routed again (runs/pictures/eco1_region.png)
+# wires of every net whose routing differs from the start's
+# (runs/pictures/eco1_region.png)
 .PHONY: eco1-picture
 eco1-picture:
+	DEF_DB=$(ECO1_START) DEF_FILE=$(ECO1_WORK)/start.def openroad -no_init -no_splash -exit eco/write_def.tcl \
+		> $(ECO1_WORK)/start_def.log
+	DEF_DB=$(ECO1_RESULTS)/6_final.odb DEF_FILE=$(ECO1_WORK)/final.def openroad -no_init -no_splash -exit eco/write_def.tcl \
+		> $(ECO1_WORK)/final_def.log
+	python3 eco/rerouted_nets.py $(ECO1_WORK)/start.def $(ECO1_WORK)/final.def $(ECO1_WORK)/rerouted_nets.txt
 	PICTURE_DB=$(ECO1_RESULTS)/6_final.odb PICTURE_TABLE=$(ECO1_WORK)/picture.tsv \
-		PICTURE_NETS=$(FLOW_WORK)/objects/asap7/agraffe_g2d/eco1/eco1_nets.txt \
+		PICTURE_NETS=$(ECO1_WORK)/rerouted_nets.txt \
 		openroad -no_init -no_splash -exit eco/picture_shapes.tcl > $(ECO1_WORK)/picture.log
 	python3 eco/eco1_picture.py $(ECO1_WORK)/picture.tsv $(ECO1_WORK)/patch.tsv $(ECO1_WORK)/start.tsv \
 		$(ECO1_WORK)/eco1_region.png 700
