@@ -21,7 +21,7 @@ agraffe_g2d_eco1,core_area_um2,33275.6
 agraffe_g2d_eco1,die_area_um2,34071.7
 agraffe_g2d_eco1,excepted_endpoints,1278
 agraffe_g2d_eco1,exceptions,24
-agraffe_g2d_eco1,hold_slack_ns,0.007911
+agraffe_g2d_eco1,hold_slack_ns,0.008135
 agraffe_g2d_eco1,max_delays_ns,10.889
 agraffe_g2d_eco1,period_ns,0.889
 agraffe_g2d_eco1,power_mw,71.6114
