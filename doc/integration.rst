@@ -16,15 +16,58 @@ views`` on the final database after the ECO), its sign-off run and its
 1.0 (commit 04439f1, run ``release``) reproduced to the last digit, and
 which run ``trunk`` keeps up to the clock tree. Each table names its
 source. Release 1.0's clock and port figures are given beside the new ones
-where a top level closed against them must change.
+where a top level closed against them must change. Release 1.2 changes only
+what section Release 1.2 lists, and the other figures stand for it.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1 (run record ECO 1), which a top level
+sees in these ways:
+
+* ID reads 0x47324402, and STATUS bits 6:5 carry LAST_REJECT (interface
+  document, Registers). Software that masked STATUS with 0x1F is not
+  affected.
+* Scan chain 7 holds 372 flops, two more than before. The new ones sit
+  after ``u_regs.y0[21]`` and before ``u_regs.y0[0]``, and the inversion at
+  every flop leaves the chain's parity as it was.
+* The pins and their shapes are those of release 1.1: ``make views``
+  compares the new abstract with release 1.1's, pin by pin and shape by
+  shape, and fails on a copy with one pin moved. The outline, the M7
+  strips and the clock tree are unchanged (sign-off ``frozen``).
+* The port timing moves by 2.4 ps at most: in the register port, whose
+  read data the ECO changed, in the resets (``cfg_rst_n`` reaches the new
+  flops), and by 0.2 ps in scan input hold at SS (chain 7 passes through the
+  new flops). Every other group is unchanged to 0.1 ps. The port reports of
+  both releases, from ``make views`` on run ``eco1`` (commit 010a354):
+
+.. table:: Port timing of release 1.1 and release 1.2 (ps)
+
+   ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
+   group     direction  ports  SS setup 1.1  SS setup 1.2  SS hold 1.1  SS hold 1.2  FF setup 1.1  FF setup 1.2  FF hold 1.1  FF hold 1.2
+   ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
+   streams   input      260    52.3          52.3          53.1         53.1         243.8         243.8         18.1         18.1
+   streams   output     2      242.9         242.9         125.8        125.8        362.5         362.5         57.3         57.3
+   headers   input      68     154.7         154.7         49.8         49.8         311.4         311.4         16.7         16.7
+   headers   output     2      358.9         358.9         115.5        115.5        434.5         434.5         49.0         49.0
+   output    input      2      56.1          56.1          58.9         58.9         203.6         203.6         23.5         23.5
+   output    output     164    201.0         201.0         82.4         82.4         315.2         315.2         35.5         35.5
+   register  input      46     1309.8        1311.9        40.3         40.2         1623.8        1624.5        14.3         14.5
+   register  output     34     1818.4        1816.0        82.8         82.8         1894.1        1892.8        38.7         38.7
+   scan      input      8      283.4         283.4         35.5         35.3         389.3         389.3         7.6          7.6
+   scan      output     8      219.6         219.6         117.3        117.3        351.2         351.2         50.5         50.5
+   resets    input      2      800.4         798.4         -            -            842.7         841.7         -            -
+   ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
 
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the final
-database after the post-route ECO (``6_final.odb`` and ``6_final.gds`` of
-variant ``base_eco``), which the Makefile names in ``VIEW_DATABASE`` and
-``VIEW_GDS``. Each view is written in an OpenROAD session of its own by the
+``make views`` writes the views of release 1.2 into ``build/views`` from
+ECO 1's final database (``6_final.odb`` and ``6_final.gds`` of variant
+``eco1``), which the Makefile names in ``VIEW_DATABASE`` and
+``VIEW_GDS``. It then writes release 1.1's abstract and port reports into
+``build/views_1.1`` from the database of variant ``base_eco``, for the
+comparison above. Each view is written in an OpenROAD session of its own by the
 scripts in ``flow/views`` and is kept only when its check passes. The logs of
 every step and check go to ``build/views/logs``. The views are build products
 and are not kept in the repository, so they must be made again from the
@@ -344,8 +387,8 @@ Scan
 ----
 
 Every flop is a scan flop, in eight chains: chains 0 to 6 on ``clk`` with
-1,417 flops each and chain 7 on ``cfg_clk`` with 370 (floorplan check, run
-closure). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan
+1,417 flops each and chain 7 on ``cfg_clk`` with 372 in release 1.2 (370
+before ECO 1; floorplan check, run closure, and the ECO's chain table). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan
 flops have only an inverted output, which feeds the next flop's scan input,
 so the data is inverted at every flop of a chain and the test patterns must
 allow for it.

@@ -74,9 +74,7 @@ The layout
 
 ``eco1.tcl`` works on release 1.1's final database after its timing ECO:
 
-#. Extraction of the start, for the timing of the unchanged nets, and the
-   router's checker (``drt::check_drc``) on the whole start, whose findings
-   are not the ECO's.
+#. Extraction of the start, for the timing of the unchanged nets.
 #. ``remove_fillers`` and ``global_route -start_incremental``.
 #. The edits, as odb calls, and the removal of nets left without pins.
 #. ``detailed_placement`` with every start cell locked, so that only the new
@@ -87,15 +85,26 @@ The layout
    their wires are removed. Nets whose wires or patches on M1 and M2 run
    over a new cell lose theirs too, since SDFH has pins on M2.
 #. Detailed routing of those nets alone (``route_nets.tcl``): a scratch
-   session reads the DEF, makes every other net special with its wires and
-   patches as special wiring, and routes the listed nets with their guides.
-   On the whole database the router works through every tile of the die
-   and moves nets far from the change. The wires are copied back by the
-   wire decoder and encoder (``copy_wires.tcl``).
-#. The router's checker on the whole patched block. It holds corner spacing
-   against the fixed wires, which the scratch route does not, and what it
-   finds beyond the start's list is new. The nets that a violation names are
-   routed again in the next round, four rounds at most.
+   session reads the DEF, turns every other net's wires, vias and patches
+   into routing obstructions, shape for shape, makes those nets special with
+   no wiring, and routes the listed nets with their guides. The router holds
+   corner spacing and end-of-line keep-out against obstructions, which it
+   does not against special wiring. On the whole database the router works
+   through every tile of the die and moves nets far from the change. The
+   wires are copied back by the wire decoder and encoder
+   (``copy_wires.tcl``).
+#. The router's checker (``check_routing.tcl``, in a session of its own) on
+   10 um boxes around the nets just copied back, on the patched block and on
+   the start alike; what the first finds beyond the second is new. On the
+   whole die the checker needs 37 GB. The ECO's own nets that a new finding
+   names are routed again in the next round, alone, around a routing
+   obstruction over the finding grown by 0.03 um, with every other wire
+   fixed as it then is. A finding that names none of the ECO's nets frees
+   the nets that it names. A scratch route that leaves violations runs again
+   in the same round with the nets near them added, and one that cannot
+   keep a net clear of a keep-out drops that keep-out and frees both nets of
+   the finding that made it. Clock nets are freed only where a finding
+   names them. Six rounds at most.
 #. Fill, ``global_connect``, the database, and a second extraction for the
    report.
 

@@ -48,6 +48,9 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``trunk``       ECO        +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
    ``trunk``       sign-off   +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
    release 1.1     sign-off   +0.017 / 0      +0.008  0         0    61,791  18,490      ``clock_trunk.rst``
+   ``eco1``        ECO        +0.017 / 0      +0.008  -         0    61,809  18,492      ``eco1.rst``
+   ``eco1``        sign-off   +0.017 / 0      +0.008  -         0    61,809  18,492      ``eco1.rst``
+   release 1.2     sign-off   +0.017 / 0      +0.008  -         0    61,809  18,492      ``release.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
@@ -61,5 +64,8 @@ run record Clock trunk to sign-off, built from a clean checkout of commit
 before it, on release 1.0's placement. Release 1.1 (commit c8e1119) is its
 clean build with the documents brought to its tree, and gave its figures. The diagnosis of release 1.0's tree
 that led to it (run ``clockdiag``, ``clock_diagnosis.rst``) built no
-layout. The cell counts leave out the tap cells (6,616 at four lanes, 6,003
-at two).
+layout. Run ``eco1`` is ECO 1 on release 1.1's final database (run record
+ECO 1, ``eco1.rst``): its ECO row is the ECO script's own extraction, and
+release 1.2 is its clean build of commit 010a354 (run record Releases,
+``release.rst``), which gave the same database byte for byte. The
+cell counts leave out the tap cells (6,616 at four lanes, 6,003 at two).

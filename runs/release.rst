@@ -19,7 +19,7 @@ an empty folder.
    1.0      04439f1  ``release``      RTL frozen at 35759a9, flow of run ``closure``      2 h 45 min
    1.1      c8e1119  ``trunk``        the clock tree of run record Clock trunk to         1 h 50 min
                                       sign-off
-   1.2      -        ``eco1``         STATUS.LAST_REJECT and ID 0x47324402 by ECO 1 on    -
+   1.2      010a354  ``eco1``         STATUS.LAST_REJECT and ID 0x47324402 by ECO 1 on    2 h 37 min
                                       release 1.1's database
    =======  =======  ===============  ==================================================  ==========
 
@@ -194,3 +194,61 @@ minutes, and every sign-off figure was equal but the RTL simulation time.
 A top level closed against release 1.0 must balance its clock to the new
 latency (299, 230 and 191 ps at SS, TT and FF, against 372, 276 and 221 ps),
 as the integration notes say.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's database with ECO 1 (run record ECO 1), which
+adds STATUS.LAST_REJECT and reads ID 0x47324402. ``make signoff`` builds
+release 1.1 and signs it off with ``signoff/agraffe_g2d.toml``, then makes
+the ECO and signs it off with ``signoff/agraffe_g2d_eco1.toml``.
+
+``make signoff NUM_CORES=12`` on a clean checkout of commit 010a354 ran
+from 17:32 to 20:09 UTC on 2026-12-22 (2 hours 37 minutes), beside a CI
+rehearsal, a ``--record`` run of the ECO configuration on a copy of the
+same databases and the ``--release`` run below. Its release 1.1 part gave
+``base_eco/6_final.odb`` byte for byte as the development copy of the same
+session, and ECO 1's ``6_final.odb`` was byte-identical with the
+development run of the same commit.
+
+* Sign-off of release 1.1's database: **SIGNOFF PASS agraffe_g2d, 29
+  passed** (``record`` 17 of 17; not applicable: frozen, antenna, rebuilt,
+  levels, faults).
+* Sign-off of ECO 1: **SIGNOFF PASS agraffe_g2d_eco1, 30 passed** (goals 9
+  of 9, ``frozen`` 7 of 7, ``record`` 17 of 17; not applicable: antenna,
+  rebuilt, levels, faults).
+* ``signoff run --release`` on the same build: ``agraffe_g2d`` passed
+  (19:39 to 20:05 UTC), with ``release`` true and nothing not run;
+  ``agraffe_g2d_eco1`` passed (20:19 to 20:35 UTC), with ``release`` true
+  and nothing not run.
+* ``make views`` (19:56 to 20:06 UTC, started once ECO 1's database and
+  GDS were written, beside its sign-off run) passed every check and its
+  negative runs, and its pin comparison with release 1.1's abstract passed
+  (602 pins); the port reports are those of the integration notes.
+* ``runs/signoff.csv``: the ECO configuration's rows were renewed with
+  ``--record`` on the checks that carry recorded figures (bench, size,
+  placement, power, slack, constrained, exceptions; ``routing`` left out,
+  its wire length within 4 um of the row); only the hold slack changed
+  (0.008135 ns for 0.007911). ``signoff run`` refuses ``--record`` beside
+  ``--release``. Release 1.1's rows stand: its sign-off read them again
+  within the record's 2% (17 of 17).
+
+Three earlier builds of this session were stopped: the build of commit
+dedc509 after its release 1.1 part had read SIGNOFF PASS (29 passed) and
+ECO 1's routing rounds had not converged (run record ECO 1, attempt 7), and
+the builds of 55dad46 and ba362fc during their release 1.1 part, once the
+development runs of their ECO routing had failed (attempts 8 and 9).
+
+CI times
+--------
+
+``.ci/run`` on clean checkouts with an empty HOME and ``NUM_CORES=4``, as
+the README's test command: commit d898f01, 17 minutes (1,043 s) beside the
+release 1.2 build's detailed routing; d5636c0, 16 minutes (967 s) beside a
+build's detailed routing, of which the ECO configuration's checks took
+171 s; 1248f24, 11 minutes (652 s) with the machine otherwise idle; 3ea2900,
+12 minutes (713 s) beside the build of run ``trunk``; 39bad64, 17 minutes
+(1,025 s) idle, global placement taking 10 of them; beccf9e, 15 minutes
+(915 s) beside the release 1.0 build. An earlier machine took 34 minutes
+(2,058 s, commit 6212f8a), 21 of them in global placement. CI's own run of
+the landing at commit dedc509 took 1,880 s.

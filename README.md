@@ -6,132 +6,68 @@ source and destination tiles from 128-bit AXI4-Stream ports, rotates and
 scales the source bilinearly in two pixel lanes, blends it over the
 destination (premultiplied source-over with a plane alpha, bit-exact), and
 compresses the result again. A register port on its own 250 MHz clock takes
-the commands. The routed design has 61,791 cells and nine SRAM macros, in
+the commands. The routed design has 61,809 cells and nine SRAM macros, in
 SystemVerilog, with an OpenROAD-flow-scripts flow and our own Tcl hooks.
 
-<img src="runs/pictures/routed_trunk.png" width="300" alt="routed design">
+<img src="runs/pictures/routed_eco1.png" width="300" alt="routed design"> <img src="runs/pictures/eco1_region.png" width="300" alt="ECO 1 region">
 
-The picture is the routed block of release 1.1 (commit c8e1119) after its
-ECO, drawn by the flow's final report. Its database is run `trunk`'s byte
-for byte.
+The left picture is the routed block of release 1.2, drawn by the flow's
+final report on the database of ECO 1. The right one is the ECO's region
+(20 x 22 um at the register file): its 44 new cells in red, the sites of
+the 26 gates that it swept in blue, and the wires of the nets that it
+routed, coloured by layer (`eco/eco1_picture.py`).
 
-**Release 1.1, commit c8e1119, is signed off: SIGNOFF PASS at level
-agraffe_g2d, 29 checks passed (frozen, antenna, rebuilt, levels and faults
-not applicable), with an empty pending list, and `signoff run --release`
-passed every release bar.** Both ran on the build that `make signoff` made
-from a clean checkout of that commit with an empty build folder (2026-12-21
-23:49 to 2026-12-22 01:39 UTC, 1 hour 50 minutes), and `make views` on that
-build passed every check. The build gave the figures of run `trunk` to the
-last digit, and sign-off's `record` check found every main figure within 2%
-of `runs/signoff.csv`. Release 1.1 keeps release 1.0's RTL (frozen at commit
-35759a9), placement and outline (a die of 168.480 x 202.230 um, 34071.7104
-um2 as sign-off reports it) and brings a new clock tree, described in the
-next section. Release 1.0 (commit 04439f1) stays buildable from its commit
-with `make signoff` on a clean checkout of it.
+**Release 1.2 is commit 010a354, and both of its configurations read
+SIGNOFF PASS:** `make signoff` on a clean checkout with an empty build
+folder (2 h 37 min) gave `agraffe_g2d` (release 1.1's database, 29 passed)
+and `agraffe_g2d_eco1` (ECO 1 on it, 30 passed, with its `[frozen]` table
+and goals), and `signoff run --release` passed on both. `make views` on
+that build passed every check; the pins are release 1.1's.
 
-## Release 1.1: the clock tree after release 1.0
-
-Run `trunk` rebuilt the clock of the same RTL and placement (run records
-Clock tree of release 1.0 and Clock trunk to sign-off). The trunk of `clk`
-is now an H-tree of two buffered levels of our own, clock gates with more
-than 96 registers are copied next to their registers, the builder grows only
-the nets below the gates, without dummy loads, and hold is repaired to 5 ps
-after the tree and to 15 ps after global routing. `make signoff` on a clean
-checkout of commit 3ea2900 with an empty build folder took 1 hour 52
-minutes, and sign-off on that build read **SIGNOFF PASS at level
-agraffe_g2d, 28 passed** once `runs/signoff.csv` had been renewed with
-`--record` (before that, `record` alone failed, on release 1.0's figures).
-`make views`, `make checks` and `make clock-power` passed on the same
-build. Every clock target of the work was met, and power, leakage and cell
-area went down:
-
-| figure (final database, SS unless stated) | release 1.0 | run `trunk` | target |
-|---|---|---|---|
-| clk mean insertion delay | 372.3 ps | 299.5 ps | at most 300 ps, met |
-| clk skew over all registers | 91.4 ps | 41.5 ps | at most 60 ps, met |
-| port-register skew (limit 44.45 ps) | 39.7 ps | 19.0 ps | at most 35 ps, met |
-| clock buffers and dummy loads | 2,465 cells, 440.5 um2 | 1,698 cells, 349.4 um2 | below 440 um2, met |
-| clock power at the workload | 5.05 mW | 4.38 mW | below 5.05 mW, met |
-| hold buffers (scan-in / RAM input / functional) | 4,999 (1,186 / 23 / 3,790) | 3,588 (742 / 0 / 2,846) | at most 4,000, met |
-| power, leakage, cell area | 72.35 mW, 2.040 mW, 9,191.3 um2 | 71.61 mW, 2.002 mW, 9,009.8 um2 | not above, met |
-| setup at SS, hold at FF | +20.6 ps, +11.5 ps | +16.7 ps, +7.9 ps | sign-off passes |
-
-A top level closed against release 1.0 must balance its clock to the new
-latency (299, 230 and 191 ps at SS, TT and FF, against 372, 276 and 221 ps),
-as the integration notes say. Hold at FF came out 3.55 ps lower than release
-1.0's, which is listed below. The clean build of commit c8e1119, which holds
-run `trunk`'s flow with its integration notes and sign-off record, is
-release 1.1. Its clean build (2026-12-21 23:49 to 2026-12-22 01:39 UTC, 1
-hour 50 minutes) and `signoff run --release` (01:40 to 01:52 UTC) passed,
-with run `trunk`'s figures. The run records Clock tree of release 1.0 and
-Clock trunk to sign-off have the diagnosis, the attempts and the tables, and
-the integration notes the new clock latency and port margins.
-
-## Release 1.0
-
-Release 1.0 is commit 04439f1. It holds the RTL frozen at commit 35759a9
-(two pixel lanes, nine SRAM macros, full scan in eight chains), the flow of
-run `closure` with each stage pinned to closure's thread count, the
-post-route ECO, the checks of `make checks`, the hand-off views of `make
-views` with their checks, and the integration notes (doc, Integration
-notes). Its clean build, on 2026-12-21 from 10:44 to 13:30 UTC, read
-SIGNOFF PASS, and `signoff run --release` on the same build passed every
-bar (13:30 to 13:50 UTC). `make views` on that build passed all its checks
-and gave the port timing of the integration notes. An earlier clean build
-of commit f2c4026, whose flow stages have the same inputs, matched run
-`closure` through the ECO and `make checks` and was stopped with the
-machine during sign-off. The run record Release 1.0 has the stage times
-and the comparison. What stays open is listed below, under What is open.
-Later commits change documents and records, and two change the flow: see
-below.
-
-The flow after release 1.0 differs in the finish and ECO stages only. The
-final report and the ECO's first extraction now read the platform's cut
-resistances, where they had read those that `flow/rc.tcl` scales for the
-parasitic estimate (44% more resistance per net than sign-off's
-extraction). On release 1.0's routed database (run `rcfix`) the final
-report then read +20.64 ps at SS, sign-off's figure, against -7.74 ps; the
-ECO made 3 swaps, all for hold, in place of 20; `make checks` read sign-off's
-clock latency and port skew; and sign-off read SIGNOFF PASS with release
-1.0's figures except power, 72.349 against 72.350 mW. The final report now
-also reads its SPEF for each corner and then sources the flow's SDC again,
-so that its port budgets follow the routed tree as in the ECO: before and
-after the ECO it gives sign-off's hold, +11.48 ps at FF, where it gave
-+4.99 and +9.14 ps; the databases, netlist and GDS geometry stayed the
-same. Run `trunk`, above, is a clean build of a commit with these changes.
+Release 1.2 adds STATUS.LAST_REJECT (bits 6:5, the cause of the last
+rejected PUSH) and reads ID 0x47324402. It is made as a functional ECO on
+release 1.1's routed database (`eco/`, run record ECO 1): `make signoff`
+builds release 1.1 and signs it off, then patches a copy of the RTL and
+testbench, synthesizes it, copies the changed registers' cones into the
+routed database with every start cell locked, routes the changed nets alone
+and signs the result off with its own configuration,
+`signoff/agraffe_g2d_eco1.toml`. The release history and build times are in
+the run record Releases.
 
 ## Targets
 
-The figures come from the sign-off runs on the clean builds of release 1.0
-(commit 04439f1, run `release`, whose figures are run `closure`'s) and
-release 1.1 (commit c8e1119, whose figures are run `trunk`'s) and, where
-named, their `make checks` and `make views`. Sign-off times every mode at
-SS and FF with extracted parasitics and 5% OCV.
+Each release column comes from the sign-off run on a clean build of its
+commit and, where named, its `make checks` and `make views`: release 1.0
+(commit 04439f1, run `release`), release 1.1 (commit c8e1119, run `trunk`)
+and release 1.2 (commit 010a354, run `eco1`). Sign-off times every mode at SS
+and FF with extracted parasitics and 5% OCV.
 
-| target | limit | release 1.0 | release 1.1 | checked by | state |
-|---|---|---|---|---|---|
-| main clock, setup at SS | 889 ps, 27 ps uncertainty | +20.6 ps (func), +5.31 ns (shift) | +16.7 ps (func), +5.31 ns (shift) | sign-off `slack` | met |
-| hold at FF | 8 ps uncertainty | +11.5 ps in func and in shift | +7.9 ps in func and in shift | sign-off `slack` | met |
-| configuration clock | 4 ns | met | met | sign-off `slack` | met |
-| modes | func, and shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off `slack`, `sdc` | met |
-| full scan | every flop | 10,289 flops in 8 chains, ordered by clock leaf; scan shift simulation passes on the final netlist | the same | `make checks` | met |
-| port budgets | 400, 360, 445 ps; 2.0 ns | port-register skew 39.7 ps at SS (limit 44.45) | port-register skew 19.0 ps at SS | sign-off `clocks`, `sdc`, `constrained`, `exceptions` | met |
-| clock slew | 60 ps at TT | 32.5 ps worst | 33.4 ps worst | sign-off `clocks` | met |
-| clock latency and skew | no limit of their own | mean 372 ps, skew 91.4 ps over all clk registers at SS | mean 299 ps, skew 41.5 ps | sign-off `clocks` | reported |
-| exceptions between the clocks | only the crossings' own registers | 305 endpoints in func (329 in shift); a planted unsynchronized path fails | 305 in func (332 in shift); the planted path fails | `make checks`, sign-off `exceptions`, `crossings` | met |
-| SLVT share | at most 25% of cells | 9.1% | 8.9% | `make checks` | met |
-| outline | rectangle 1:1.2, 53% utilization | 168.480 x 202.230 um (1.2003), 53.37% at the floorplan, 56.6% routed; a wrong die fails the check | the same outline, 56.1% routed | sign-off `placement`, `goals`, `make checks` | met, fixed at RTL freeze |
-| pins | streams west and east, control north | 600 ports on their edges | the same | `make checks` | met |
-| layers | signals M1 to M7, a third of M7 reserved | 879 of 2,633 M7 tracks (33.4%) in three strips, no signal wire in them | the same | `make checks` | met |
-| static IR drop | 3% per rail | 0.70% (4.4 mV) at 72.3 mW (workload, SS) | 0.70% (4.4 mV) at 71.6 mW | sign-off `ir` | met (SRAM power as stated in the limits) |
-| slice placement | every scripted register within 2 um | 1,344 registers, worst 0.027 um | worst 0.000 um | `make checks` | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | DRC passes on 72 of 357 windows drawn by the command, with 66,219 markers in 17 rules that stock blocks break too; router and routing check clean; LVS passes (metal traced to pins, no device deck); the kit has no antenna rules | 66,166 markers in the same 17 rules, the rest as release 1.0 | sign-off `drc`, `lvs`, `routing` | met as judged |
-| sustained rate at unity scale | at most 8.00 cycles a block | 8.00 | 8.00 | bench `test=workload` | met |
-| size | about 50,000 cells, ceiling 100,000 | 56,336 synthesized, 63,919 routed | 56,336 synthesized, 61,791 routed | sign-off `size` | met, at the lane count nearest the estimate |
-| bench, gate level | every run on RTL and both netlists | 16 of 16 items; 24 of 24 gate-level items | the same | sign-off `bench`, `gatesim` | met |
-| equivalence | final netlist equal to the synthesized one and the RTL | equiv and rtl pass | equiv and rtl pass, with the gate copies | sign-off `equiv`, `rtl` | met |
-| coverage | 90% of lines and branches | 99.9% and 99.8% | the same | sign-off `coverage` | met |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same | sign-off `mutants` | met |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | checked by | state (1.2) |
+|---|---|---|---|---|---|---|
+| main clock, setup at SS | 889 ps, 27 ps uncertainty | +20.6 ps (func), +5.31 ns (shift) | +16.7 ps (func), +5.31 ns (shift) | +16.7 ps (func), +5.31 ns (shift) | sign-off `slack` | met |
+| hold at FF | 8 ps uncertainty | +11.5 ps | +7.9 ps | +8.1 ps | sign-off `slack` | met |
+| configuration clock | 4 ns | met | met | met | sign-off `slack` | met |
+| modes | func, and shift at 100 MHz | both timed at SS, TT and FF | the same | the same | sign-off `slack`, `sdc` | met |
+| full scan | every flop | 10,289 flops in 8 chains | the same | 10,291 flops, chain 7 372 long | `make checks` (scan shift) | met |
+| port budgets | 400, 360, 445 ps; 2.0 ns | port-register skew 39.7 ps at SS (limit 44.45) | 19.0 ps | 19.0 ps | sign-off `clocks`, `sdc`, `constrained`, `exceptions` | met |
+| clock slew | 60 ps at TT | 32.5 ps | 33.4 ps | 33.4 ps | sign-off `clocks` | met |
+| clock latency and skew | no limit of their own | mean 372 ps, skew 91.4 ps at SS | mean 299 ps, skew 41.5 ps | mean 299 ps, skew 41.5 ps | sign-off `clocks` | reported |
+| exceptions between the clocks | only the crossings' own registers | 305 endpoints in func; a planted path fails | 305 | 305 | `make checks`, sign-off `exceptions`, `crossings` | met |
+| SLVT share | at most 25% of cells | 9.1% | 8.9% | 8.9% | `make checks` | met |
+| outline, pins, layers | 168.480 x 202.230 um, 600 ports on their edges, a third of M7 free | met | the same | the same; pins equal to release 1.1's abstract | sign-off `placement`, `frozen`, `make checks`, `make views` | met |
+| static IR drop | 3% per rail | 0.70% at 72.3 mW | 0.70% at 71.6 mW | 0.70% at 71.6 mW | sign-off `ir` | met |
+| slice placement | every scripted register within 2 um | worst 0.027 um | 0.000 um | 0.000 um | `make checks` | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | 66,219 stock markers, LVS by metal tracing | 66,166 | 66,216 | sign-off `drc`, `lvs`, `routing` | met as judged |
+| sustained rate at unity scale | at most 8.00 cycles a block | 8.00 | 8.00 | 8.00 | bench `test=workload` | met |
+| size | about 50,000 cells, ceiling 100,000 | 56,336 synthesized, 63,919 routed | 56,336, 61,791 | 56,219, 61,809 | sign-off `size` | met |
+| bench, gate level | every run on RTL and both netlists | 16 of 16, 24 of 24 | the same | 16 of 16, 24 of 24, patched bench | sign-off `bench`, `gatesim` | met |
+| equivalence | final netlist equal to the synthesized one and the RTL | pass | pass | pass, against the resynthesized patched RTL | sign-off `equiv`, `rtl` | met |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.9%, 99.8%; 30, 20 | the same | 99.9%, 99.8%; 30, 20 | sign-off `coverage`, `mutants` | met |
+| ECO: start cells moved | at most 0 | - | - | 0 | sign-off `frozen`, goal | met |
+| ECO: cells added | at most 100, repair buffers included | - | - | 44 (2 flops, 42 gates); 26 removed | sign-off `frozen`, goal | met |
+| ECO: nets rerouted | at most 640 (1% of the nets) | - | - | 192 | sign-off `frozen`, goal | met |
+| ECO: setup at SS, hold at FF | within 2 ps of release 1.1's | - | - | +16.66 ps, +8.14 ps (release 1.1: +16.66, +7.93) | sign-off goals | met |
+| ECO: frozen layout | ports, pins, pin order, outline, placement, clock tree of release 1.1 | - | - | 7 of 7 items, 0 changes | sign-off `frozen` | met |
 
 The run records are in `runs/`, with their index, the table Runs.
 
@@ -139,8 +75,32 @@ The run records are in `runs/`, with their index, the table Runs.
 
 In the order that the next run should take them:
 
-* Hold at FF is +7.93 ps after run `trunk`'s ECO, against +11.48 ps in
-  release 1.0: one endpoint lies under 8 ps, 22 under 11.5 ps and 390 under
+* The block has no spare cells, so a change of function after tape-out
+  would need new base layers. ECO 1 placed its 44 cells in free sites,
+  which a metal-only change could not do.
+* ECO 1 routes its 168 nets in a scratch session where every other net's
+  wires are routing obstructions; held as special wiring, they broke corner
+  spacing 22 times, since the router does not check it against special
+  wiring (run record ECO 1, ten routing attempts). The router's checker then
+  reads only 10 um boxes around the nets routed, against the start's own
+  findings in the same boxes, and one end-of-line finding took a second
+  round; sign-off's `routing` and `drc` read the whole die. The method has
+  served one ECO, in one region of the block.
+* `scan_en` gained two pins, and ECO 1 routed the whole net again across the
+  die, since the router has no way to add a branch to a routed net.
+* `eco/eco1.tcl` repeats the extraction, slack and connection procedures of
+  the release's timing ECO (`flow/eco/eco.tcl`), since the released flow
+  stays as it is.
+* Extra mutant draws on the patched bench (seeds 2 to 9, not the configured
+  draw) left survivors outside the ECO's logic; seed 2 caught 25 of 30. One
+  is in the released register file: a CTRL write decode whose mutant delays
+  `reg_irq` by one cycle after a CTRL write (`g2d_regs`, the `ctrl_next`
+  term). The configured draw catches 30 of 30 and 20 of 20.
+* The testbench's checks that LAST_REJECT reads 0 (after a clear, after
+  `cfg_rst_n`) were seen to fail only through mutants, not against a design
+  built to break them.
+* Hold at FF is +7.93 ps in release 1.1 (+8.14 ps in release 1.2), against
+  +11.48 ps in release 1.0: one endpoint lies under 8 ps, 22 under 11.5 ps and 390 under
   the flow's 15 ps margin. Repair after global routing works to 15 ps on the
   estimate, which extraction reads up to 10 ps lower, and the ECO adds no
   buffer above the slack that the block came with. `scan_in` keeps 7.6 ps
@@ -196,16 +156,16 @@ exceptions) on the placed database, and the floorplan check
 (`scripts/check_floorplan.tcl`: the frozen outline, utilization, aspect,
 keep-outs, pin sides and layers, macro orientation, routing layers, the M7
 share and the scan chains), with a second run against a wrong die that must
-fail. The bench checks run on `NUM_CORES` less one beside synthesis and the
-floorplan, which need one. On a clean checkout of commit 1248f24 with an
-empty HOME, `.ci/run` passed in 11 minutes (652 s) with `NUM_CORES=4` and
-the machine otherwise idle, and on commit 3ea2900 in 12 minutes (713 s)
-beside the build of run `trunk`. On commit 39bad64 it passed in 17 minutes
-(1,025 s) with the machine otherwise idle; global placement took 10 minutes
-of it (180% CPU on eight threads). At commit beccf9e it passed in 15 minutes (915
-s) beside the release build, and its placed database was the release
-build's, byte for byte. An earlier machine took 34 minutes (2,058 s, commit
-6212f8a), 21 of them in global placement.
+fail, and then `lock`, `design`, `bench`, `coverage` and `mutants` of the
+ECO's configuration on the patched copies of the RTL and testbench. The bench
+checks run on `NUM_CORES` less one beside synthesis and the floorplan, which
+need one, and the ECO's checks run beside the floorplan and early checks.
+On a clean checkout of commit d898f01 with an empty HOME, `.ci/run` passed
+in 17 minutes (1,043 s) with `NUM_CORES=4`, beside the release build's
+detailed routing. CI's own run of the previous landing (commit dedc509,
+which ran the ECO's checks after the rest) took 31 minutes (1,880 s), over
+the 20-minute aim; the times of earlier commits are in the run record
+Releases.
 
 Each flow stage runs at a fixed thread count (`THREADS_<stage>` in the
 Makefile, those of run `closure`), since placement, the resizer and the
@@ -215,7 +175,8 @@ serves the bench, the checks and sign-off. Other targets:
 | target | what it builds |
 |---|---|
 | `make synth`, `floorplan`, `globalplace`, `place`, `cts`, `globalroute`, `route`, `finish`, `gds` | each flow stage under `build/flow`, rerun when the content of its inputs changes |
-| `make eco`, `eco-gds` | the post-route ECO on the finished database (`flow/eco`), run on every call, and its GDS; it writes variant `base_eco`, which sign-off, `make checks` and `make views` read |
+| `make eco`, `eco-gds` | the post-route ECO on the finished database (`flow/eco`), run on every call, and its GDS; it writes variant `base_eco`, which release 1.1's sign-off and `make checks` read and from which ECO 1 starts |
+| `make eco1-sources`, `eco1-synth`, `eco1`, `eco1-gds`, `checks-eco1`, `signoff-eco1` | ECO 1 (`eco/README.rst`): the patched copies of `rtl/` and `tb/` under `build/eco1`, their synthesis (variant `eco1_synth`), the ECO on release 1.1's database (variant `eco1`), its GDS, `make checks` on it with its chain table and the patched RTL, and its sign-off run |
 | `make trial` | synthesis at two and four lanes, the record of how the lane count was chosen |
 | `make scan-sim` | scan shift through every chain of a netlist |
 | `make checks` | the layout checks on the ECO's final database: floorplan targets and SLVT share with a wrong die that must fail, clock trees at SS, TT and FF (`scripts/clock_report.tcl`), slice registers against their slots, hold buffers by kind (`scripts/hold_buffers.tcl`) and by the clock groups they serve, the exceptions between the clocks with a planted path that must fail (`scripts/crossing_check.tcl`), scan shift and the reset check |
@@ -223,8 +184,8 @@ serves the bench, the checks and sign-off. Other targets:
 | `make clock-power` | after `make signoff`: the clock report at SS on sign-off's parasitics with the clock cells' power at the workload by kind, from sign-off's power table, then a run given a wrong table that must fail |
 | `make correlation` | slack of the 20 worst endpoints with the global-route estimate against an extracted SPEF, and the estimate's layer RC against the extraction rules (`scripts/correlation.tcl`, `CORRELATION_DB`, `CORRELATION_SPEF`, `CORRELATION_RC`) |
 | `make rudy-map` | the routability estimate of global placement (RUDY) on a placed database, its tiles over 1.0 by floorplan region and a picture (`scripts/rudy_map.tcl`, `scripts/rudy_map.py`, `RUDY_DATABASE`, `RUDY_DROP`), see the floorplan document, section Global placement |
-| `make views` | the hand-off views in `build/views`: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail, and the port reports (worst setup and hold of each port group at SS and FF); see the integration document |
-| `make signoff` | the whole flow, the ECO, `make checks` and the full sign-off run |
+| `make views` | the hand-off views of release 1.2 in `build/views`, from ECO 1's database: GDS, LEF with the M7 strips open, Liberty and SPEF at SS and at FF, netlist and the SDC of each mode, each view with its check, and each check run once more on a bad input that must fail, and the port reports (worst setup and hold of each port group at SS and FF); then release 1.1's abstract and port reports in `build/views_1.1`, a pin comparison with it (and a copy with one pin moved that must fail) and the port reports side by side; see the integration document |
+| `make signoff` | the whole flow, the timing ECO, `make checks` and release 1.1's sign-off run, then ECO 1, `make checks-eco1` and its sign-off run |
 | `sh scripts/xcheck.sh` | four-state reset simulation in Icarus |
 | `UNIT_DB=... openroad -exit -no_init scripts/unit_cells.tcl` | cells by unit of a synthesized database |
 | `python3 -m model.selftest`, `python3 -m model.gen_cases` | reference model checks, and the generated cases in `tests/cases` |
@@ -244,8 +205,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform, Yosys with
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases; `tests/xcheck/` the four-state check; `tests/crossing/` a bad input for the crossing check |
-| `flow/` | ORFS settings, constraints by mode, scan, floorplan, power grid, placement and clock tree hooks, the post-route ECO |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `flow/` | ORFS settings, constraints by mode, scan, floorplan, power grid, placement and clock tree hooks, the post-route timing ECO |
+| `eco/` | ECO 1: the RTL and testbench patches, its design description and the scripts that make it on the routed database |
+| `signoff/` | the sign-off configurations of release 1.1 and of ECO 1, the settings that they share and the specification's limits |
 | `doc/` | specification, interface, design review, integration |
 | `runs/` | run records and pictures |
 | `scripts/` | simulation models, checks and pictures |
