@@ -71,10 +71,10 @@ gds: $(RESULTS)/6_final.gds
 # the settings of every stage, so a change there restarts from synthesis.
 # The hashes are taken under make -n too, so that it shows what would run.
 INPUTS_synth := flow/config.mk $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/sdc/*.sdc)) \
-	$(sort $(wildcard flow/synth/*)) flow/scan/scan_swap.tcl
+	$(sort $(wildcard flow/synth/*)) flow/scan/scan_swap.tcl flow/hooks/synth.tcl
 INPUTS_floorplan := flow/floorplan/floorplan.tcl flow/floorplan/pdn.tcl
 INPUTS_globalplace := flow/place/settings.mk flow/rc.tcl flow/floorplan/slice_place.tcl flow/hooks/io_placement.tcl \
-	flow/hooks/global_place.tcl flow/scan/scan_stitch.tcl flow/scan/walk.tcl
+	flow/hooks/global_place.tcl flow/place/spares.tcl flow/place/spare_group.tsv flow/scan/scan_stitch.tcl flow/scan/walk.tcl
 INPUTS_place := flow/place/resize.mk
 INPUTS_cts := $(sort $(wildcard flow/cts/*)) flow/scan/scan_reorder.tcl flow/scan/walk.tcl $(CLOCK_BUILDER_HOOKS)
 INPUTS_route := $(sort $(wildcard flow/route/*))
@@ -162,109 +162,6 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
 
-# ECO 1: STATUS.LAST_REJECT and ID revision 2
-# The released RTL and bench stay as they are, so that make still builds
-# release 1.1's database. The ECO's synthesis and sign-off read copies under
-# build/eco1 with the patches of eco/ applied.
-ECO1 := $(BUILD)/eco1
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco1-sources
-eco1-sources:
-	rm -rf $(ECO1)/rtl $(ECO1)/tb
-	mkdir -p $(ECO1)
-	cp -r rtl tb $(ECO1)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-
-# The patched RTL is synthesized with the release's settings, scan swap
-# included, as variant eco1_synth. Its stamp follows the release's synthesis
-# inputs and the patches.
-ECO1_SYNTH := $(FLOW_WORK)/results/asap7/agraffe_g2d/eco1_synth
-ECO1_STAMPS := $(FLOW_WORK)/stamps/eco1
-ECO1_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
-INPUTS_eco1_synth := $(INPUTS_synth) $(filter %_rtl.patch,$(ECO1_PATCHES)) eco/design.json
-
-.PHONY: eco1-synth
-eco1-synth: $(ECO1_SYNTH)/1_synth.odb
-
-$(ECO1_STAMPS)/synth.hash: FORCE
-	+@mkdir -p $(@D)
-	+@{ sha256sum $(INPUTS_eco1_synth) /dev/null; echo '$(SETTINGS_synth)'; } | sha256sum > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1_SYNTH)/1_synth.odb: $(ECO1_STAMPS)/synth.hash
-	rm -f $@
-	$(MAKE) --no-print-directory eco1-sources
-	$(ORFS) FLOW_VARIANT=eco1_synth NUM_CORES=$(THREADS_synth) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO1_FILES))' \
-		do-yosys-canonicalize do-yosys do-1_synth
-
-# The ECO itself
-# cone_patch.py compares the start database with the new netlist and lists
-# the edits, which eco1.tcl makes on the start database. It writes
-# 6_1_fill.odb of variant eco1, from which the stock final report and GDS
-# steps make 6_final.*, as for the release's ECO.
-ECO1_START ?= $(ECO_RESULTS)/6_final.odb
-ECO1_RESULTS := $(FLOW_WORK)/results/asap7/agraffe_g2d/eco1
-ECO1_WORK := $(ECO1)/work
-ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(THREADS_eco1)
-ECO1_HOLD_MARGIN := 10
-# A violation against a fixed wire outlasts any number of router
-# iterations, so a round stops early and the next frees the nets beside it.
-ECO1_ROUTE_ITERATIONS := 16
-ECO1_ROUTE_MARGIN := 0
-# With a keep-out margin above 0, a checker finding against a held net
-# routes only the ECO's own net again, around an obstruction over the
-# finding grown by this much (um), and the held net stays as it is.
-ECO1_ROUTE_KEEPOUT := 0.03
-THREADS_eco1 := 8
-LIBERTY_SS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
-
-.PHONY: eco1 eco1-gds
-eco1: $(ECO1_RESULTS)/6_final.odb
-
-$(ECO1_STAMPS)/eco.hash: $(ECO1_STAMPS)/synth.hash $(STAMPS)/eco.hash FORCE
-	+@{ cat $(filter %.hash,$^); sha256sum eco/dump_netlist.tcl eco/cone_patch.py eco/eco1.tcl eco/route_nets.tcl eco/copy_wires.tcl eco/check_routing.tcl \
-		flow/eco/extract.tcl; \
-		echo 'ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN) ECO1_ROUTE_KEEPOUT=$(ECO1_ROUTE_KEEPOUT)'; } | sha256sum > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_STAMPS)/eco.hash | $(ECO1_SYNTH)/1_synth.odb $(ECO1_START)
-	rm -f $@ $(ECO1_RESULTS)/6_1_fill.odb
-	@mkdir -p $(ECO1_WORK) $(ECO1_RESULTS)
-	DUMP_DB=$(ECO1_START) DUMP_TABLE=$(ECO1_WORK)/start.tsv openroad -no_init -no_splash -exit eco/dump_netlist.tcl \
-		> $(ECO1_WORK)/dump_start.log
-	DUMP_DB=$(ECO1_SYNTH)/1_synth.odb DUMP_TABLE=$(ECO1_WORK)/new.tsv openroad -no_init -no_splash -exit eco/dump_netlist.tcl \
-		> $(ECO1_WORK)/dump_new.log
-	python3 eco/cone_patch.py --start $(ECO1_WORK)/start.tsv --new $(ECO1_WORK)/new.tsv --liberty '$(LIBERTY_SS)' \
-		--chains $(RESULTS)/scan_chains.tsv --chain 7 --clock cfg_clk --scan-enable scan_en --inserted 'scan_out*' \
-		--patch $(ECO1_WORK)/patch.tsv --chains-out $(ECO1_RESULTS)/scan_chains.tsv --report $(ECO1_WORK)/cone_patch.rpt
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
-		ECO1_DB=$(abspath $(ECO1_START)) ECO1_PATCH=$(abspath $(ECO1_WORK))/patch.tsv ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
-		ECO1_EXTRACT=$(CURDIR)/flow/eco/extract.tcl ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
-		ECO1_ROUTE_MARGIN=$(ECO1_ROUTE_MARGIN) ECO1_ROUTE_KEEPOUT=$(ECO1_ROUTE_KEEPOUT)
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ECO1_ORFS) do-6_report
-
-# The ECO's region for the run record: new cells, swept gates' sites and the
-# wires of every net whose routing differs from the start's
-# (runs/pictures/eco1_region.png)
-.PHONY: eco1-picture
-eco1-picture:
-	DEF_DB=$(ECO1_START) DEF_FILE=$(ECO1_WORK)/start.def openroad -no_init -no_splash -exit eco/write_def.tcl \
-		> $(ECO1_WORK)/start_def.log
-	DEF_DB=$(ECO1_RESULTS)/6_final.odb DEF_FILE=$(ECO1_WORK)/final.def openroad -no_init -no_splash -exit eco/write_def.tcl \
-		> $(ECO1_WORK)/final_def.log
-	python3 eco/rerouted_nets.py $(ECO1_WORK)/start.def $(ECO1_WORK)/final.def $(ECO1_WORK)/rerouted_nets.txt
-	PICTURE_DB=$(ECO1_RESULTS)/6_final.odb PICTURE_TABLE=$(ECO1_WORK)/picture.tsv \
-		PICTURE_NETS=$(ECO1_WORK)/rerouted_nets.txt \
-		openroad -no_init -no_splash -exit eco/picture_shapes.tcl > $(ECO1_WORK)/picture.log
-	python3 eco/eco1_picture.py $(ECO1_WORK)/picture.tsv $(ECO1_WORK)/patch.tsv $(ECO1_WORK)/start.tsv \
-		$(ECO1_WORK)/eco1_region.png 700
-
-eco1-gds: $(ECO1_RESULTS)/6_final.gds
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
-	$(ECO1_ORFS) do-gds
-
 # Scan shift through every chain of a stitched database, as it stands
 SCAN_DATABASE ?= $(RESULTS)/3_3_place_gp.odb
 
@@ -286,9 +183,9 @@ fanout-report:
 # floorplan targets and SLVT share, both clock trees at SS, TT and FF, the
 # slice registers against their slots, the hold buffers by kind, the
 # exceptions between the clocks (and a planted unsynchronized path that must
-# fail), the scan shift and the four-state reset check. The flow's make run gives them its
-# settings and libraries, with a work folder of their own so that nothing is
-# written to the flow's.
+# fail), the scan shift, the four-state reset check and the spare report. The
+# flow's make run gives them its settings and libraries, with a work folder of
+# their own so that nothing is written to the flow's.
 CHECK_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 CHECK_WORK ?= $(BUILD)/checks
 CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
@@ -297,8 +194,10 @@ CHECKS := $(CHECK_WORK)/$(VARIANT)
 CHECK_RUN = $(ORFS) WORK_HOME=$(CURDIR)/$(CHECK_WORK) run
 
 # The floorplan check runs once more expecting a die one row taller than the
-# frozen one, and that run must fail on the outline alone. It reads the placed
-# database, which takes seconds where the routed one takes a minute.
+# frozen one, and that run must fail on the outline alone, and once with the
+# west M7 strip moved by one track, which must fail against release 1.2's
+# strips. These runs read the placed database, which takes seconds where the
+# routed one takes a minute.
 BAD_DIE := 168.480 202.500
 
 .PHONY: checks
@@ -312,6 +211,11 @@ checks:
 		FLOORPLAN_DIE='$(BAD_DIE)' > /dev/null
 	grep -q '^FAIL outline: ' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
 	grep -qx 'Floorplan check: FAIL (1)' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
+	rm -f $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad_strip.log
+	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_bad_strip FLOORPLAN_SCAN=1 \
+		FLOORPLAN_DB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb FLOORPLAN_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb \
+		FLOORPLAN_BAD_STRIP=1 > /dev/null
+	grep -q '^FAIL reference strip A: ' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad_strip.log
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_ss CLOCK_CORNER=SS \
 		CLOCK_DB=$(abspath $(CHECK_DATABASE)) CLOCK_SPEF=$(wildcard $(abspath $(CHECK_DATABASE:.odb=.spef))) \
 		CLOCK_REPORT=$(CURDIR)/$(CHECKS)/clock_ss.tsv
@@ -336,14 +240,7 @@ checks:
 	grep -q '^FAIL unsynchronized: 1 timed' $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/crossings_bad.log
 	sh flow/scan/scan_shift.sh $(CHECK_DATABASE) $(CHECK_CHAINS) $(CHECKS)/scan
 	sh scripts/xcheck.sh $(CHECKS)/xcheck $(CHECK_RTL)
-
-# The same checks on the ECO's database, with its chain table and the
-# patched RTL, in a work folder of their own
-.PHONY: checks-eco1
-checks-eco1:
-	$(MAKE) --no-print-directory eco1-sources
-	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(ECO1_RESULTS)/6_final.odb CHECK_WORK=$(BUILD)/checks_eco1 \
-		CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.tsv CHECK_RTL=$(ECO1)/rtl
+	$(MAKE) --no-print-directory spares
 
 # Hold buffers by the clock groups that they serve, at FF
 # The SPEF is the one beside the database and the scan chains are those of
@@ -365,6 +262,51 @@ hold-pairs:
 		HOLD_PAIRS_REPORT=$(CURDIR)/$(CHECKS)/hold_pairs_bad.tsv > /dev/null
 	grep -q '^FAIL input: HOLD_PAIRS_SPEF .*/missing.spef is not readable' $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
 	grep -qx 'Hold pairs: FAIL' $(HOLD_PAIRS_LOGS)/hold_pairs_bad.log
+
+# Spare cells and revision bits
+# scripts/spare_report.tcl writes the spare cells of a database, their pins,
+# the rows and the standard-cell area into tables, and scripts/spare_report.py
+# checks them against the placement step's group list and the scan chains and
+# writes the report by kind and region. A second run disconnects one input of
+# one spare gate and destroys every instance of one group in memory, and must
+# fail on both. The revision check reads each revision bit from the tie cell
+# that drives it and expects REVISION (0x03 for a metal-only trial); a second
+# run destroys a cell of bit 0 in memory and must fail on that pair.
+SPARES_DB ?= $(CHECK_DATABASE)
+SPARES_CHAINS ?= $(CHECK_CHAINS)
+SPARES_GROUPS := flow/place/spare_group.tsv
+REVISION ?= 0x02
+REVISION_DB ?= $(SPARES_DB)
+SPARES_LOGS := $(CHECK_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)
+
+.PHONY: spares spare-report revision-check
+spares: spare-report revision-check
+
+spare-report:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_tables \
+		SPARES_DB=$(abspath $(SPARES_DB)) SPARES_TABLES=$(CURDIR)/$(CHECKS)/spare_tables
+	python3 scripts/spare_report.py $(CHECKS)/spare_tables $(SPARES_GROUPS) $(SPARES_CHAINS) $(CHECKS)/spares.tsv \
+		| tee $(SPARES_LOGS)/spares.log
+	rm -f $(SPARES_LOGS)/spares_bad.log
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_tables_bad SPARES_BAD=1 \
+		SPARES_DB=$(abspath $(SPARES_DB)) SPARES_TABLES=$(CURDIR)/$(CHECKS)/spare_tables_bad > /dev/null
+	! python3 scripts/spare_report.py $(CHECKS)/spare_tables_bad $(SPARES_GROUPS) $(SPARES_CHAINS) \
+		$(CHECKS)/spares_bad.tsv > $(SPARES_LOGS)/spares_bad.log
+	grep -q '^FAIL gate input: .* has no net$$' $(SPARES_LOGS)/spares_bad.log
+	grep -q '^FAIL group list: .*: all [0-9]* cells missing' $(SPARES_LOGS)/spares_bad.log
+	grep -q '^Spare report: FAIL ([0-9]*)$$' $(SPARES_LOGS)/spares_bad.log
+
+revision-check:
+	@mkdir -p $(CHECKS)
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/revision_check.tcl RUN_LOG_NAME_STEM=revision \
+		REVISION_DB=$(abspath $(REVISION_DB)) REVISION_EXPECTED=$(REVISION) REVISION_REPORT=$(CURDIR)/$(CHECKS)/revision.tsv
+	rm -f $(SPARES_LOGS)/revision_bad.log
+	! $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/revision_check.tcl RUN_LOG_NAME_STEM=revision_bad REVISION_BAD=1 \
+		REVISION_DB=$(abspath $(REVISION_DB)) REVISION_EXPECTED=$(REVISION) \
+		REVISION_REPORT=$(CURDIR)/$(CHECKS)/revision_bad.tsv > /dev/null
+	grep -q '^FAIL pair 0: u_\(high\|low\) is missing' $(SPARES_LOGS)/revision_bad.log
+	grep -q '^Revision check: FAIL ([0-9]*)$$' $(SPARES_LOGS)/revision_bad.log
 
 # Clock cells and their power at the workload
 # Sign-off writes each instance's power at the workload, and the clock report
@@ -430,25 +372,19 @@ trial:
 # flow through global placement, and the early sign-off
 # Synthesis and the floorplan keep one core busy, so the bench runs beside
 # them on the others. The placed database then gets its floorplan check and
-# the early sign-off side by side, and the ECO's bench checks run beside
-# them.
+# the early sign-off side by side.
 TEST_JOBS := $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )))
 
-.PHONY: test test-bench test-xcheck test-flow test-floorplan test-early test-eco1
+.PHONY: test test-bench test-xcheck test-flow test-floorplan test-early
 test:
 	$(MAKE) --no-print-directory -j 3 test-bench test-xcheck test-flow
-	$(MAKE) --no-print-directory -j 3 test-floorplan test-early test-eco1
+	$(MAKE) --no-print-directory -j 2 test-floorplan test-early
 
 test-bench:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench
 
 test-xcheck:
 	sh scripts/xcheck.sh $(BUILD)/xcheck
-
-# The ECO's bench, coverage and mutants on the patched RTL and bench
-test-eco1:
-	$(MAKE) --no-print-directory eco1-sources
-	signoff run $(ECO1_CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_eco1
 
 # The flow makes get -j 1 because the stock Makefile would otherwise take
 # the goals of one stage (do-yosys-canonicalize do-yosys ...) in parallel.
@@ -462,25 +398,20 @@ test-floorplan:
 		FLOORPLAN_DIE='$(BAD_DIE)' > /dev/null
 	grep -q '^FAIL outline: ' $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
 	grep -qx 'Floorplan check: FAIL (1)' $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad.log
+	rm -f $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad_strip.log
+	! $(ORFS) -j 1 run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_bad_strip FLOORPLAN_SCAN=1 \
+		FLOORPLAN_BAD_STRIP=1 > /dev/null
+	grep -q '^FAIL reference strip A: ' $(FLOW_WORK)/logs/asap7/agraffe_g2d/$(VARIANT)/floorplan_bad_strip.log
 
 test-early:
 	signoff run $(CONFIG) -j $(TEST_JOBS) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/test_early
 
-# Full sign-off of release 1.1's database, after its timing ECO, and then of
-# ECO 1 on that database
-ECO1_CONFIG := signoff/agraffe_g2d_eco1.toml
-
-.PHONY: signoff signoff-eco1
+# Full sign-off of the final database after its timing ECO
+.PHONY: signoff
 signoff: eco
 	$(MAKE) eco-gds
 	$(MAKE) checks
 	signoff run $(CONFIG) -j $(NUM_CORES)
-	$(MAKE) signoff-eco1
-
-signoff-eco1:
-	$(MAKE) eco1-gds
-	$(MAKE) checks-eco1
-	signoff run $(ECO1_CONFIG) -j $(NUM_CORES)
 
 # Hand-off views
 # Each view is written from the final database in an OpenROAD session of its
@@ -492,8 +423,8 @@ signoff-eco1:
 # constraints, which read a file of the sign-off tool, and the SS timing
 # model checked at FF.
 VIEWS ?= $(BUILD)/views
-VIEW_DATABASE ?= $(ECO1_RESULTS)/6_final.odb
-VIEW_GDS ?= $(ECO1_RESULTS)/6_final.gds
+VIEW_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+VIEW_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEW_FILES := $(addprefix $(VIEWS)/agraffe_g2d, .gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 VIEW_REPORTS := $(VIEWS)/port_timing_ss.tsv $(VIEWS)/port_timing_ff.tsv
 VIEW_LOGS := $(VIEWS)/logs
@@ -523,27 +454,42 @@ views: $(VIEW_FILES) $(VIEW_REPORTS)
 	grep -q '^Timing model check: FAIL' $(VIEW_LOGS)/check_timing_model_bad.log
 	$(MAKE) --no-print-directory views-change
 
-# What the top level sees change from release 1.1: the abstract of release
-# 1.1's database and its port reports are built beside the ECO's views. The
-# pins must be the same, and a copy of the abstract with one pin moved must
-# fail the comparison. The port reports are set side by side.
-VIEWS_BEFORE := $(BUILD)/views_1.1
+# What the top level sees change from release 1.2
+# The top level places the block by its pins and routes its display bus over
+# the M7 strips, so the abstract must keep release 1.2's size, pins and
+# strips. A clean build no longer makes release 1.2's database, so the views
+# are compared with the reference tables in VIEWS_REFERENCE, which
+# scripts/abstract_reference.py wrote from release 1.2's views. A copy of the
+# abstract with one pin moved and one with strip A moved east by one M7 pitch
+# of the technology LEF must fail the comparison. The port reports are set
+# side by side with the reference's.
+VIEWS_REFERENCE ?= runs/reference
+VIEWS_REFERENCE_RELEASE := 1.2
+VIEWS_REFERENCE_ABSTRACT = $(VIEWS_REFERENCE)/release_$(VIEWS_REFERENCE_RELEASE)_abstract.tsv
+VIEW_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views-change
-views-change: $(VIEW_REPORTS)
-	$(MAKE) --no-print-directory VIEWS=$(VIEWS_BEFORE) VIEW_DATABASE=$(ECO_RESULTS)/6_final.odb \
-		$(VIEWS_BEFORE)/agraffe_g2d.lef $(VIEWS_BEFORE)/port_timing_ss.tsv $(VIEWS_BEFORE)/port_timing_ff.tsv
-	python3 scripts/compare_pins.py $(VIEWS_BEFORE)/agraffe_g2d.lef $(VIEWS)/agraffe_g2d.lef | tee $(VIEW_LOGS)/compare_pins.log
+views-change: $(VIEWS)/agraffe_g2d.lef $(VIEW_REPORTS)
+	@mkdir -p $(VIEW_BAD) $(VIEW_LOGS)
+	python3 scripts/compare_abstract.py $(VIEWS_REFERENCE_ABSTRACT) $(VIEWS)/agraffe_g2d.lef | tee $(VIEW_LOGS)/compare_abstract.log
 	sed '/PIN reg_addr\[2\]$$/,/END reg_addr\[2\]/ s/RECT  [0-9.]*/RECT  9.999/' $(VIEWS)/agraffe_g2d.lef \
 		> $(VIEW_BAD)/agraffe_g2d_moved_pin.lef
-	! python3 scripts/compare_pins.py $(VIEWS_BEFORE)/agraffe_g2d.lef $(VIEW_BAD)/agraffe_g2d_moved_pin.lef \
-		> $(VIEW_LOGS)/compare_pins_bad.log
-	grep -qx 'FAIL pin reg_addr\[2\] differs' $(VIEW_LOGS)/compare_pins_bad.log
+	! python3 scripts/compare_abstract.py $(VIEWS_REFERENCE_ABSTRACT) $(VIEW_BAD)/agraffe_g2d_moved_pin.lef \
+		> $(VIEW_LOGS)/compare_abstract_moved_pin.log
+	grep -q '^FAIL pin reg_addr\[2\]: shapes ' $(VIEW_LOGS)/compare_abstract_moved_pin.log
+	python3 scripts/compare_abstract.py --move-strip A $(VIEW_TECH_LEF) $(VIEWS)/agraffe_g2d.lef \
+		$(VIEW_BAD)/agraffe_g2d_moved_strip.lef
+	! python3 scripts/compare_abstract.py $(VIEWS_REFERENCE_ABSTRACT) $(VIEW_BAD)/agraffe_g2d_moved_strip.lef \
+		> $(VIEW_LOGS)/compare_abstract_moved_strip.log
+	grep -q '^FAIL M7 strip A: ' $(VIEW_LOGS)/compare_abstract_moved_strip.log
 	for corner in ss ff; do \
-		paste $(VIEWS_BEFORE)/port_timing_$$corner.tsv $(VIEWS)/port_timing_$$corner.tsv | awk -F '\t' -v OFS='\t' ' \
-			NR == 1 { print "group", "direction", "ports", "setup_1.1_ps", "hold_1.1_ps", "setup_ps", "hold_ps"; next } \
+		grep -v '^#' $(VIEWS_REFERENCE)/release_$(VIEWS_REFERENCE_RELEASE)_port_timing_$$corner.tsv \
+		| paste - $(VIEWS)/port_timing_$$corner.tsv | awk -F '\t' -v OFS='\t' -v release=$(VIEWS_REFERENCE_RELEASE) ' \
+			NR == 1 && ($$1 != "group" || $$6 != "group") { print "not two port reports: " $$0 > "/dev/stderr"; exit 1 } \
+			NR == 1 { print "group", "direction", "ports", "setup_" release "_ps", "hold_" release "_ps", "setup_ps", "hold_ps"; next } \
 			$$1 != $$6 || $$2 != $$7 || $$3 != $$8 { print "port groups differ: " $$0 > "/dev/stderr"; exit 1 } \
-			{ print $$1, $$2, $$3, $$4, $$5, $$9, $$10 }' > $(VIEWS)/port_timing_change_$$corner.tsv; \
+			{ print $$1, $$2, $$3, $$4, $$5, $$9, $$10 } \
+			END { if (NR < 2) { print "no port groups" > "/dev/stderr"; exit 1 } }' > $(VIEWS)/port_timing_change_$$corner.tsv; \
 	done
 
 $(VIEWS)/agraffe_g2d.gds: $(VIEW_GDS)
@@ -596,3 +542,159 @@ $(VIEWS)/agraffe_g2d_func.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) f
 .PHONY: clean
 clean:
 	rm -rf $(FLOW_WORK)/*/asap7/agraffe_g2d/$(VARIANT) $(FLOW_WORK)/*/asap7/agraffe_g2d/$(ECO_VARIANT) $(STAMPS)
+
+# ECOs on the final database
+# An ECO has a name, PATCH_NAME, and its files in eco/$(PATCH_NAME): patches
+# for copies of rtl/ and tb/, its design.json and, for a metal-only change, a
+# written edit table (patch.tsv). A functional change gets its table from the
+# cone copy instead. The table is applied to PATCH_START, and the result is
+# variant PATCH_VARIANT, from whose 6_1_fill.odb the stock final report and
+# GDS steps make 6_final.*, as for the timing ECO. eco/README.rst describes
+# the steps.
+ifneq ($(filter patch-%,$(MAKECMDGOALS)),)
+ifeq ($(PATCH_NAME),)
+$(error PATCH_NAME names the ECO, as in make patch-layout PATCH_NAME=rev03)
+endif
+ifneq ($(filter $(VARIANT) $(ECO_VARIANT),$(PATCH_VARIANT)),)
+$(error PATCH_VARIANT $(PATCH_VARIANT) is the release's own)
+endif
+endif
+
+PATCH_START ?= $(ECO_RESULTS)/6_final.odb
+PATCH_VARIANT ?= $(PATCH_NAME)
+PATCH_DIR := eco/$(PATCH_NAME)
+PATCH_SOURCES := $(BUILD)/eco/$(PATCH_NAME)
+PATCH_WORK := $(PATCH_SOURCES)/work
+PATCH_TABLE ?= $(firstword $(wildcard $(PATCH_DIR)/patch.tsv) $(PATCH_WORK)/patch.tsv)
+PATCH_CHAINS ?= $(firstword $(wildcard $(dir $(PATCH_START))scan_chains.tsv) $(RESULTS)/scan_chains.tsv)
+PATCH_RESULTS := $(FLOW_WORK)/results/asap7/agraffe_g2d/$(PATCH_VARIANT)
+PATCH_SYNTH := $(FLOW_WORK)/results/asap7/agraffe_g2d/$(PATCH_VARIANT)_synth
+PATCH_STAMPS := $(FLOW_WORK)/stamps/$(PATCH_VARIANT)
+PATCH_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*
+PATCH_SPARES := spare_*
+PATCH_DUMP := openroad -no_init -no_splash -exit eco/dump_netlist.tcl
+THREADS_patch := 8
+PATCH_ORFS = $(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=$(THREADS_patch)
+
+# The start is never made from here: it is the release's, and may be
+# rebuilding.
+PATCH_HAS_START = test -f $(PATCH_START) || { echo "make: no start database $(PATCH_START)" >&2; false; }
+
+.PHONY: patch-sources patch-synth patch-check patch-cones patch-layout patch-gds patch-picture patch-checks patch-signoff
+
+patch-sources:
+	rm -rf $(PATCH_SOURCES)/rtl $(PATCH_SOURCES)/tb
+	mkdir -p $(PATCH_SOURCES)
+	cp -r rtl tb $(PATCH_SOURCES)/
+	for patch in $(sort $(wildcard $(PATCH_DIR)/*.patch)); do \
+		patch -d $(PATCH_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+
+# The patched RTL is synthesized with the release's settings, scan swap
+# included, as variant $(PATCH_VARIANT)_synth. Its stamp follows the
+# release's synthesis inputs, the patches and the ECO's design.json.
+PATCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(PATCH_DIR)/design.json'))['files']))")
+INPUTS_patch_synth = $(INPUTS_synth) $(sort $(wildcard $(PATCH_DIR)/*.patch)) $(PATCH_DIR)/design.json
+
+patch-synth: $(PATCH_SYNTH)/1_synth.odb
+
+$(PATCH_STAMPS)/synth.hash: FORCE
+	+@mkdir -p $(@D)
+	+@{ sha256sum $(INPUTS_patch_synth) /dev/null; echo '$(SETTINGS_synth)'; } | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PATCH_SYNTH)/1_synth.odb: $(PATCH_STAMPS)/synth.hash
+	rm -f $@
+	$(MAKE) --no-print-directory patch-sources
+	$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT)_synth NUM_CORES=$(THREADS_synth) VERILOG_FILES='$(addprefix $(CURDIR)/,$(PATCH_FILES))' \
+		do-yosys-canonicalize do-yosys do-1_synth
+
+# Edit table
+# patch-cones makes a functional ECO's table by the cone copy, with new
+# registers on chain PATCH_CHAIN and the clock PATCH_CLOCK. patch-check
+# simulates a written table on the start against the new netlist. The spare
+# cells, which synthesis never has, are left out of both.
+PATCH_CHAIN ?= 7
+PATCH_CLOCK ?= cfg_clk
+
+patch-cones: $(PATCH_SYNTH)/1_synth.odb
+	@$(PATCH_HAS_START)
+	@mkdir -p $(PATCH_WORK)
+	DUMP_DB=$(PATCH_START) DUMP_TABLE=$(PATCH_WORK)/start.tsv $(PATCH_DUMP) > $(PATCH_WORK)/dump_start.log
+	DUMP_DB=$(PATCH_SYNTH)/1_synth.odb DUMP_TABLE=$(PATCH_WORK)/new.tsv $(PATCH_DUMP) > $(PATCH_WORK)/dump_new.log
+	python3 eco/cone_patch.py --start $(PATCH_WORK)/start.tsv --new $(PATCH_WORK)/new.tsv --liberty '$(PATCH_LIBERTY)' \
+		--chains $(PATCH_CHAINS) --chain $(PATCH_CHAIN) --clock $(PATCH_CLOCK) --scan-enable scan_en --inserted 'scan_out*' \
+		--spares '$(PATCH_SPARES)' --prefix $(PATCH_NAME) --patch $(PATCH_WORK)/patch.tsv \
+		--chains-out $(PATCH_WORK)/scan_chains.tsv --report $(PATCH_WORK)/cone_patch.rpt
+
+$(PATCH_WORK)/patch.tsv:
+	$(MAKE) --no-print-directory patch-cones
+
+patch-check: $(PATCH_SYNTH)/1_synth.odb $(PATCH_TABLE)
+	@$(PATCH_HAS_START)
+	@mkdir -p $(PATCH_WORK)
+	DUMP_DB=$(PATCH_START) DUMP_TABLE=$(PATCH_WORK)/start.tsv $(PATCH_DUMP) > $(PATCH_WORK)/dump_start.log
+	DUMP_DB=$(PATCH_SYNTH)/1_synth.odb DUMP_TABLE=$(PATCH_WORK)/new.tsv $(PATCH_DUMP) > $(PATCH_WORK)/dump_new.log
+	python3 eco/cone_patch.py --start $(PATCH_WORK)/start.tsv --new $(PATCH_WORK)/new.tsv --liberty '$(PATCH_LIBERTY)' \
+		--inserted 'scan_out*' --spares '$(PATCH_SPARES)' --table $(PATCH_TABLE) --report $(PATCH_WORK)/check.rpt
+
+# Layout
+# The chain table of the result is the one that the cone copy wrote beside
+# its edit table, or else the start's.
+PATCH_HOLD_MARGIN := 10
+# A violation against a fixed wire outlasts any number of router
+# iterations, so a round stops early and the next frees the nets beside it.
+PATCH_ROUTE_ITERATIONS := 16
+PATCH_ROUTE_MARGIN := 0
+# With a keep-out margin above 0, a checker finding against a held net
+# routes only the ECO's own net again, around an obstruction over the
+# finding grown by this much (um), and the held net stays as it is.
+PATCH_ROUTE_KEEPOUT := 0.03
+
+patch-layout: $(PATCH_TABLE)
+	@$(PATCH_HAS_START)
+	rm -f $(PATCH_RESULTS)/6_1_fill.odb $(PATCH_RESULTS)/6_final.odb
+	@mkdir -p $(PATCH_RESULTS)
+	cp $(firstword $(wildcard $(dir $(PATCH_TABLE))scan_chains.tsv) $(PATCH_CHAINS)) $(PATCH_RESULTS)/scan_chains.tsv
+	$(PATCH_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/apply_patch.tcl RUN_LOG_NAME_STEM=6_$(PATCH_NAME) PATCH_NAME=$(PATCH_NAME) \
+		PATCH_DB=$(abspath $(PATCH_START)) PATCH_TABLE=$(abspath $(PATCH_TABLE)) PATCH_EXTRACT=$(CURDIR)/flow/eco/extract.tcl \
+		PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) PATCH_ROUTE_ITERATIONS=$(PATCH_ROUTE_ITERATIONS) \
+		PATCH_ROUTE_MARGIN=$(PATCH_ROUTE_MARGIN) PATCH_ROUTE_KEEPOUT=$(PATCH_ROUTE_KEEPOUT)
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+	$(PATCH_ORFS) do-6_report
+
+$(PATCH_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory patch-layout
+
+patch-gds: $(PATCH_RESULTS)/6_final.gds
+$(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_final.odb
+	$(PATCH_ORFS) do-gds
+
+# The ECO's region: new cells, the sites of removed ones, the cells whose
+# pins changed and the wires of every net whose routing differs from the
+# start's, by layer ($(PATCH_WORK)/$(PATCH_NAME)_region.png)
+patch-picture: $(PATCH_RESULTS)/6_final.odb
+	@$(PATCH_HAS_START)
+	@mkdir -p $(PATCH_WORK)
+	DUMP_DB=$(PATCH_START) DUMP_TABLE=$(PATCH_WORK)/start.tsv $(PATCH_DUMP) > $(PATCH_WORK)/dump_start.log
+	DEF_DB=$(PATCH_START) DEF_FILE=$(PATCH_WORK)/start.def openroad -no_init -no_splash -exit eco/write_def.tcl \
+		> $(PATCH_WORK)/start_def.log
+	DEF_DB=$(PATCH_RESULTS)/6_final.odb DEF_FILE=$(PATCH_WORK)/final.def openroad -no_init -no_splash -exit eco/write_def.tcl \
+		> $(PATCH_WORK)/final_def.log
+	python3 eco/rerouted_nets.py $(PATCH_WORK)/start.def $(PATCH_WORK)/final.def $(PATCH_WORK)/rerouted_nets.txt
+	PICTURE_DB=$(PATCH_RESULTS)/6_final.odb PICTURE_TABLE=$(PATCH_WORK)/picture.tsv PICTURE_NETS=$(PATCH_WORK)/rerouted_nets.txt \
+		openroad -no_init -no_splash -exit eco/picture_shapes.tcl > $(PATCH_WORK)/picture.log
+	python3 eco/region_picture.py $(PATCH_WORK)/picture.tsv $(PATCH_TABLE) $(PATCH_WORK)/start.tsv \
+		$(PATCH_WORK)/$(PATCH_NAME)_region.png 700
+
+# make checks on the ECO's database, with its chain table and patched RTL,
+# and the ECO's sign-off, whose configuration is signoff/agraffe_g2d_$(PATCH_NAME).toml
+patch-checks:
+	$(MAKE) --no-print-directory patch-sources
+	$(MAKE) --no-print-directory checks CHECK_DATABASE=$(PATCH_RESULTS)/6_final.odb CHECK_WORK=$(BUILD)/checks_$(PATCH_NAME) \
+		CHECK_CHAINS=$(PATCH_RESULTS)/scan_chains.tsv CHECK_RTL=$(PATCH_SOURCES)/rtl
+
+patch-signoff:
+	$(MAKE) --no-print-directory patch-gds
+	$(MAKE) --no-print-directory patch-synth
+	$(MAKE) --no-print-directory patch-checks
+	signoff run signoff/agraffe_g2d_$(PATCH_NAME).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(PATCH_NAME)

@@ -13,6 +13,7 @@
     "rtl/g2d_lane.sv",
     "rtl/g2d_regs.sv",
     "rtl/g2d_reset_sync.sv",
+    "rtl/g2d_revision.sv",
     "rtl/g2d_seq.sv",
     "rtl/g2d_sram_256x128.sv",
     "rtl/g2d_sram_256x32.sv",

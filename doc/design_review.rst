@@ -14,6 +14,11 @@ review of that run's recovery targets. E1 comes from a review of ECO 1
 (STATUS.LAST_REJECT and ID revision 2, release 1.2), made by a reviewer who
 had no part in it with the requirements, the interface document's register
 section and the patch, and J1 to J5 from a review of that job's description.
+P1 to P10 come from a review of the spare-cell and revision plan of release
+1.3 (Agraffe-G2D specification, Spare cells and Revision bits), made by a
+reviewer who had no part in it with the requirements, the specification's
+floorplan section and the spare and revision scripts, and S1 to S6 from a
+review of that job's description.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -194,3 +199,83 @@ section and the patch, and J1 to J5 from a review of that job's description.
      - minor
      - The field is a register in ``cfg_clk``, current in the transfer after the rejected PUSH like CMD_PENDING and CLK_READY, and the interface document says so.
      - bench run ``regs`` (STATUS read in the transfer right after the reject and after the clear)
+   * - P1
+     - In run ``spin`` the repair after global placement found 11 slew violations and one capacitance violation, and 7 of the 11 nets that it buffered are scan hops of 104 to 161 um out of a spare flop (for example ``spare_core_x94_y200_flop0`` to ``u_dst_unpack.u_decode.block_addr[3]``). At that point every free-running flop of a strip is on the clock port's net, so the stitch walks them as one group, and a spare can end the group's walk far from the next flop. The repair resized three spare flops from ``SDFHx1_ASAP7_75t_R`` to ``SDFHx2_ASAP7_75t_R``, which is one site wider (1.404 um for 1.350 um), and since each is FIRM against its neighbour in the group, detailed placement stopped on three overlaps (DPL-0033, for example ``spare_core_x94_y200_flop1`` overlapped by the resized ``spare_core_x94_y200_flop0``). Release 1.3 therefore has no placed database. CI stops after global placement and does not see this.
+     - serious
+     - The spare flops are placed movable (``PLACED``), so that detailed placement moves a flop that repair sized up, and the spare report accepts another drive strength of a listed cell in the same threshold. The gates and ties stay ``FIRM``. After the tree the chains are walked again by clock leaf (``flow/scan/scan_reorder.tcl``), which takes the spares off the long hops of the first stitch.
+     - detailed placement of run ``spin`` (no overlap), ``make spares`` (group list) on its routed database
+   * - P2
+     - ``flow/place/spares.tcl`` names a group's cells ``<group>_<kind><n>``, so the cells of the kinds that end in a digit come out as ``spare_core_x58_y80_nand20`` or ``spare_core_x58_y80_ao220`` (10 of the 17 cells of every group, 680 cells in run ``spin``). The spare report expects ``nand2_0`` for these and fails its cell-name rule on every group, so ``make spares`` cannot pass on a database that this flow builds.
+     - minor
+     - ``flow/place/spares.tcl`` names the cells as the report reads them, with an underscore before the number of a kind that ends in a digit (``nand2_1``).
+     - ``make spares`` (cell names)
+   * - P3
+     - A register-file fix that adds an 8-bit read-write field on ``cfg_clk`` needs 8 new flops on ``cfg_clk`` beside ``u_regs``. In run ``spin`` the middle 90% of the ``u_regs`` flops spans 11.3 x 14.7 um (51.0 to 62.3 um by 185.0 to 199.7 um), which holds a single point of the 12 um grid, so region ``regs`` has two groups, and one of them only because a point of the ``u_seq`` grid landed inside. The block thus has 4 spare flops on ``cfg_clk``. Within 11.1 um of the extent stand seven groups with 91 gates (7 each of AO22, AOI22 and OAI22), enough for the decode and eight read-mux terms, and 10 more spare flops, which are on ``clk``. Moving one of them onto ``cfg_clk`` in metal would put a ``cfg_clk`` flop into one of chains 0 to 6. ECO 1's two flops would fit, but no fix with more than four new ``cfg_clk`` bits would.
+     - major
+     - The extents of the register file and the sequencer are grown by 8 um on every side before their 12 um grid is laid, so that an 8-bit field on ``cfg_clk`` finds its flops. Global placement of run ``spin`` then placed 10 groups in region ``regs``, 20 spare flops on ``cfg_clk``, and 12 in ``seq``.
+     - the build's global placement log (FLW-0969), ``make spares`` (regions); the spare report has no minimum count per region
+   * - P4
+     - A fix that adds one pipeline flop to a lane stage. In run ``spin`` every slot of the 19 slice columns lies within 14.9 um of a group (20.6 um along the axes, from ``u_lane[0].v_right_q`` to ``spare_core_x80_y85``), but channel 2's ten columns (640 registers) are served by three groups, so by six spare flops. Such a flop is on ``clk``, with SE on ``scan_en`` and a place in chains 0 to 6, but it runs free, so it must hold while ``advance`` is low through its group's AO22 and both inverters, or have its CLK moved in metal onto a lane leaf. By the library tables at SS with 40 ps of input slew, ``SDFHx1_ASAP7_75t_R`` takes about 136 ps from clock to QN into 7.5 fF (20 um of wire and a pin), where a lane's LVT flop beside its load takes about 71 ps, and the hold mux (48 to 55 ps) with the RVT setup (33 ps against 25 ps) adds about 60 ps to the stage that it captures. Release 1.2's worst setup slack at SS is +16.7 ps, and the lane stages were the closest to it (R18, R19). Elsewhere, 18.0 um from a site to a group can be 25.5 um along the axes, so a patched net may run about 60 um there and back (11 fF), not the 40 um that the specification gives.
+     - major
+     - The spares are LVT, and the specification gives the timing cost and the longer patched wire (about 60 um, 11 fF). Which lane stages have room for a spare flop is left to the slack report at the time of a fix, and the channels get groups at the core's density only.
+     - partly open: no spare-based lane fix has been timed
+   * - P5
+     - The specification says that the tree builder hangs each spare flop on a leaf of its region's clock. ``flow/cts/before_tree.tcl`` instead puts every free-running sink of ``clk`` and ``cfg_clk`` under a ``BUFx4_ASAP7_75t_L`` of its own, up to 12 sinks within 20 um, and the spare groups stand 24 um apart, so most of them get a buffer each. Replayed on the global placement of run ``spin``, that grouping gives 62 local buffers on ``clk`` against 21 without the spares (36 of them hold only spare flops, mostly two) and 3 on ``cfg_clk`` against 2. Each is one more head on the trunk. A head with two flops reaches them through the trunk and one buffer, where run ``trunk``'s mean of 299.5 ps at SS has 99.1 ps of gate, balance and subtree below the trunk, so it comes about 80 ps early and the balance gives it up to three ``BUFx2_ASAP7_75t_L``. At run ``trunk``'s power per cell (2.3 uW a local buffer, 1.8 uW a balance buffer, 1.2 uW of trunk wire a head) that is about 0.34 mW of clock power, and the 136 flops' clock pins take 0.1 mW more (0.66 fJ a cycle at SS, library tables). Clock power would rise from 4.38 mW to about 4.7 mW against run ``trunk``'s target of 5.05 mW, and the workload's 71.6 mW to about 72.1 mW, which moves the 0.705% static drop by less than 0.01 points. The spares leak 1.0 uW at SS and 0.07 uW at TT (library tables, mean over input states), 0.05% of the block's 2.0 mW.
+     - minor
+     - The specification describes the local and balance buffers that the spare flops get. Run ``spin`` built 63 local buffers on ``clk`` against release 1.2's 23 and 5 on ``cfg_clk`` against 2, and its power is read by sign-off against the spin's bound of 2% over release 1.2.
+     - sign-off ``power``, ``clocks`` and ``ir`` and ``make clock-power`` on the routed database of release 1.3, none of them run yet
+   * - P6
+     - The first global placement of run ``spin`` stopped on 2,072 supply pins on no net (FLW-0935, for example ``spare_core_x39_y61_tielo0/VDD``). These are the 1,020 dont_touch spare cells and the 16 revision ties, two pins each, because ``global_connect`` skips dont_touch cells.
+     - serious
+     - ``flow/place/spares.tcl`` clears dont_touch on every cell for the connection, adds global connections for the spare cells and sets dont_touch again. Global placement of run ``spin`` then passed the supply check.
+     - the supply check after global placement in ``flow/hooks/global_place.tcl`` (CI), the build's global placement log
+   * - P7
+     - Spares against the slice columns, whose registers are FIRM in their slots before the groups are placed. In the global placement of run ``spin`` no spare cell overlaps any of the 1,344 slots, and no group stands between the first and the last slot of a column. Three groups abut a column's end. ``spare_core_x58_y80`` and ``spare_core_x106_y80`` take the two rows under the bottom slots of channel 1's ``lane_b`` columns and channel 2's H and M columns (80.19 to 80.73 um, where the slots start), and ``spare_core_x121_y99`` the two rows above the top slots of channel 2's D and O columns (from 99.09 um).
+     - none
+     - None needed. The lane cells that global placement put in those four rows move out in detailed placement.
+     - the slice report in ``make checks`` (every register within 2 um of its slot), the spare report's placement rules
+   * - P8
+     - The specification says that the RVT spares leave the SLVT share as it is. The floorplan check counts them, and on the global placement of run ``spin`` it would find 5,653 SLVT cells of 57,538 (9.82%), against 10.03% without the 1,156 spare cells.
+     - none
+     - None needed. The spares can only lower the share, here by 0.21 points, far from the 25% cap, and the specification says so.
+     - the floorplan check's SLVT share (CI and ``make checks``)
+   * - P9
+     - Scan shift through the spare flops. In run ``spin`` chains 0 to 6 grow from 1,417 to 1,435 or 1,436 flops and chain 7 from 372 to 376, where the four new flops are the ``regs`` groups' ``cfg_clk`` flops, so no chain mixes the clocks. A load takes 1,436 shift cycles (14.4 us at 100 MHz). Each spare has D on its group's TIELO, so capture loads 0 into it. The 36 local buffers that hold only spares (P5) add about 70 leaf changes to the 1,475 of the build before the spares (after reordering), so a few tens of scan-in hold buffers more are expected.
+     - none
+     - None needed beyond P1.
+     - scan shift simulation in ``make checks``, ``make hold-pairs``, hold at FF in sign-off ``slack`` (shift)
+   * - P10
+     - Revision 0x03 by metal. Bit 0's net ``u_regs.u_revision.g_bit[0].low`` has one load, an inverter of the ID read mux 1.4 um west of its pair in run ``spin``, and moves from ``u_low``/L to ``u_high``/H of the same pair (the three edits of ``eco/rev03/patch.tsv``). The cells are 0.162 um wide and abut in one row, and both output pins are M1 shapes at the same offset in their cells, 0.162 um apart, so by the pin shapes only the via onto the pin and the M2 wire above it should change, and no cell moves. The ties are LVT and the spares RVT, which does not matter here, since the pair's own TIEHI is used and a metal change cannot change a cell's threshold. The revision check expects the LVT masters.
+     - none
+     - None needed.
+     - the revision check in ``make spares`` and the revision trial on a copy of the routed database (``signoff/agraffe_g2d_rev03.toml``, no cell added, at most 4 nets rerouted), neither yet run on release 1.3
+   * - S1
+     - A spare flop tied and left open like a spare gate, with D, CLK, SE and SI on the TIELO and QN open, would leave the scan chains and have no clock, so a fix that uses it would need a clock cell and would break full scan. A flop on a clock leaf and in a chain, on the other hand, fails a report that holds every spare to the gates' rule (inputs tied, output open).
+     - serious
+     - The plan gives each kind its own rule. Gates have every input on their group's TIELO, the output open and dont_touch. Flops have D on the TIELO, CLK on a leaf of their region's clock, SE on ``scan_en``, SI and QN in a chain, and no dont_touch, since a dont_touch sink stops the tree builder.
+     - ``make spares`` (gate input, gate output, gate dont_touch, flop D, flop clock, flop scan enable, flop chain, flop dont_touch), the scan shift simulation in ``make checks``
+   * - S2
+     - Release 1.1's synthesis folded the ID constant into the read mux, and ECO 1 replaced 26 read-mux gates to change two ID bits. Tie cells in the RTL are not enough on their own, because synthesis purges a tie cell with no load, and the floorplan step's tie repair (``repair_tie_fanout``, ahead of the floorplan hook) replaces every tie cell that is not dont_touch by one tie per load at the load, so the unloaded half of each pair would be lost twice.
+     - serious
+     - The 16 tie cells of ``g2d_revision`` carry the keep attribute in synthesis and are set dont_touch right after it (``flow/hooks/synth.tcl``, which stops on any count but 16). After global placement they are placed side by side in one row beside the read mux and fixed. Since ``global_connect`` skips dont_touch cells, their supplies are connected with dont_touch lifted for that step (P6).
+     - the synthesis log (FLW-0904, 16 cells), the revision check in ``make spares`` with a copy missing one cell that must fail, the revision trial
+   * - S3
+     - The spin's own bounds against release 1.2 (setup at SS at least +10 ps, hold at FF at least +5 ps, mean ``clk`` latency at most 300 ps, skew at most 60 ps, port-register skew at most 35 ps, at most 4,000 hold buffers, power within 2% of 71.61 mW) written as goals of the sign-off configuration would turn one missed bound into SIGNOFF FAIL and block the release, although none of them is a limit of the specification.
+     - minor
+     - The bounds stand as rows of the README and of run record Spin, read from sign-off's figures and the project's reports, and are not goals of the configuration.
+     - run record Spin (bounds table)
+   * - S4
+     - The floorplan script sizes the strips between the macro columns from the synthesized cell area, so a new netlist moves the columns and with them the M7 strips. On release 1.3's netlist columns A, B and C would have moved by -50, +60 and +88 nm, which can move a strip by one M7 track (0.064 um). A comparison of the pins alone would pass such a layout, and the top level's display bus on the published tracks would then short to the block.
+     - serious
+     - The floorplan script holds the columns at their published x (20.243, 86.962 and 128.800 um) and logs the derived places beside them. The floorplan check compares every macro and every M7 obstruction with release 1.2's, and ``make views`` compares the abstract's pins and M7 obstructions with release 1.2's abstract.
+     - the floorplan check in ``make checks`` and its run with one strip moved by a track, which must fail; the abstract comparison in ``make views`` and its copy with one strip moved, which must fail
+   * - S5
+     - A clean build of one commit no longer builds release 1.2's database, so ``make views`` would have no release 1.2 abstract or port reports to compare with, and a comparison against the build's own views would pass anything.
+     - major
+     - Release 1.2's pins, macros, M7 strips and port reports are committed as reference tables under ``runs/reference``, written from release 1.2's views and database by committed scripts, and ``make views`` and the floorplan check read them.
+     - ``make views`` (pin and strip comparison and the port reports side by side), the floorplan check
+   * - S6
+     - Release 1.1 or 1.2 built again from its commit carries its own testbench copy, while the locked testbench is now release 1.2's, so its sign-off fails ``lock`` although its database and views are those of the release.
+     - minor
+     - The README says how the older releases are built from their commits (c8e1119 and 010a354), that such a build gives that release's database and views again, and that its sign-off passes ``lock`` only against the locked files of its time.
+     - the README, section Running (not rebuilt in this spin)

@@ -431,3 +431,114 @@ has no slow or fast interconnect corner, so both timing models see the same
 wire parasitics. Views written from a database without detailed routing
 estimate their wires from the placement, and the timing model's log says
 so. The abstract carries no antenna data, and the kit has no antenna rules.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function, ports, pins, outline, macro
+places and M7 strips, and ID still reads 0x47324402. It is built again from
+synthesis with spare cells and revision bits (Agraffe-G2D specification,
+Floorplan), so the standard cells are placed, the clock tree built and the
+nets routed anew. The sections above hold for it, and a top level sees the
+changes below. Release 1.2's figures come from its sign-off and ``make
+views`` on run ``eco1`` (commit 010a354), and release 1.3's from run
+``spin``.
+
+The spares add cells, area and leakage. Their gates never switch, since
+every input is tied, but the spare flops hang on the clock tree and add to
+the clock power. The counts include the spares, and the power figures are
+the workload's at SS.
+
+.. table:: Cells, area and power (sign-off, and for the spares the log of global placement)
+
+   ===================================  ===========  ================
+   figure                               release 1.2  release 1.3
+   ===================================  ===========  ================
+   placed cells                         61,809       61,809 (1.2)
+   standard-cell area (um2)             9,012.0      9,012.0 (1.2)
+   spare cells                          none         1,156 in 68 groups
+   spare area (um2)                     none         154.7
+   utilisation of the core (%)          56.10        56.10 (1.2)
+   power at the workload (mW)           71.61        71.61 (1.2)
+   leakage at SS (mW)                   2.00         2.00 (1.2)
+   clock power (mW)                     4.38         4.38 (1.2)
+   static IR drop (%)                   0.70         0.70 (1.2)
+   ===================================  ===========  ================
+
+The new clock tree moves the latency that the top level balances its clock
+to, and with it every arc of the timing models. A top level closed against
+release 1.2 must read the new models and move its clock by the difference
+in the table.
+
+.. table:: Clock latency at the port registers (sign-off clocks)
+
+   ===========  ======  ===========  ================
+   clock        corner  release 1.2  release 1.3
+   ===========  ======  ===========  ================
+   ``clk``      SS      299 ps       299 ps (1.2)
+   ``clk``      TT      230 ps       230 ps (1.2)
+   ``clk``      FF      191 ps       191 ps (1.2)
+   ``cfg_clk``  SS      157 ps       157 ps (1.2)
+   ``cfg_clk``  TT      116 ps       116 ps (1.2)
+   ``cfg_clk``  FF      92 ps        92 ps (1.2)
+   ===========  ======  ===========  ================
+
+The spread of the port registers' arrival at SS was 19.0 ps for ``clk``
+(limit 44.45 ps) and 10.7 ps for ``cfg_clk`` (limit 200 ps) in release 1.2.
+The clock tree path arcs of the models spanned 194 to 298 ps for ``clk`` at
+SS (132 to 206 ps at FF) and 123 to 150 ps for ``cfg_clk`` at SS (75 to 92
+ps at FF) on run ``trunk``, whose tree release 1.2 keeps.
+
+The port reports give the margins of the setup and hold arcs by port group:
+
+.. table:: Port timing of release 1.2 and release 1.3 (ps)
+
+   ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
+   group     direction  ports  SS setup 1.2  SS setup 1.3  SS hold 1.2  SS hold 1.3  FF setup 1.2  FF setup 1.3  FF hold 1.2  FF hold 1.3
+   ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
+   streams   input      260    52.3          52.3 (1.2)    53.1         53.1 (1.2)   243.8         243.8 (1.2)   18.1         18.1 (1.2)
+   streams   output     2      242.9         242.9 (1.2)   125.8        125.8 (1.2)  362.5         362.5 (1.2)   57.3         57.3 (1.2)
+   headers   input      68     154.7         154.7 (1.2)   49.8         49.8 (1.2)   311.4         311.4 (1.2)   16.7         16.7 (1.2)
+   headers   output     2      358.9         358.9 (1.2)   115.5        115.5 (1.2)  434.5         434.5 (1.2)   49.0         49.0 (1.2)
+   output    input      2      56.1          56.1 (1.2)    58.9         58.9 (1.2)   203.6         203.6 (1.2)   23.5         23.5 (1.2)
+   output    output     164    201.0         201.0 (1.2)   82.4         82.4 (1.2)   315.2         315.2 (1.2)   35.5         35.5 (1.2)
+   register  input      46     1311.9        1311.9 (1.2)  40.2         40.2 (1.2)   1624.5        1624.5 (1.2)  14.5         14.5 (1.2)
+   register  output     34     1816.0        1816.0 (1.2)  82.8         82.8 (1.2)   1892.8        1892.8 (1.2)  38.7         38.7 (1.2)
+   scan      input      8      283.4         283.4 (1.2)   35.3         35.3 (1.2)   389.3         389.3 (1.2)   7.6          7.6 (1.2)
+   scan      output     8      219.6         219.6 (1.2)   117.3        117.3 (1.2)  351.2         351.2 (1.2)   50.5         50.5 (1.2)
+   resets    input      2      798.4         798.4 (1.2)   -            -            841.7         841.7 (1.2)   -            -
+   ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
+
+The spare flops are scan flops in the chains, so the chains grow. The
+flops of the spare groups over the register file run on ``cfg_clk`` and join
+chain 7, and the others join chains 0 to 6 by location. Their D inputs are
+tied low, so each captures 0 in the functional mode, and in shift they pass
+the data on, inverted, like every other flop of a chain.
+
+.. table:: Scan chain lengths (flops)
+
+   =====  ===========  ===========  ================
+   chain  clock        release 1.2  release 1.3
+   =====  ===========  ===========  ================
+   0      ``clk``      1,417        1,417 (1.2)
+   1      ``clk``      1,417        1,417 (1.2)
+   2      ``clk``      1,417        1,417 (1.2)
+   3      ``clk``      1,417        1,417 (1.2)
+   4      ``clk``      1,417        1,417 (1.2)
+   5      ``clk``      1,417        1,417 (1.2)
+   6      ``clk``      1,417        1,417 (1.2)
+   7      ``cfg_clk``  372          372 (1.2)
+   all                 10,291       10,291 (1.2)
+   =====  ===========  ===========  ================
+
+The spare groups stand over the whole core, no site further than 20 um from
+one, and closer together over the register file and the command sequencer.
+Each group's cells are named after it, ``spare_<region>_x<X>_y<Y>`` with the
+region (``regs``, ``seq`` or ``core``) and its lower-left corner in um, and
+then the kind and an index (``_flop0`` and ``_flop1`` for the two flops, for
+example). The 16 revision ties
+stand in one row beside the ID read mux of the register file, under
+``u_regs.u_revision``. Neither is seen in the abstract, and the netlist view
+holds both, with every spare gate's output open. A metal-only change made
+later keeps the base layers, pins and outline of release 1.3, and may
+connect spares and set other revision bits.

@@ -233,7 +233,7 @@ Registers
    =======  ==========  ======  ==================================================================
    address  name        access  fields
    =======  ==========  ======  ==================================================================
-   0x000    ID          RO      0x47324402 (0x47324401 in releases 1.0 and 1.1)
+   0x000    ID          RO      0x47324402, of which bits 7:0 are REVISION (0x02)
    0x004    CTRL        RW      bit 0 DONE_IE, bit 1 REJECT_IE
    0x008    STATUS      RO      bit 0 BUSY, bits 2:1 QUEUE_LEVEL, bit 3 CMD_PENDING,
                                 bit 4 CLK_READY, bits 6:5 LAST_REJECT, bits 31:16 DONE_COUNT
@@ -249,6 +249,13 @@ Registers
    =======  ==========  ======  ==================================================================
 
 Bits not named read as 0. All registers reset to 0 with ``cfg_rst_n``.
+
+ID is a constant, which ``cfg_rst_n`` does not change. Bits 31:8 read
+0x473244 ("G2D" in ASCII) in every release. Bits 7:0 are the revision,
+0x01 in releases 1.0 and 1.1 and 0x02 from release 1.2 on, so ID reads
+0x47324402. From release 1.3 each revision bit is set in metal by a pair of
+tie cells, and a metal-only change can give the block a new revision
+(Agraffe-G2D specification, Revision bits).
 
 MODE to DY stage a command. They can be written at any time, also while
 commands run, since a command is copied when it is pushed.

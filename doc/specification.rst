@@ -441,6 +441,183 @@ script places these registers after global placement and writes their slots,
 and a report compares the slots with any later database. Every scripted
 register must lie within 2 um of its slot in the routed database.
 
+The three macro columns stand where release 1.0 published them, at x =
+20.243, 86.962 and 128.800 um for columns A, B and C. The floorplan script
+still derives the strip widths from the netlist, but from release 1.3 it
+holds the columns at these places and logs both. On the netlist of release
+1.3 the derived places would have been 20.193, 87.022 and 128.888 um (run
+``spin``, floorplan log). That is only 50 to 90 nm, but an M7 strip centred
+on a column would have moved with it by a track (0.064 um), and the top
+level routes its display bus on those tracks. The floorplan check therefore
+compares every macro and every M7 obstruction with release 1.2's.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells, so that a change of
+function after tape-out can be made in a few metal masks. A metal-only
+change cannot add a cell. It can only connect cells that already stand in
+the rows, so the spares must offer the kinds of cell that a small fix
+needs, close to every place where a fix may land. ECO 1, for example,
+needed two flops and 42 gates in a region of 20 x 22 um at the register
+file (run record ECO 1), and it put them in free sites, which a metal-only
+change could not do.
+
+The spares come in groups, each holding the same 17 cells in two rows:
+
+.. table:: Spare group
+
+   ========  =======================  =====  ===  ==========
+   kind      master                   cells  row  width (um)
+   ========  =======================  =====  ===  ==========
+   flop      ``SDFHx1_ASAP7_75t_L``   2      0    2.700
+   TIELO     ``TIELOx1_ASAP7_75t_L``  1      0    0.162
+   TIEHI     ``TIEHIx1_ASAP7_75t_L``  1      0    0.162
+   INV       ``INVx2_ASAP7_75t_L``    2      0    0.432
+   BUF       ``BUFx2_ASAP7_75t_L``    1      0    0.270
+   NAND2     ``NAND2x1_ASAP7_75t_L``  2      1    0.648
+   NOR2      ``NOR2x1_ASAP7_75t_L``   2      1    0.648
+   NAND3     ``NAND3x1_ASAP7_75t_L``  1      1    0.594
+   NOR3      ``NOR3x1_ASAP7_75t_L``   1      1    0.594
+   AOI22     ``AOI22x1_ASAP7_75t_L``  1      1    0.540
+   OAI22     ``OAI22x1_ASAP7_75t_L``  1      1    0.540
+   AO22      ``AO22x1_ASAP7_75t_L``   1      1    0.486
+   XOR2      ``XOR2x1_ASAP7_75t_L``   1      1    0.648
+   group                              17          8.424
+   ========  =======================  =====  ===  ==========
+
+Row 0 takes 3.726 um and row 1 4.698 um, so a group is 4.7 um wide and two
+rows (0.54 um) tall, and its cells cover 8.424 x 0.27 = 2.274 um2.
+
+The flops hold new state, as LAST_REJECT needed. They are scan flops, so
+they sit in the chains and a flop taken into use is tested like any other.
+The TIELO holds the unused inputs of its group, and the TIEHI gives a
+constant 1 where a fix needs one. The inverters and the buffer set polarity
+and drive, the NAND, NOR, AOI22 and OAI22 gates make decodes and the terms
+of a read mux, and the XOR makes compares. The kit has AO22 and OA22 but no
+MUX2, so a 2:1 mux is the AO22 with one of the inverters on its select.
+Every spare is LVT, the threshold of the block's own flops and most of its
+logic, and none is SLVT, so the spares can only lower the SLVT share (at
+most 25% of the cells). A spare flop in LVT launches about 33 ps sooner than
+one in RVT at SS into 7.5 fF, and an AO22 mux is 12 ps faster, which matters
+for a fix in the lanes, where release 1.2 has 16.7 ps of setup slack. The
+LVT spares leak a few uW more than RVT ones would.
+
+The plan asks for two things of the spares:
+
+* Their area must be at least 1% of the standard-cell area. Release 1.2
+  has 9,012.0 um2 of standard cells, which is sign-off's cell area without
+  taps and fill (run ``eco1``). 1% of that is 90.1 um2, so 40 groups would
+  do.
+* Every site of the core must lie within 20 um of a group. Routed along
+  the axes, 20 um can be 28 um, so a patched net may run about 60 um to a
+  spare and back, some 11 fF at the 0.18 to 0.19 fF per um of M4 and M5
+  (see Ports and budgets).
+
+The spread needs more groups than the area does, so the spread sets the
+count. Changes of function are most likely in the register file and the
+command sequencer, where ECO 1 landed, so these two get groups at twice
+the density.
+
+``flow/place/spares.tcl`` places the groups after global placement, once
+the slice registers are in their slots and before the scan stitch. It
+works in four steps:
+
+1. It sets a grid of 24 um over the core. No point of a square lies further
+   than its half diagonal from a corner, so no site is more than 12 x 1.414
+   = 17.0 um from a grid point. Points inside a macro or its halo are
+   dropped, since no rows lie there.
+2. It takes the extent of the flops of the register file (``u_regs``) and of
+   the command sequencer (``u_seq``), over the middle 90% of each, so that a
+   few flops pulled towards a port do not stretch it, and grows it by 8 um
+   on every side. Inside these extents the grid is 12 um. The register
+   file's flops alone stand within about 11 x 15 um, which would hold one
+   or two groups, and a new register field of 8 bits on ``cfg_clk`` needs
+   8 spare flops on ``cfg_clk``.
+3. At each grid point it puts a group at the nearest spot within 6 um
+   where both rows are free of fixed cells: taps, slice registers in their
+   slots, the revision ties and the groups already placed.
+4. It fills the gaps that the dropped points leave at the macro edges. The
+   site furthest from any group (sites are sampled 1 um apart along every
+   row) gets a group within 8 um of it, until every sampled site lies
+   within 18 um of a group. The limit is 2 um under the plan's 20 um, which
+   the spare report then checks on every site.
+
+A group belongs to region ``regs`` or ``seq`` when the middle of its lower
+edge lies inside that extent, and to ``core`` otherwise. It is named
+``spare_<region>_x<X>_y<Y>``, with X and Y its lower-left corner in um, and
+its cells ``<group>_<kind><n>`` (``spare_regs_x52_y180_flop0``, with an
+underscore before n where the kind ends in a digit, as in ``nand2_1``). The
+gates and ties are held in place (``FIRM``), so that detailed placement
+works around them. The flops are left movable, because repair may size a
+flop up for its scan-out net (``SDFHx2`` is one site wider), and detailed
+placement then moves it to the nearest free site.
+
+The cells are connected as follows:
+
+.. table:: Spare connections
+
+   ==========================  ======================================================  ==========
+   cells                       pins                                                    dont_touch
+   ==========================  ======================================================  ==========
+   gates, inverters, buffer    every input on the group's TIELO, output open           set
+   TIELO, TIEHI                TIELO drives the group's tied inputs, TIEHI unloaded    set
+   flops                       D on the group's TIELO, CLK on ``clk`` (``cfg_clk`` in  not set
+                               the groups of ``regs``), SE on ``scan_en``, SI and QN
+                               in a scan chain
+   ==========================  ======================================================  ==========
+
+The flops stay free of dont_touch because a dont_touch sink stops the
+tree builder. Their clock pins sit on the clock port's net when the tree is
+built, so they are free-running sinks, and the clock structure treats them
+as it treats the block's other free-running registers (section Clocking).
+They are grouped under local buffers of up to 12 sinks within 20 um, each a
+head of the trunk that the balance step delays to the mean latency. The
+spare groups stand 24 um apart, so most spare flops get local buffers of
+their own, which are the leaves that a fix later uses. A fix that takes a
+spare flop therefore adds no clock cell, and it keeps full scan. A spare flop
+runs free, so a fix that needs an enable builds the hold mux from its
+group's AO22 and an inverter. The scan stitch puts the flops into the
+chains by location, as it does the other flops, and those of the register
+file's groups go into chain 7 with the other ``cfg_clk`` flops.
+
+Run ``spin``, the build of the commit that brings the spares, placed 68
+groups (regs 2, seq 9, core 57), 1,156 cells with 154.7 um2, and no sampled
+site lay further than 18.0 um from a group (its line FLW-0969 in the log of
+global placement). That is 1.72% of release 1.2's standard-cell area, 1.7
+times the plan's 1%, and 0.46% of the core (33,275.6 um2). The
+synthesized cells and macros of run ``spin`` fill the fixed outline to
+53.44% at the floorplan, and with the spares to 53.90%. Release 1.2 was
+56.10% full after repair and routing (sign-off's utilisation, which counts
+cells, taps and macros, run ``eco1``), so release 1.3 should come to about
+56.6%. The
+spare report (``make spares``) checks every group against the rules above,
+and it gives the leakage that the spares add at TT, which run ``spin``
+records.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Bits 7:0 of ID are the revision (Agraffe-G2D interface, Registers). They
+come from eight pairs of tie cells in ``rtl/g2d_revision.sv``, each a
+``TIEHIx1_ASAP7_75t_L`` beside a ``TIELOx1_ASAP7_75t_L``. A bit's net is on
+one cell of its pair, and the other cell's output is open. A metal-only
+change can set any revision by moving nets alone. For example, revision
+0x03 moves the net of bit 0 from its TIELO to its TIEHI. Release 1.3 reads
+revision 0x02, as release 1.2 does.
+
+The pairs have to be kept whole through the flow. In synthesis the keep
+attribute stops the unloaded tie of each pair from being removed. After
+synthesis ``flow/hooks/synth.tcl`` sets all 16 cells dont_touch. Otherwise
+the tie repair of the floorplan step (``repair_tie_fanout``) would replace
+them by one tie per load, placed at the load, and the unloaded halves would
+be lost. After global placement ``flow/place/spares.tcl`` places the 16
+cells in one row, 2.592 um long, bit 0 first and each TIEHI beside its
+TIELO, at the free spot nearest the gates of the ID read mux that they
+drive. It fixes them there before it places the spare groups. In run
+``spin`` the row starts at (58.320, 193.590) um, next to the 8 read-mux
+gates that the revision drives.
+
 Clocking
 --------
 

@@ -44,7 +44,7 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
-export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan/scan_swap.tcl
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/hooks/synth.tcl
 
 # Floorplan
 # The floorplan hook sets the real die and core, so this is only a start.

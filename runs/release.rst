@@ -239,6 +239,73 @@ ECO 1's routing rounds had not converged (run record ECO 1, attempt 7), and
 the builds of 55dad46 and ba362fc during their release 1.1 part, once the
 development runs of their ECO routing had failed (attempts 8 and 9).
 
+Targets of releases 1.0 to 1.2
+------------------------------
+
+Each column comes from the sign-off run on a clean build of its commit and,
+where named, its ``make checks`` and ``make views``: release 1.0 (commit
+04439f1, run ``release``), release 1.1 (commit c8e1119, run ``trunk``) and
+release 1.2 (commit 010a354, run ``eco1``). Sign-off timed every mode at SS
+and FF with extracted parasitics and 5% OCV. Release 1.2 met every target.
+Clock latency and skew have no limit of their own and were only reported,
+and DRC, LVS and antennas were met as judged.
+
+.. table:: Targets of releases 1.0, 1.1 and 1.2
+
+   ===========================  ==============================  ==============================  ================  ===============================
+   target                       limit                           release 1.0                     release 1.1       release 1.2
+   ===========================  ==============================  ==============================  ================  ===============================
+   main clock, setup at SS      889 ps, 27 ps uncertainty       +20.6 ps (func), +5.31 ns       +16.7 ps (func),  +16.7 ps (func), +5.31 ns
+                                                                (shift)                         +5.31 ns (shift)  (shift)
+   hold at FF                   8 ps uncertainty                +11.5 ps                        +7.9 ps           +8.1 ps
+   configuration clock          4 ns                            met                             met               met
+   modes                        func, and shift at 100 MHz      both timed at SS, TT and FF     the same          the same
+   full scan                    every flop                      10,289 flops in 8 chains        the same          10,291 flops, chain 7 372 long
+   port budgets                 400, 360, 445 ps; 2.0 ns        port-register skew 39.7 ps at   19.0 ps           19.0 ps
+                                                                SS (limit 44.45)
+   clock slew                   60 ps at TT                     32.5 ps                         33.4 ps           33.4 ps
+   clock latency and skew       no limit of their own           mean 372 ps, skew 91.4 ps at    mean 299 ps,      mean 299 ps, skew 41.5 ps
+                                                                SS                              skew 41.5 ps
+   exceptions between the       only the crossings' own         305 endpoints in func; a        305               305
+   clocks                       registers                       planted path fails
+   SLVT share                   at most 25% of cells            9.1%                            8.9%              8.9%
+   outline, pins, layers        168.480 x 202.230 um, 600       met                             the same          the same; pins equal to
+                                ports on their edges, a third                                                     release 1.1's abstract
+                                of M7 free
+   static IR drop               3% per rail                     0.70% at 72.3 mW                0.70% at 71.6 mW  0.70% at 71.6 mW
+   slice placement              every scripted register within  worst 0.027 um                  0.000 um          0.000 um
+                                2 um
+   DRC, LVS, antennas           no class of error beyond a      66,219 stock markers, LVS by    66,166            66,216
+                                stock block's                   metal tracing
+   sustained rate at unity      at most 8.00 cycles a block     8.00                            8.00              8.00
+   scale
+   size                         about 50,000 cells, ceiling     56,336 synthesized, 63,919      56,336, 61,791    56,219, 61,809
+                                100,000                         routed
+   bench, gate level            every run on RTL and both       16 of 16, 24 of 24              the same          16 of 16, 24 of 24, patched
+                                netlists                                                                          bench
+   equivalence                  final netlist equal to the      pass                            pass              pass, against the resynthesized
+                                synthesized one and the RTL                                                       patched RTL
+   coverage, mutants            90% of lines and branches; 26   99.9%, 99.8%; 30, 20            the same          99.9%, 99.8%; 30, 20
+                                of 30, 14 of 20
+   ===========================  ==============================  ==============================  ================  ===============================
+
+ECO 1 had targets of its own, which sign-off's ``frozen`` check and the
+goals of its configuration judged on release 1.2:
+
+.. table:: Targets of ECO 1, release 1.2
+
+   =============================  ==============================================  =====================================
+   target                         limit                                           release 1.2
+   =============================  ==============================================  =====================================
+   start cells moved              at most 0                                       0
+   cells added                    at most 100, repair buffers included            44 (2 flops, 42 gates); 26 removed
+   nets rerouted                  at most 640 (1% of the nets)                    192
+   setup at SS, hold at FF        within 2 ps of release 1.1's                    +16.66 ps, +8.14 ps (release 1.1:
+                                                                                  +16.66, +7.93)
+   frozen layout                  ports, pins, pin order, outline, placement,     7 of 7 items, 0 changes
+                                  clock tree of release 1.1
+   =============================  ==============================================  =====================================
+
 CI times
 --------
 

@@ -21,8 +21,37 @@ if {[info exists ::env(RESULTS_DIR)]} {
     }
   }
 }
-require_files {FLOORPLAN_DB FLOORPLAN_SYNTH_DB} "Floorplan check"
+if {![info exists ::env(FLOORPLAN_REFERENCE)]} {
+  set ::env(FLOORPLAN_REFERENCE) [file normalize [file join [file dirname [info script]] .. runs reference release_1.2_macros.tsv]]
+}
+require_files {FLOORPLAN_DB FLOORPLAN_SYNTH_DB FLOORPLAN_REFERENCE} "Floorplan check"
 read_block $::env(FLOORPLAN_DB)
+
+# Moved strip
+# FLOORPLAN_BAD_STRIP=1 moves the westmost M7 obstruction one M7 pitch east,
+# in memory only, for the run that shows the reference verdict failing.
+if {[info exists ::env(FLOORPLAN_BAD_STRIP)] && [string is true -strict $::env(FLOORPLAN_BAD_STRIP)]} {
+  set m7 [$tech findLayer M7]
+  set west ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && ($west eq "" || [$box xMin] < [[$west getBBox] xMin])} {
+      set west $obstruction
+    }
+  }
+  if {$west eq ""} {
+    puts "FAIL setup: FLOORPLAN_BAD_STRIP is set, but the database has no M7 obstruction to move"
+    puts "Floorplan check: FAIL"
+    exit 1
+  }
+  set box [$west getBBox]
+  set moved [list [expr {[$box xMin] + [$m7 getPitchX]}] [$box yMin] [expr {[$box xMax] + [$m7 getPitchX]}] [$box yMax]]
+  odb::dbObstruction_destroy $west
+  odb::dbObstruction_create $block $m7 {*}$moved
+  puts [format "NOTE M7 obstruction moved east by %.3f um to x = %.3f um, as FLOORPLAN_BAD_STRIP asks" \
+    [expr {[$m7 getPitchX] / double($dbu)}] [expr {[lindex $moved 0] / double($dbu)}]]
+}
+
 set core [$block getCoreArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
@@ -557,6 +586,117 @@ if {$routed_nets == 0} {
 }
 verdict "M7 strips clear" [expr {$stacks_in_strips == 0 && $wires_in_strips == 0}] \
   "$stacks_in_strips supply shapes or vias on M7 inside the strips, $signal_note"
+
+# Release reference
+# The top level places the block by its pins and routes its display bus over
+# the M7 strips, so every macro and every M7 obstruction must be where the
+# reference table (FLOORPLAN_REFERENCE) has it, to the database unit.
+set channel [open $::env(FLOORPLAN_REFERENCE)]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set reference_macros [dict create]
+set reference_strips [dict create]
+set unparsed {}
+if {![string match "# Written by *" [lindex $lines 0]] ||
+    [lindex $lines 1] ne [join {kind name master layer orientation xlo_um ylo_um xhi_um yhi_um} \t]} {
+  lappend unparsed "its first two lines are not the generator's comment and the header"
+}
+foreach line [lrange $lines 2 end] {
+  set fields [split $line \t]
+  lassign $fields kind name master layer orientation
+  set box {}
+  foreach value [lrange $fields 5 end] {
+    if {[string is double -strict $value]} {
+      lappend box [expr {round($value * $dbu)}]
+    }
+  }
+  if {[llength $fields] != 9 || [llength $box] != 4} {
+    lappend unparsed "'$line'"
+  } elseif {$kind eq "macro"} {
+    dict set reference_macros $name [list $master $orientation $box]
+  } elseif {$kind eq "strip" && $layer eq "M7"} {
+    dict set reference_strips $name $box
+  } else {
+    lappend unparsed "'$line'"
+  }
+}
+set reference_read [expr {[llength $unparsed] == 0 && [dict size $reference_macros] > 0 && [dict size $reference_strips] > 0}]
+verdict "reference table" $reference_read \
+  "[dict size $reference_macros] macros and [dict size $reference_strips] M7 strips read from [file tail $::env(FLOORPLAN_REFERENCE)][expr {[llength $unparsed] > 0 ? ", not read: [join [lrange $unparsed 0 2] {; }]" : ""}]"
+
+proc macro_text {master orientation box dbu} {
+  return [format "%s %s at (%.3f, %.3f) um" $master $orientation \
+    [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}]]
+}
+
+if {$reference_read} {
+  set placed_macros [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set placed_macros [plain_name $inst] $inst
+    }
+  }
+  dict for {name wanted} $reference_macros {
+    set wanted_text [macro_text {*}$wanted $dbu]
+    if {![dict exists $placed_macros $name]} {
+      verdict "reference macro $name" 0 "not in the database, reference $wanted_text"
+      continue
+    }
+    set inst [dict get $placed_macros $name]
+    set box [$inst getBBox]
+    set found [list [[$inst getMaster] getName] [$inst getOrient] \
+      [list {*}[$inst getLocation] [$box xMax] [$box yMax]]]
+    verdict "reference macro $name" [expr {$found eq $wanted}] \
+      "[macro_text {*}$found $dbu][expr {$found eq $wanted ? " as in the reference" : ", reference $wanted_text"}]"
+  }
+  set unknown {}
+  foreach name [lsort [dict keys $placed_macros]] {
+    if {![dict exists $reference_macros $name]} {
+      lappend unknown $name
+    }
+  }
+  verdict "reference macros" [expr {[llength $unknown] == 0}] \
+    "[dict size $placed_macros] macros in the database, [dict size $reference_macros] in the reference[expr {[llength $unknown] > 0 ? ", not in the reference: [join $unknown {, }]" : ""}]"
+
+  set m7_boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+      lappend m7_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set m7_boxes [lsort -integer -index 0 $m7_boxes]
+  set claimed {}
+  dict for {name wanted} $reference_strips {
+    lassign $wanted xlo ylo xhi yhi
+    set near {}
+    foreach box $m7_boxes {
+      if {$box eq $wanted} {
+        set near [list $box]
+        break
+      }
+      if {[lindex $box 0] < $xhi && [lindex $box 2] > $xlo && [lindex $box 1] < $yhi && [lindex $box 3] > $ylo} {
+        lappend near $box
+      }
+    }
+    lappend claimed {*}$near
+    set near_text [join [lmap box $near {box_text $box $dbu}] {, }]
+    if {$near eq [list $wanted]} {
+      verdict "reference strip $name" 1 "M7 obstruction [box_text $wanted $dbu] as in the reference"
+    } else {
+      verdict "reference strip $name" 0 \
+        "[expr {$near_text eq "" ? "no M7 obstruction over it" : "M7 obstruction $near_text"}], reference [box_text $wanted $dbu]"
+    }
+  }
+  set stray {}
+  foreach box $m7_boxes {
+    if {$box ni $claimed} {
+      lappend stray [box_text $box $dbu]
+    }
+  }
+  verdict "reference M7 obstructions" [expr {[llength $m7_boxes] == [dict size $reference_strips] && [llength $stray] == 0}] \
+    "[llength $m7_boxes] in the database, [dict size $reference_strips] in the reference[expr {[llength $stray] > 0 ? ", over no reference strip: [join $stray {, }]" : ""}]"
+}
 
 # Scan chains
 # Each chain from scan_in[k] to scan_out[k] must stay in one clock domain. A

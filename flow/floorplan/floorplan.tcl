@@ -338,6 +338,16 @@ set x_column_b [expr {$x_column_a + $wide_width + 2 * $halo_x + [dict get $width
 set x_column_c [expr {$x_column_b + $wide_width + 2 * $halo_x + [dict get $widths channel2]}]
 set x_hdr_east [expr {$core_right - $narrow_width}]
 
+# Published columns
+# The top level routes its display bus over the M7 strips, which are centred
+# on the columns, so the columns stay where release 1.0 published them. The
+# widths above follow the netlist and would move a column, and with it a
+# strip, by a track or so. They are reported beside the published places.
+set derived_columns [dict create A $x_column_a B $x_column_b C $x_column_c]
+set x_column_a 20.243
+set x_column_b 86.962
+set x_column_c 128.800
+
 # Macros
 # Base orientation R0 has every pin on the west edge and the read data at the
 # bottom. The lower row is mirrored about X, so that page 0 and page 1 read
@@ -515,6 +525,10 @@ puts [format "Floorplan: utilization %.2f%%, aspect %.4f" \
 foreach strip {west channel1 channel2 east} {
   puts [format "Floorplan: %-8s %8.0f um2 of cells, width %6.2f um, spare %6.0f um2 (routing minimum %5.2f um)" \
     $strip [dict get $strip_area $strip] [dict get $widths $strip] [dict get $spare_area $strip] [dict get $channel_minimum $strip]]
+}
+foreach {column published} [list A $x_column_a B $x_column_b C $x_column_c] {
+  puts [format "Floorplan: column %s at %8.3f um, derived from the netlist %8.3f um" \
+    $column $published [dict get $derived_columns $column]]
 }
 foreach role [lsort [dict keys $macros]] {
   set inst [dict get $macros $role]

@@ -1,6 +1,7 @@
-# After global placement: lane slices, scan chains and the macro and supply checks
+# After global placement: lane slices, spare cells, scan chains and the macro and supply checks
 
 source $::env(PROJECT_DIR)/flow/floorplan/slice_place.tcl
+source $::env(PROJECT_DIR)/flow/place/spares.tcl
 source $::env(PROJECT_DIR)/flow/scan/scan_stitch.tcl
 
 set block [ord::get_db_block]
