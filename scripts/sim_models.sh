@@ -21,3 +21,13 @@ module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
   assign GCLK = CLK & enable_latch;
 endmodule
 MODEL
+cat > "$out/TIEHIx1_ASAP7_75t_L.v" <<'MODEL'
+module TIEHIx1_ASAP7_75t_L (output H);
+  assign H = 1'b1;
+endmodule
+MODEL
+cat > "$out/TIELOx1_ASAP7_75t_L.v" <<'MODEL'
+module TIELOx1_ASAP7_75t_L (output L);
+  assign L = 1'b0;
+endmodule
+MODEL
