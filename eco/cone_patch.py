@@ -6,9 +6,10 @@ values, and a register whose next state differs between them is a changed
 register. Its fan-in cone is copied from the new netlist, gate by gate, until
 it reaches a net whose values the start database already carries, which is
 then used as it is. The gates that the changed registers no longer need are
-swept. The result is a list of edits for eco/eco1.tcl, which checks nothing
-itself: the edited netlist is simulated again with another seed here, and
-sign-off proves it against the new netlist.
+swept. The result is a list of edits for eco/apply_patch.tcl, which checks
+nothing itself: the edited netlist is simulated again with another seed here,
+and sign-off proves it against the new netlist. With --table, an edit table
+written by hand (a metal-only change) gets that last simulation alone.
 """
 
 import argparse
@@ -129,7 +130,8 @@ def verilog_expression(code, names):
 # Netlists
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, spares=()):
+        self.spares = spares
         self.insts = {}
         self.pins = {}
         self.driver = {}
@@ -159,7 +161,8 @@ class Netlist:
                         self.loads.setdefault(net, []).append(('', port))
 
     def registers(self):
-        return [name for name, entry in self.insts.items() if is_register(entry[0])]
+        return [name for name, entry in self.insts.items() if is_register(entry[0])
+                and not any(fnmatch.fnmatchcase(name, pattern) for pattern in self.spares)]
 
 
 def is_register(master):
@@ -583,26 +586,45 @@ def main():
     parser.add_argument('--start', required=True, help='table of the start database (dump_netlist.tcl)')
     parser.add_argument('--new', required=True, help='table of the resynthesized netlist')
     parser.add_argument('--liberty', nargs='+', required=True)
-    parser.add_argument('--chains', required=True, help="start database's scan chain table")
-    parser.add_argument('--chain', type=int, required=True, help='chain of the new registers')
-    parser.add_argument('--clock', required=True, help='clock port of the new registers')
-    parser.add_argument('--scan-enable', required=True)
+    parser.add_argument('--chains', help="start database's scan chain table")
+    parser.add_argument('--chain', type=int, help='chain of the new registers')
+    parser.add_argument('--clock', help='clock port of the new registers')
+    parser.add_argument('--scan-enable')
     parser.add_argument('--inserted', nargs='*', default=[], help='outputs that layout adds or rewires (scan)')
-    parser.add_argument('--prefix', default='eco1')
-    parser.add_argument('--patch', required=True, help='edits for eco1.tcl')
-    parser.add_argument('--chains-out', required=True)
+    parser.add_argument('--spares', nargs='*', default=[], help="spare cells of the start, which the new netlist lacks")
+    parser.add_argument('--prefix', default='eco', help='start of the names of new cells and nets')
+    parser.add_argument('--patch', help='edits for apply_patch.tcl')
+    parser.add_argument('--table', help='an edit table to check, in place of a cone copy')
+    parser.add_argument('--chains-out')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
+    needed = [] if args.table else ['chains', 'chain', 'clock', 'scan_enable', 'patch', 'chains_out']
+    missing = [name for name in needed if getattr(args, name) is None]
+    if missing:
+        parser.error('a cone copy needs ' + ', '.join('--' + name.replace('_', '-') for name in missing))
 
     paths = sorted({path for pattern in args.liberty for path in glob.glob(pattern)})
     functions = liberty_functions(paths)
-    start = Netlist(args.start)
+    start = Netlist(args.start, args.spares)
     new = Netlist(args.new)
     report = []
 
     def note(line):
         print(f'cone_patch: {line}')
         report.append(line)
+
+    if args.table:
+        with open(args.table) as handle:
+            rows = [line.rstrip('\n').split('\t') for line in handle if line.strip()]
+        note(f'{len(paths)} Liberty files, {len(functions)} cells with functions, {WIDTH} patterns')
+        note(f'{args.table}: {len(rows)} edits, ' + ', '.join(
+            f'{sum(row[0] == kind for row in rows)} {kind}' for kind in ('net', 'inst', 'connect', 'disconnect', 'remove')))
+        try:
+            check(start, new, rows, functions, args.inserted, note, {})
+        finally:
+            with open(args.report, 'w') as handle:
+                handle.write('\n'.join(report) + '\n')
+        return
 
     start_sim = Simulator(start, functions, 'first')
     new_sim = Simulator(new, functions, 'first')
@@ -732,6 +754,7 @@ def main():
 def check(start, new, rows, functions, inserted, note, resolved):
     """Simulates the edited start netlist with a fresh seed against the new one."""
     edited = Netlist.__new__(Netlist)
+    edited.spares = start.spares
     edited.insts = dict(start.insts)
     edited.pins = {name: dict(pins) for name, pins in start.pins.items()}
     edited.ports = dict(start.ports)
@@ -740,7 +763,9 @@ def check(start, new, rows, functions, inserted, note, resolved):
             edited.insts[row[1]] = (row[2], 0, 0, 'PLACED', 'CORE')
             edited.pins[row[1]] = {}
         elif row[0] == 'connect':
-            direction = 'OUTPUT' if row[2] in ('Y', 'QN', 'GCLK') else 'INPUT'
+            known = edited.pins[row[1]].get(row[2])
+            outputs = functions.get(edited.insts[row[1]][0], {})
+            direction = known[0] if known else 'OUTPUT' if row[2] in ('Y', 'QN', 'GCLK') or row[2] in outputs else 'INPUT'
             edited.pins[row[1]][row[2]] = (direction, row[3])
         elif row[0] == 'disconnect':
             direction = edited.pins[row[1]][row[2]][0]

@@ -64,7 +64,7 @@ proc layer_rule {block rule layer} {
     set ndr [[[$block getDataBase] getTech] findNonDefaultRule $name]
   }
   if {$ndr eq "NULL"} {
-    utl::error FLW 987 "ECO1: non-default rule $name is not in the database."
+    utl::error FLW 987 "Non-default rule $name is not in the database."
   }
   return [$ndr getLayerRule $layer]
 }
@@ -111,7 +111,7 @@ proc copy_wire {source net} {
     } elseif {$op == $::odb::dbWireDecoder_VIA} {
       set via [$block findVia [[$decoder getVia] getName]]
       if {$via eq "NULL"} {
-        utl::error FLW 985 "ECO1: via [[$decoder getVia] getName] of net [$net getName] is not in the database."
+        utl::error FLW 985 "Via [[$decoder getVia] getName] of net [$net getName] is not in the database."
       }
       dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
     } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
@@ -126,7 +126,7 @@ proc copy_wire {source net} {
     } elseif {$op == $::odb::dbWireDecoder_BTERM} {
       $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
     } else {
-      utl::error FLW 986 "ECO1: wire opcode $op of net [$net getName] is not copied."
+      utl::error FLW 986 "Wire opcode $op of net [$net getName] is not copied."
     }
   }
   $encoder end

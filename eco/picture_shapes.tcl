@@ -1,4 +1,4 @@
-# Cells and the wires of the listed nets of a database, for eco1_picture.py
+# Cells and the wires of the listed nets of a database, for region_picture.py
 
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]

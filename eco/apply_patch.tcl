@@ -1,11 +1,12 @@
-# ECO 1 on release 1.1's routed database: STATUS.LAST_REJECT and ID revision 2
+# An ECO's edit table on a routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(ECO1_DB)
-set ::env(ECO1_DIR) [file dirname [file normalize [info script]]]
-source $::env(ECO1_DIR)/copy_wires.tcl
+log_cmd read_db $::env(PATCH_DB)
+set ::eco_dir [file dirname [file normalize [info script]]]
+set ::stem $::env(PATCH_NAME)
+source $::eco_dir/copy_wires.tcl
 
 # The database carries the cut resistances that flow/rc.tcl scales for the
 # parasitic estimate. The extraction at the end needs the platform's.
@@ -15,8 +16,30 @@ set db [ord::get_db]
 
 set ::notes {}
 proc note {line} {
-  puts "ECO1: $line"
+  puts "$::stem: $line"
   lappend ::notes $line
+}
+
+proc counted {count items} {
+  return [expr {[llength $items] ? "$count ([join $items {, }])" : $count}]
+}
+
+# Edit table
+# A table without new cells is a metal-only change: no cell is placed or
+# repaired, and the fill stays as it is.
+set edits {}
+set patch [open $::env(PATCH_TABLE)]
+while {[gets $patch line] >= 0} {
+  if {[string trim $line] ne ""} {
+    lappend edits [split $line \t]
+  }
+}
+close $patch
+set metal_only 1
+foreach edit $edits {
+  if {[lindex $edit 0] eq "inst"} {
+    set metal_only 0
+  }
 }
 
 # Extraction
@@ -27,7 +50,7 @@ proc extract {database name} {
   set spef $::env(OBJECTS_DIR)/$name.spef
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(ECO1_EXTRACT) >& $::env(LOG_DIR)/6_$name.log
+    $::env(PATCH_EXTRACT) >& $::env(LOG_DIR)/6_$name.log
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -44,14 +67,16 @@ proc slacks {} {
   return $found
 }
 
-write_db $::env(OBJECTS_DIR)/eco1_before.odb
-extract $::env(OBJECTS_DIR)/eco1_before.odb eco1_before
+write_db $::env(OBJECTS_DIR)/${stem}_before.odb
+extract $::env(OBJECTS_DIR)/${stem}_before.odb ${stem}_before
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set before [slacks]
 
 # Start state
-remove_fillers
+if {!$metal_only} {
+  remove_fillers
+}
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -75,6 +100,13 @@ proc connections {block} {
   return $found
 }
 set start_nets [connections $block]
+
+set start_dont_touch {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend start_dont_touch $net
+  }
+}
 
 proc drc_items {file} {
   set handle [open $file]
@@ -152,10 +184,10 @@ proc nets_near {block boxes margin} {
 # a session of its own on a database file. It checks the boxes listed in a
 # file, in database units.
 proc check_block {database name boxes} {
-  set file $::env(REPORTS_DIR)/6_eco1_$name.rpt
+  set file $::env(REPORTS_DIR)/6_${::stem}_$name.rpt
   exec env CHECK_DB=$database CHECK_REPORT=$file CHECK_BOXES=$boxes \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(ECO1_DIR)/check_routing.tcl >& $::env(LOG_DIR)/6_eco1_$name.log
+    $::eco_dir/check_routing.tcl >& $::env(LOG_DIR)/6_${::stem}_$name.log
   return [drc_items $file]
 }
 
@@ -223,14 +255,13 @@ proc check_boxes {block names file} {
 
 global_route -start_incremental
 
-# Patch
-# eco/cone_patch.py lists the edits: new nets and cells, pins to connect and
-# disconnect, and the swept gates. New cells start at the middle of what they
-# connect to.
+# Edits
+# New nets and cells, pins to connect and disconnect, and removed cells. New
+# cells start where the table places them.
 proc find_net {block name} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    utl::error FLW 980 "ECO1: net $name is not in the database."
+    utl::error FLW 980 "$::stem: net $name is not in the database."
   }
   return $net
 }
@@ -238,50 +269,85 @@ proc find_net {block name} {
 proc find_inst {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 981 "ECO1: instance $name is not in the database."
+    utl::error FLW 981 "$::stem: instance $name is not in the database."
   }
   return $inst
+}
+
+proc find_iterm {block name pin} {
+  set iterm [[find_inst $block $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 979 "$::stem: instance $name has no pin $pin."
+  }
+  return $iterm
+}
+
+# Database calls refuse to change the connections of a dont_touch cell or
+# net, which the revision ties and spare groups are. The flags of the cells
+# and nets that the table names are cleared for the edits and set again
+# after them.
+set held_insts {}
+set held_nets {}
+foreach edit $edits {
+  lassign $edit kind name pin net
+  if {$kind ni {connect disconnect remove} || [set inst [$block findInst $name]] eq "NULL"} {
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    lappend held_insts $name
+    $inst setDoNotTouch 0
+  }
+  set nets {}
+  if {$kind eq "connect"} {
+    lappend nets [$block findNet $net]
+  }
+  if {$kind ne "remove" && [set iterm [$inst findITerm $pin]] ne "NULL"} {
+    lappend nets [$iterm getNet]
+  }
+  foreach net $nets {
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      lappend held_nets [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
 }
 
 set new_cells {}
 set removed_cells {}
 set endpoint_names {}
-set patch [open $::env(ECO1_PATCH)]
-while {[gets $patch line] >= 0} {
-  set fields [split $line \t]
-  switch [lindex $fields 0] {
+foreach edit $edits {
+  switch [lindex $edit 0] {
     net {
-      odb::dbNet_create $block [lindex $fields 1]
+      odb::dbNet_create $block [lindex $edit 1]
     }
     inst {
-      lassign $fields - name master x y
+      lassign $edit - name master x y
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend new_cells $inst
     }
     connect {
-      lassign $fields - name pin net
-      [[find_inst $block $name] findITerm $pin] connect [find_net $block $net]
+      lassign $edit - name pin net
+      [find_iterm $block $name $pin] connect [find_net $block $net]
       if {$pin in {D SI}} {
         lappend endpoint_names $name
       }
     }
     disconnect {
-      lassign $fields - name pin
-      [[find_inst $block $name] findITerm $pin] disconnect
+      lassign $edit - name pin
+      [find_iterm $block $name $pin] disconnect
     }
     remove {
-      set name [lindex $fields 1]
+      set name [lindex $edit 1]
       odb::dbInst_destroy [find_inst $block $name]
       lappend removed_cells $name
     }
     default {
-      utl::error FLW 982 "ECO1: unknown edit '$line'."
+      utl::error FLW 982 "$::stem: unknown edit '[join $edit \t]'."
     }
   }
 }
-close $patch
 
 proc destroy_wires {block names} {
   foreach name $names {
@@ -292,34 +358,34 @@ proc destroy_wires {block names} {
   }
 }
 
-# Nets that lost every pin with the swept gates
+# Nets that the edits left without any pin
 set emptied {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    lappend emptied [$net getName]
+  set name [$net getName]
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 &&
+      [dict exists $start_nets $name] && [llength [dict get $start_nets $name]]} {
+    lappend emptied $name
     odb::dbNet_destroy $net
+  }
+}
+foreach name [lsort -unique $held_insts] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach name [lsort -unique $held_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
   }
 }
 global_connect
 
-# Placement
-# Every start cell is locked, so that only the new cells move into free sites.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-
 # Timing of the new paths
 # Nets that the patch made or changed have no extracted parasitics until
 # they are routed, which makes their data early: the hold estimate is on the
-# safe side. Repair may buffer only those nets, so no start path changes.
+# safe side.
 proc changed_nets {block start_nets} {
   set found {}
   dict for {name pins} [connections $block] {
@@ -328,10 +394,6 @@ proc changed_nets {block start_nets} {
     }
   }
   return $found
-}
-
-proc worst {side} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
 proc new_endpoints {block names} {
@@ -358,30 +420,53 @@ proc endpoint_slacks {pins} {
   return [list [format %.2f $setup] [format %.2f $hold]]
 }
 
-set changed [changed_nets $block $start_nets]
-foreach net [$block getNets] {
-  if {[$net getName] ni $changed} {
-    $net setDoNotTouch 1
-  }
-}
-
 # Endpoints of the new paths: the changed and new registers, and the
 # register after the new ones in the scan chain
 set endpoints [new_endpoints $block [lsort -unique $endpoint_names]]
-lassign [endpoint_slacks $endpoints] setup hold
-note "new paths before repair: setup $setup ps, hold $hold ps ([llength $endpoints] register pins)"
-report_checks -path_delay min -to $endpoints -group_path_count 3 -format full_clock_expanded
-
-repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN) -setup_margin 0 -verbose
-lassign [endpoint_slacks $endpoints] setup hold
-note "new paths after repair: setup $setup ps, hold $hold ps"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {[llength $endpoints]} {
+  lassign [endpoint_slacks $endpoints] setup hold
+  note "new paths before repair: setup $setup ps, hold $hold ps ([llength $endpoints] register pins)"
+  report_checks -path_delay min -to $endpoints -group_path_count 3 -format full_clock_expanded
 }
-check_placement -verbose
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
+
+# Placement and hold repair
+# Every start cell is locked, so that only the new cells move into free
+# sites. Repair may buffer only the nets that the patch made or changed, so
+# no start path changes.
+if {$metal_only} {
+  note "metal only: no cell placed or repaired, fill kept"
+} else {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+
+  set changed [changed_nets $block $start_nets]
+  foreach net [$block getNets] {
+    if {[$net getName] ni $changed} {
+      $net setDoNotTouch 1
+    }
+  }
+  repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -setup_margin 0 -verbose
+  if {[llength $endpoints]} {
+    lassign [endpoint_slacks $endpoints] setup hold
+    note "new paths after repair: setup $setup ps, hold $hold ps"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {$net in $start_dont_touch || [$net getName] in $held_nets}]
+  }
 }
 
 set reroute [changed_nets $block $start_nets]
@@ -391,12 +476,15 @@ global_route -end_incremental
 # Nets whose wires on M1, M2 or the vias between run over a new cell, which
 # the cell's pins and obstructions would short
 proc nets_over {block cells} {
+  set found {}
+  if {![llength $cells]} {
+    return $found
+  }
   set boxes [lmap inst $cells {$inst getBBox}]
   set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
   set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set found {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -459,7 +547,9 @@ foreach name [nets_over $block $added_insts] {
   }
 }
 destroy_wires $block $covering
-note "nets whose wires run over a new cell, routed again: [llength $covering] ([join $covering { }])"
+if {!$metal_only} {
+  note "nets whose wires run over a new cell, routed again: [counted [llength $covering] $covering]"
+}
 
 # Detailed routing of the changed nets
 # route_nets.tcl routes them alone in a scratch session, where every other
@@ -467,37 +557,37 @@ note "nets whose wires run over a new cell, routed again: [llength $covering] ([
 # its database. Once it reports no violation, the router's checker runs on
 # the patched block around the nets just copied back, and what it finds
 # beyond the start's own findings in the same boxes is new. With
-# ECO1_ROUTE_KEEPOUT above 0, the ECO's own nets that a finding names are
+# PATCH_ROUTE_KEEPOUT above 0, the ECO's own nets that a finding names are
 # routed again in the next round around an obstruction over the finding, and
-# the fixed net stays as it is; a finding that names none of the ECO's nets
+# the fixed net stays as it is. A finding that names none of the ECO's nets
 # frees the nets that it names, and every signal net within
-# ECO1_ROUTE_MARGIN of it. Six rounds at most.
-write_guides $::env(OBJECTS_DIR)/eco1.guide
+# PATCH_ROUTE_MARGIN of it. Six rounds at most.
+write_guides $::env(OBJECTS_DIR)/${stem}.guide
 set route_names [concat $reroute $covering]
 set neighbours $covering
 set pending $route_names
-set open_def $::env(OBJECTS_DIR)/eco1_open_1.def
+set open_def $::env(OBJECTS_DIR)/${stem}_open_1.def
 write_def $open_def
 set violations -1
 set keepouts {}
 set dropped 0
-file delete $::env(OBJECTS_DIR)/eco1_keepouts.txt
+file delete $::env(OBJECTS_DIR)/${stem}_keepouts.txt
 for {set round 1} {$round <= 6} {incr round} {
-  set listing [open $::env(OBJECTS_DIR)/eco1_nets.txt w]
+  set listing [open $::env(OBJECTS_DIR)/${stem}_nets.txt w]
   puts $listing [join $pending \n]
   close $listing
-  set drc $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt
-  set log $::env(LOG_DIR)/6_eco1_route_$round.log
-  exec env ROUTE_END_ITERATION=$::env(ECO1_ROUTE_ITERATIONS) ROUTE_DEF=$open_def \
-    ROUTE_NETS=$::env(OBJECTS_DIR)/eco1_nets.txt ROUTE_GUIDES=$::env(OBJECTS_DIR)/eco1.guide \
-    ROUTE_DB=$::env(OBJECTS_DIR)/eco1_routed.odb ROUTE_DRC=$drc ROUTE_KEEPOUTS=$::env(OBJECTS_DIR)/eco1_keepouts.txt \
+  set drc $::env(REPORTS_DIR)/6_${stem}_drc_$round.rpt
+  set log $::env(LOG_DIR)/6_${stem}_route_$round.log
+  exec env ROUTE_END_ITERATION=$::env(PATCH_ROUTE_ITERATIONS) ROUTE_DEF=$open_def \
+    ROUTE_NETS=$::env(OBJECTS_DIR)/${stem}_nets.txt ROUTE_GUIDES=$::env(OBJECTS_DIR)/${stem}.guide \
+    ROUTE_DB=$::env(OBJECTS_DIR)/${stem}_routed.odb ROUTE_DRC=$drc ROUTE_KEEPOUTS=$::env(OBJECTS_DIR)/${stem}_keepouts.txt \
     $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(ECO1_DIR)/route_nets.tcl >& $log
+    $::eco_dir/route_nets.tcl >& $log
   set handle [open $log]
   set counts [regexp -all -inline {Number of violations = (\d+)} [read $handle]]
   close $handle
   if {![llength $counts]} {
-    utl::error FLW 988 "ECO1: the scratch route reported no violation count, see $log."
+    utl::error FLW 988 "$::stem: the scratch route reported no violation count, see $log."
   }
   set violations [lindex $counts end]
   set copied 0
@@ -506,7 +596,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set where "the scratch route"
   } else {
     set routed [odb::dbDatabase_create]
-    odb::read_db $routed $::env(OBJECTS_DIR)/eco1_routed.odb
+    odb::read_db $routed $::env(OBJECTS_DIR)/${stem}_routed.odb
     set routed_block [[$routed getChip] getBlock]
     foreach name $pending {
       set net [$block findNet $name]
@@ -521,15 +611,15 @@ for {set round 1} {$round <= 6} {incr round} {
     odb::dbDatabase_destroy $routed
     set copied 1
     set items {}
-    write_db $::env(OBJECTS_DIR)/eco1_check.odb
-    set boxes $::env(OBJECTS_DIR)/eco1_check_$round.boxes
+    write_db $::env(OBJECTS_DIR)/${stem}_check.odb
+    set boxes $::env(OBJECTS_DIR)/${stem}_check_$round.boxes
     set box_count [check_boxes $block $pending $boxes]
     set start_items {}
-    foreach item [check_block $::env(ECO1_DB) start_$round $boxes] {
+    foreach item [check_block $::env(PATCH_DB) start_$round $boxes] {
       dict set start_items [lindex $item 0] 1
     }
     set seen {}
-    foreach item [check_block $::env(OBJECTS_DIR)/eco1_check.odb check_$round $boxes] {
+    foreach item [check_block $::env(OBJECTS_DIR)/${stem}_check.odb check_$round $boxes] {
       if {![dict exists $start_items [lindex $item 0]] && ![dict exists $seen [lindex $item 0]]} {
         dict set seen [lindex $item 0] 1
         lappend items $item
@@ -576,9 +666,9 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     # With keep-outs, a checker finding against a held net sends only the
     # ECO's own nets that it names into the next round, with an obstruction
-    # over the finding's box, grown by ECO1_ROUTE_KEEPOUT, on its layer.
+    # over the finding's box, grown by PATCH_ROUTE_KEEPOUT, on its layer.
     set own {}
-    if {$copied && $::env(ECO1_ROUTE_KEEPOUT) > 0} {
+    if {$copied && $::env(PATCH_ROUTE_KEEPOUT) > 0} {
       foreach name $names {
         if {$name in $route_names} {
           lappend own $name
@@ -587,7 +677,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     if {[llength $own] && [regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [lindex $item 0] \
           -> x1 y1 x2 y2 layer]} {
-      set grow $::env(ECO1_ROUTE_KEEPOUT)
+      set grow $::env(PATCH_ROUTE_KEEPOUT)
       lappend keepouts [list $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}] $names]
       foreach name $own {
         if {$name ni $added} {
@@ -607,12 +697,12 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   set named [llength $added]
-  set keepout_file [open $::env(OBJECTS_DIR)/eco1_keepouts.txt w]
+  set keepout_file [open $::env(OBJECTS_DIR)/${stem}_keepouts.txt w]
   puts -nonewline $keepout_file [join [concat [lmap keepout $keepouts {lrange $keepout 0 4}] {{}}] \n]
   close $keepout_file
   # A clock net is freed only where a finding names it, so that the tree's
   # wires move no more than they must.
-  foreach name [nets_near $block $boxes $::env(ECO1_ROUTE_MARGIN)] {
+  foreach name [nets_near $block $boxes $::env(PATCH_ROUTE_MARGIN)] {
     if {[[$block findNet $name] getSigType] eq "CLOCK"} {
       continue
     }
@@ -622,7 +712,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   note "routing round $round: [llength $keepouts] keep-outs so far, $dropped dropped"
   note "routing round $round: $violations violations from $where, $named nets that they name\
-    and [expr {[llength $added] - $named}] more within $::env(ECO1_ROUTE_MARGIN) um of them routed again:\
+    and [expr {[llength $added] - $named}] more within $::env(PATCH_ROUTE_MARGIN) um of them routed again:\
     [join $added { }]"
   if {![llength $added]} {
     break
@@ -636,34 +726,39 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$copied} {
     destroy_wires $block $added
     set pending $added
-    set open_def $::env(OBJECTS_DIR)/eco1_open_[expr {$round + 1}].def
+    set open_def $::env(OBJECTS_DIR)/${stem}_open_[expr {$round + 1}].def
     write_def $open_def
   } else {
     lappend pending {*}$added
   }
 }
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_${stem}_antennas.log]
 
 # Fill and supplies
-filler_placement $::env(FILL_CELLS)
+if {!$metal_only} {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # After
-extract $::env(RESULTS_DIR)/6_1_fill.odb eco1_after
+extract $::env(RESULTS_DIR)/6_1_fill.odb ${stem}_after
 set after [slacks]
-lassign [endpoint_slacks $endpoints] setup hold
-note "new paths after routing: setup $setup ps, hold $hold ps (both corners)"
+if {[llength $endpoints]} {
+  lassign [endpoint_slacks $endpoints] setup hold
+  note "new paths after routing: setup $setup ps, hold $hold ps (both corners)"
+}
 
 # Changes by kind
+# Fill and taps count only in a metal-only change, where they must not move.
 set added {}
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match "FILLER*" $name] || [string match "TAPCELL*" $name]} {
+  if {!$metal_only && ([string match "FILLER*" $name] || [string match "TAPCELL*" $name])} {
     continue
   }
   if {![dict exists $start_cells $name]} {
@@ -677,13 +772,13 @@ foreach name $removed_cells {
   dict incr removed_kinds [lindex [dict get $start_cells $name] 0]
 }
 proc by_kind {kinds} {
-  return [join [lmap {master count} $kinds {list $count $master}] {, }]
+  return [counted [tcl::mathop::+ 0 {*}[dict values $kinds]] [lmap {master count} $kinds {list $count $master}]]
 }
-note "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([by_kind $added])"
-note "cells removed: [llength $removed_cells] ([by_kind $removed_kinds])"
-note "nets emptied and removed: [llength $emptied]"
+note "cells added: [by_kind $added]"
+note "cells removed: [by_kind $removed_kinds]"
+note "nets emptied and removed: [counted [llength $emptied] $emptied]"
 note "cells moved: [llength $moved]"
-note "nets with changed pins, routed again: [llength $reroute]"
+note "nets with changed pins, routed again: [counted [llength $reroute] $reroute]"
 note "nets beside them routed again: [llength $neighbours]"
 note "detailed routing violations: $violations"
 note "antenna violations: $antennas"
@@ -695,16 +790,17 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/6_eco1.rpt w]
+set report [open $::env(REPORTS_DIR)/6_${stem}.rpt w]
 puts $report [join $::notes \n]
 close $report
 
 if {[llength $moved]} {
-  utl::error FLW 983 "ECO1: [llength $moved] start cells moved, for example [lindex $moved 0]."
+  utl::error FLW 983 "$::stem: [llength $moved] start cells moved, for example [lindex $moved 0]."
 }
 if {![design_is_routed]} {
-  utl::error FLW 984 "ECO1: nets are left without wires."
+  utl::error FLW 984 "$::stem: nets are left without wires."
 }
 if {$violations > 0} {
-  utl::error FLW 989 "ECO1: detailed routing left $violations violations, see $::env(REPORTS_DIR)/6_eco1_drc.rpt."
+  utl::error FLW 989 "$::stem: detailed routing left $violations violations, see the round reports\
+    $::env(REPORTS_DIR)/6_${stem}_drc_*.rpt and 6_${stem}_check_*.rpt."
 }

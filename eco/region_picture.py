@@ -1,6 +1,10 @@
-"""Draws the ECO's region: new cells, the sites of the swept gates, and the wires routed again.
+"""Draws an ECO's region: new cells, the sites of removed ones, the cells whose pins changed, and the wires routed again.
 
-usage: python3 eco/eco1_picture.py SHAPES.tsv PATCH.tsv START.tsv PICTURE.png [WIDTH]
+usage: python3 eco/region_picture.py SHAPES.tsv PATCH.tsv START.tsv PICTURE.png [WIDTH]
+
+The window spans the new and the changed cells, 6 um beyond them on each
+side. Without new cells (a metal-only change) it spans the changed cells and
+the wires, 2 um beyond them.
 """
 import os
 import sys
@@ -13,8 +17,10 @@ LAYERS = {'M2': (230, 140, 20), 'M3': (30, 150, 60), 'M4': (130, 60, 200), 'M5':
 
 
 def main(shapes_path, patch_path, start_path, picture, width=900):
-    added = {line.split('\t')[1] for line in open(patch_path) if line.startswith('inst\t')}
-    removed = {line.split('\t')[1].strip() for line in open(patch_path) if line.startswith('remove\t')}
+    rows = [line.rstrip('\n').split('\t') for line in open(patch_path) if line.strip()]
+    added = {row[1] for row in rows if row[0] == 'inst'}
+    removed = {row[1] for row in rows if row[0] == 'remove'}
+    touched = {row[1] for row in rows if row[0] in ('connect', 'disconnect')} - added - removed
     cells = []
     wires = []
     for line in open(shapes_path):
@@ -29,11 +35,18 @@ def main(shapes_path, patch_path, start_path, picture, width=900):
         if fields[0] == 'I' and fields[1] in removed:
             sizes[fields[1]] = (int(fields[3]), int(fields[4]))
     new = [cell for cell in cells if cell[0] in added]
+    changed = [cell for cell in cells if cell[0] in touched]
+    if not new + changed:
+        sys.exit(f'region_picture: no cell of {patch_path} is in {shapes_path}')
+    boxes = [cell[2:6] for cell in new + changed]
     margin = 6000
-    x1 = min(cell[2] for cell in new) - margin
-    y1 = min(cell[3] for cell in new) - margin
-    x2 = max(cell[4] for cell in new) + margin
-    y2 = max(cell[5] for cell in new) + margin
+    if not new:
+        boxes += [wire[1:5] for wire in wires]
+        margin = 2000
+    x1 = min(box[0] for box in boxes) - margin
+    y1 = min(box[1] for box in boxes) - margin
+    x2 = max(box[2] for box in boxes) + margin
+    y2 = max(box[3] for box in boxes) + margin
     scale = width / (x2 - x1)
     height = int((y2 - y1) * scale) + 1
     pixels = [[255, 255, 255] * width for _ in range(height)]
@@ -57,11 +70,13 @@ def main(shapes_path, patch_path, start_path, picture, width=900):
         fill((x, y, x + 540, y + 270), (40, 70, 220), outline=True)
     for layer, *box in wires:
         fill(box, LAYERS.get(layer, (0, 0, 0)))
+    for name, kind, *box in changed:
+        fill(box, (240, 120, 0), outline=True)
     for name, kind, *box in new:
         fill(box, (220, 30, 30))
     write_png(picture, width, height, pixels)
-    print(f'{picture}: {len(new)} new cells, {len(sizes)} swept gates, {len(wires)} wire shapes, '
-          f'window {(x2 - x1) / 1000:.1f} x {(y2 - y1) / 1000:.1f} um')
+    print(f'{picture}: {len(new)} new cells, {len(sizes)} removed, {len(changed)} with changed pins, '
+          f'{len(wires)} wire shapes, window {(x2 - x1) / 1000:.1f} x {(y2 - y1) / 1000:.1f} um')
 
 
 if __name__ == '__main__':
