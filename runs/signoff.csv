@@ -14,18 +14,3 @@ agraffe_g2d,setup_slack_ns,0.016657
 agraffe_g2d,synth_cells,56336
 agraffe_g2d,timed_endpoints,43887
 agraffe_g2d,wire_length_um,389133
-agraffe_g2d_eco1,bench_cycles,10991
-agraffe_g2d_eco1,bench_unity_cycles_per_block,8
-agraffe_g2d_eco1,cell_area_um2,9012
-agraffe_g2d_eco1,core_area_um2,33275.6
-agraffe_g2d_eco1,die_area_um2,34071.7
-agraffe_g2d_eco1,excepted_endpoints,1278
-agraffe_g2d_eco1,exceptions,24
-agraffe_g2d_eco1,hold_slack_ns,0.008135
-agraffe_g2d_eco1,max_delays_ns,10.889
-agraffe_g2d_eco1,period_ns,0.889
-agraffe_g2d_eco1,power_mw,71.6114
-agraffe_g2d_eco1,setup_slack_ns,0.016657
-agraffe_g2d_eco1,synth_cells,56219
-agraffe_g2d_eco1,timed_endpoints,43895
-agraffe_g2d_eco1,wire_length_um,389435
