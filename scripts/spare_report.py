@@ -39,6 +39,8 @@ SAMPLE_STRIDE = 16
 # digit and its number (nand2_1). The other spelling (nand21) is recognised,
 # so that its cells are still checked, and fails the cell names rule.
 DIGIT_KIND_SEPARATOR = "_"
+# The placement grows each region's flop extent by this much
+REGION_MARGIN_UM = 8
 
 GROUP_RE = re.compile(r"^spare_(regs|seq|core)_x(\d+)_y(\d+)$")
 MEMBER_RE = re.compile(r"^(spare_[a-z]+_x\d+_y\d+)_(.+)$")
@@ -126,8 +128,11 @@ def cell_name(group, kind, number, fixed=True):
 
 
 def same_cell(master, listed):
-    """The listed cell, or the repair's resize of it to another drive strength in the same Vt"""
-    return re.sub(r"x\d+(p\d+)?_", "x_", master) == re.sub(r"x\d+(p\d+)?_", "x_", listed)
+    """The listed cell, or the repair's resize of it to another drive strength
+    or to RVT or LVT (never SLVT)"""
+    def family(name):
+        return re.sub(r"x\d+(p\d+)?_ASAP7_75t_(L|R)$", "", name)
+    return not master.endswith("_SL") and family(master) == family(listed)
 
 
 def kind_of(rest, kinds):
@@ -594,10 +599,11 @@ def run(tables, group_path, chain_path, report_path, verdicts):
             continue
         x_lo, y_lo, x_hi, y_hi = boxes[group]
         m_lo_x, m_lo_y, m_hi_x, m_hi_y = modules[module]
-        if x_hi < m_lo_x or x_lo > m_hi_x or y_hi < m_lo_y or y_lo > m_hi_y:
-            problems.append(f"{group} lies outside the box of {module}'s cells "
+        margin = REGION_MARGIN_UM * dbu
+        if x_hi < m_lo_x - margin or x_lo > m_hi_x + margin or y_hi < m_lo_y - margin or y_lo > m_hi_y + margin:
+            problems.append(f"{group} lies more than {REGION_MARGIN_UM} um outside the box of {module}'s cells "
                             f"({m_lo_x / dbu:.1f}, {m_lo_y / dbu:.1f}) to ({m_hi_x / dbu:.1f}, {m_hi_y / dbu:.1f}) um")
-    verdicts.check("region", problems, "every regs and seq group lies within the box of its module's cells")
+    verdicts.check("region", problems, f"every regs and seq group lies within {REGION_MARGIN_UM} um of the box of its module's cells")
 
     # Cells by kind
     def tie_source(group, net):
