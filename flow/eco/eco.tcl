@@ -249,13 +249,18 @@ proc vt_pass {side target other_floor} {
 # Setup aims 5 ps above zero, since the nets of moved and new cells are only
 # estimated until they are routed and extracted again. Hold aims at the
 # flow's margin, but buffers, which need new wires, only go in below the
-# hold slack that the block came with, or below the margin if that was
-# missed: a detailed route of this block takes hours whatever it changes.
+# hold slack that the block came with, or below zero if that was missed: a
+# detailed route of this block takes hours whatever it changes. On release
+# 1.3's block, 366 hold buffers to the margin of 15 ps left the router
+# stopping on a pin without access point (DRT-1231) three times in about
+# 100 minutes, each time on another net.
 set setup_margin 5
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_floor $hold_margin
+set hold_floor 0.0
 if {$worst_hold >= 0 && $worst_hold < $hold_margin} {
   set hold_floor [expr {floor($worst_hold * 10) / 10.0}]
+} elseif {$worst_hold >= $hold_margin} {
+  set hold_floor $hold_margin
 }
 
 # Setup at SS

@@ -22,8 +22,10 @@ fi
 # and empty.v stands for the tap cells.
 # Flop outputs get 50 ps, because with zero delays a flop behind a longer
 # clock buffer chain would take its neighbour's new value. The ICG and RAM
-# models come from scripts/sim_models.sh.
+# models come from scripts/sim_models.sh, whose tie cells the kit's models
+# already hold.
 sh scripts/sim_models.sh "$out/models"
+rm -f "$out"/models/TIEHIx1_ASAP7_75t_L.v "$out"/models/TIELOx1_ASAP7_75t_L.v
 for flavour in L R SL; do
   for file in "$kit"/asap7sc7p5t_*_RVT_TT_*.v "$kit"/empty.v; do
     name=$(basename "$file" .v)_$flavour.v
