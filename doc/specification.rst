@@ -581,19 +581,17 @@ group's AO22 and an inverter. The scan stitch puts the flops into the
 chains by location, as it does the other flops, and those of the register
 file's groups go into chain 7 with the other ``cfg_clk`` flops.
 
-Run ``spin``, the build of the commit that brings the spares, placed 68
-groups (regs 2, seq 9, core 57), 1,156 cells with 154.7 um2, and no sampled
-site lay further than 18.0 um from a group (its line FLW-0969 in the log of
-global placement). That is 1.72% of release 1.2's standard-cell area, 1.7
-times the plan's 1%, and 0.46% of the core (33,275.6 um2). The
-synthesized cells and macros of run ``spin`` fill the fixed outline to
-53.44% at the floorplan, and with the spares to 53.90%. Release 1.2 was
-56.10% full after repair and routing (sign-off's utilisation, which counts
-cells, taps and macros, run ``eco1``), so release 1.3 should come to about
-56.6%. The
-spare report (``make spares``) checks every group against the rules above,
-and it gives the leakage that the spares add at TT, which run ``spin``
-records.
+Run ``spin``, the build of the commit that brings the spares, placed 77
+groups (regs 10, seq 12, core 55), 1,309 cells with 175.1 um2 (line
+FLW-0969 in the log of global placement). On its routed database the spare
+report (``make spares``) reads 175.16 um2, 1.90% of the 9,223.7 um2 of
+standard cells (taps, fill and decap left out), 1.9 times the plan's 1%,
+and its worst site lies 17.97 um from the nearest group. The register
+file's groups carry 20 spare flops on ``cfg_clk``, and the other groups 134
+on ``clk``. The spares add 1.57 uW of leakage at TT by the libraries'
+state-independent figures (1.35 uW with the tied inputs in their state),
+and take 0.53% of the core (33,275.6 um2). The spare report checks every
+group against the rules above.
 
 Revision bits
 ~~~~~~~~~~~~~
