@@ -222,8 +222,8 @@ review of that job's description.
    * - P5
      - The specification says that the tree builder hangs each spare flop on a leaf of its region's clock. ``flow/cts/before_tree.tcl`` instead puts every free-running sink of ``clk`` and ``cfg_clk`` under a ``BUFx4_ASAP7_75t_L`` of its own, up to 12 sinks within 20 um, and the spare groups stand 24 um apart, so most of them get a buffer each. Replayed on the global placement of run ``spin``, that grouping gives 62 local buffers on ``clk`` against 21 without the spares (36 of them hold only spare flops, mostly two) and 3 on ``cfg_clk`` against 2. Each is one more head on the trunk. A head with two flops reaches them through the trunk and one buffer, where run ``trunk``'s mean of 299.5 ps at SS has 99.1 ps of gate, balance and subtree below the trunk, so it comes about 80 ps early and the balance gives it up to three ``BUFx2_ASAP7_75t_L``. At run ``trunk``'s power per cell (2.3 uW a local buffer, 1.8 uW a balance buffer, 1.2 uW of trunk wire a head) that is about 0.34 mW of clock power, and the 136 flops' clock pins take 0.1 mW more (0.66 fJ a cycle at SS, library tables). Clock power would rise from 4.38 mW to about 4.7 mW against run ``trunk``'s target of 5.05 mW, and the workload's 71.6 mW to about 72.1 mW, which moves the 0.705% static drop by less than 0.01 points. The spares leak 1.0 uW at SS and 0.07 uW at TT (library tables, mean over input states), 0.05% of the block's 2.0 mW.
      - minor
-     - The specification describes the local and balance buffers that the spare flops get. Run ``spin`` built 63 local buffers on ``clk`` against release 1.2's 23 and 5 on ``cfg_clk`` against 2, and its power is read by sign-off against the spin's bound of 2% over release 1.2.
-     - sign-off ``power``, ``clocks`` and ``ir`` and ``make clock-power`` on the routed database of release 1.3, none of them run yet
+     - The specification describes the local and balance buffers that the spare flops get. Run ``spin`` built 63 local buffers on ``clk`` against release 1.2's 23 and 5 on ``cfg_clk`` against 2, and sign-off read 5.35 mW of clock power against release 1.2's 4.38 mW and 72.77 mW in all, 1.6% over release 1.2 and within the spin's bound of 2%.
+     - sign-off ``power``, ``clocks`` and ``ir`` of run ``spin``
    * - P6
      - The first global placement of run ``spin`` stopped on 2,072 supply pins on no net (FLW-0935, for example ``spare_core_x39_y61_tielo0/VDD``). These are the 1,020 dont_touch spare cells and the 16 revision ties, two pins each, because ``global_connect`` skips dont_touch cells.
      - serious

@@ -454,15 +454,15 @@ the workload's at SS.
    ===================================  ===========  ================
    figure                               release 1.2  release 1.3
    ===================================  ===========  ================
-   placed cells                         61,809       61,809 (1.2)
-   standard-cell area (um2)             9,012.0      9,012.0 (1.2)
-   spare cells                          none         1,156 in 68 groups
-   spare area (um2)                     none         154.7
-   utilisation of the core (%)          56.10        56.10 (1.2)
-   power at the workload (mW)           71.61        71.61 (1.2)
-   leakage at SS (mW)                   2.00         2.00 (1.2)
-   clock power (mW)                     4.38         4.38 (1.2)
-   static IR drop (%)                   0.70         0.70 (1.2)
+   placed cells                         61,809       63,375
+   standard-cell area (um2)             9,012.0      9,223.7
+   spare cells                          none         1,309 in 77 groups
+   spare area (um2)                     none         175.2
+   utilisation of the core (%)          56.10        56.74
+   power at the workload (mW)           71.61        72.77
+   leakage at SS (mW)                   2.00         2.03
+   clock power (mW)                     4.38         5.35
+   static IR drop (%)                   0.70         0.71
    ===================================  ===========  ================
 
 The new clock tree moves the latency that the top level balances its clock
@@ -475,12 +475,12 @@ in the table.
    ===========  ======  ===========  ================
    clock        corner  release 1.2  release 1.3
    ===========  ======  ===========  ================
-   ``clk``      SS      299 ps       299 ps (1.2)
-   ``clk``      TT      230 ps       230 ps (1.2)
-   ``clk``      FF      191 ps       191 ps (1.2)
-   ``cfg_clk``  SS      157 ps       157 ps (1.2)
-   ``cfg_clk``  TT      116 ps       116 ps (1.2)
-   ``cfg_clk``  FF      92 ps        92 ps (1.2)
+   ``clk``      SS      299 ps       297 ps
+   ``clk``      TT      230 ps       228 ps
+   ``clk``      FF      191 ps       190 ps
+   ``cfg_clk``  SS      157 ps       156 ps
+   ``cfg_clk``  TT      116 ps       115 ps
+   ``cfg_clk``  FF      92 ps        91 ps
    ===========  ======  ===========  ================
 
 The spread of the port registers' arrival at SS was 19.0 ps for ``clk``
@@ -489,24 +489,26 @@ The clock tree path arcs of the models spanned 194 to 298 ps for ``clk`` at
 SS (132 to 206 ps at FF) and 123 to 150 ps for ``cfg_clk`` at SS (75 to 92
 ps at FF) on run ``trunk``, whose tree release 1.2 keeps.
 
-The port reports give the margins of the setup and hold arcs by port group:
+The port reports give the margins of the setup and hold arcs by port group.
+Release 1.3's come from ``make views`` on its released database, which has
+not run yet, so its columns are pending:
 
 .. table:: Port timing of release 1.2 and release 1.3 (ps)
 
    ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
    group     direction  ports  SS setup 1.2  SS setup 1.3  SS hold 1.2  SS hold 1.3  FF setup 1.2  FF setup 1.3  FF hold 1.2  FF hold 1.3
    ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
-   streams   input      260    52.3          52.3 (1.2)    53.1         53.1 (1.2)   243.8         243.8 (1.2)   18.1         18.1 (1.2)
-   streams   output     2      242.9         242.9 (1.2)   125.8        125.8 (1.2)  362.5         362.5 (1.2)   57.3         57.3 (1.2)
-   headers   input      68     154.7         154.7 (1.2)   49.8         49.8 (1.2)   311.4         311.4 (1.2)   16.7         16.7 (1.2)
-   headers   output     2      358.9         358.9 (1.2)   115.5        115.5 (1.2)  434.5         434.5 (1.2)   49.0         49.0 (1.2)
-   output    input      2      56.1          56.1 (1.2)    58.9         58.9 (1.2)   203.6         203.6 (1.2)   23.5         23.5 (1.2)
-   output    output     164    201.0         201.0 (1.2)   82.4         82.4 (1.2)   315.2         315.2 (1.2)   35.5         35.5 (1.2)
-   register  input      46     1311.9        1311.9 (1.2)  40.2         40.2 (1.2)   1624.5        1624.5 (1.2)  14.5         14.5 (1.2)
-   register  output     34     1816.0        1816.0 (1.2)  82.8         82.8 (1.2)   1892.8        1892.8 (1.2)  38.7         38.7 (1.2)
-   scan      input      8      283.4         283.4 (1.2)   35.3         35.3 (1.2)   389.3         389.3 (1.2)   7.6          7.6 (1.2)
-   scan      output     8      219.6         219.6 (1.2)   117.3        117.3 (1.2)  351.2         351.2 (1.2)   50.5         50.5 (1.2)
-   resets    input      2      798.4         798.4 (1.2)   -            -            841.7         841.7 (1.2)   -            -
+   streams   input      260    52.3          pending       53.1         pending      243.8         pending       18.1         pending   
+   streams   output     2      242.9         pending       125.8        pending      362.5         pending       57.3         pending   
+   headers   input      68     154.7         pending       49.8         pending      311.4         pending       16.7         pending   
+   headers   output     2      358.9         pending       115.5        pending      434.5         pending       49.0         pending   
+   output    input      2      56.1          pending       58.9         pending      203.6         pending       23.5         pending   
+   output    output     164    201.0         pending       82.4         pending      315.2         pending       35.5         pending   
+   register  input      46     1311.9        pending       40.2         pending      1624.5        pending       14.5         pending   
+   register  output     34     1816.0        pending       82.8         pending      1892.8        pending       38.7         pending   
+   scan      input      8      283.4         pending       35.3         pending      389.3         pending       7.6          pending  
+   scan      output     8      219.6         pending       117.3        pending      351.2         pending       50.5         pending   
+   resets    input      2      798.4         pending       -            -            841.7         pending       -            -
    ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
 
 The spare flops are scan flops in the chains, so the chains grow. The
@@ -520,15 +522,15 @@ the data on, inverted, like every other flop of a chain.
    =====  ===========  ===========  ================
    chain  clock        release 1.2  release 1.3
    =====  ===========  ===========  ================
-   0      ``clk``      1,417        1,417 (1.2)
-   1      ``clk``      1,417        1,417 (1.2)
-   2      ``clk``      1,417        1,417 (1.2)
-   3      ``clk``      1,417        1,417 (1.2)
-   4      ``clk``      1,417        1,417 (1.2)
-   5      ``clk``      1,417        1,417 (1.2)
-   6      ``clk``      1,417        1,417 (1.2)
+   0      ``clk``      1,417        1,436
+   1      ``clk``      1,417        1,436
+   2      ``clk``      1,417        1,436
+   3      ``clk``      1,417        1,436
+   4      ``clk``      1,417        1,436
+   5      ``clk``      1,417        1,436
+   6      ``clk``      1,417        1,437
    7      ``cfg_clk``  372          372 (1.2)
-   all                 10,291       10,291 (1.2)
+   all                 10,291       10,445
    =====  ===========  ===========  ================
 
 The spare groups stand over the whole core, no site further than 20 um from

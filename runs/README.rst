@@ -51,6 +51,9 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``eco1``        ECO        +0.017 / 0      +0.008  -         0    61,809  18,492      ``eco1.rst``
    ``eco1``        sign-off   +0.017 / 0      +0.008  -         0    61,809  18,492      ``eco1.rst``
    release 1.2     sign-off   +0.017 / 0      +0.008  -         0    61,809  18,492      ``release.rst``
+   ``spin``        global rt  +0.015 / 0      +0.015  0         -    63,375  18,704      ``spin.rst``
+   ``spin``        ECO        +0.029 / 0      +0.003  -         0    63,375  18,704      ``spin.rst``
+   ``spin``        sign-off   +0.029 / 0      +0.003  -         0    63,375  18,704      ``spin.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
@@ -67,5 +70,8 @@ that led to it (run ``clockdiag``, ``clock_diagnosis.rst``) built no
 layout. Run ``eco1`` is ECO 1 on release 1.1's final database (run record
 ECO 1, ``eco1.rst``): its ECO row is the ECO script's own extraction, and
 release 1.2 is its clean build of commit 010a354 (run record Releases,
-``release.rst``), which gave the same database byte for byte. The
+``release.rst``), which gave the same database byte for byte. Run
+``spin`` is the base-layer spin of release 1.3 with spare cells and
+revision bits (``spin.rst``), a development build; its ECO row is the timing
+ECO's threshold voltage swaps alone. The
 cell counts leave out the tap cells (6,616 at four lanes, 6,003 at two).

@@ -239,6 +239,24 @@ ECO 1's routing rounds had not converged (run record ECO 1, attempt 7), and
 the builds of 55dad46 and ba362fc during their release 1.1 part, once the
 development runs of their ECO routing had failed (attempts 8 and 9).
 
+Release 1.3, not yet released
+-----------------------------
+
+Release 1.3 is the base-layer spin of run record Spin. Its development
+build (run ``spin``) reads SIGNOFF PASS on the database that commit 041d89c
+builds. A clean build of commit af4ed69, in a clone with an empty build
+folder, started at 01:09 UTC on 2026-12-23 with ``make signoff
+NUM_CORES=12``. It gave the development build's databases byte for byte
+from ``1_synth.odb`` to ``5_1_grt.odb`` (``sha1sum``), and was stopped at
+detailed routing at about 01:55, because beside the development build's
+timing ECO its router would have passed the machine's memory. Release 1.3
+therefore has no clean build through sign-off, no ``make views`` and no
+``signoff run --release`` yet. Releases 1.1 and 1.2 are built again from
+their commits (c8e1119 and 010a354) with ``git checkout`` and ``make
+signoff``, and such a build gives the same database and views. Its
+sign-off passes ``lock`` only against the locked files of its time, since
+the locked testbench is now release 1.2's.
+
 Targets of releases 1.0 to 1.2
 ------------------------------
 
