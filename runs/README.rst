@@ -54,6 +54,7 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``spin``        global rt  +0.015 / 0      +0.015  0         -    63,375  18,704      ``spin.rst``
    ``spin``        ECO        +0.029 / 0      +0.003  -         0    63,375  18,704      ``spin.rst``
    ``spin``        sign-off   +0.029 / 0      +0.003  -         0    63,375  18,704      ``spin.rst``
+   ``rev03``       sign-off   +0.029 / 0      +0.003  -         0    63,375  18,704      ``revision_trial.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 
 Times are in ns. Area is cells and macros. The routed row is the flow's
@@ -73,5 +74,7 @@ release 1.2 is its clean build of commit 010a354 (run record Releases,
 ``release.rst``), which gave the same database byte for byte. Run
 ``spin`` is the base-layer spin of release 1.3 with spare cells and
 revision bits (``spin.rst``), a development build; its ECO row is the timing
-ECO's threshold voltage swaps alone. The
+ECO's threshold voltage swaps alone. Run ``rev03`` is the revision trial
+on a copy of its routed database (``revision_trial.rst``), signed off in
+part. The
 cell counts leave out the tap cells (6,616 at four lanes, 6,003 at two).

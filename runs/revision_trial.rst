@@ -99,27 +99,53 @@ makes two nets for ``frozen`` to count. In the release's placed database
                                                     0x47324403"; the other 15 runs pass
    ===============================================  ========================================================
 
-What was not run
-----------------
+The trial on release 1.3's database
+-----------------------------------
 
-The release build was still routing when this was written (its detailed
-route had reached the second optimization iteration at 00:12), so
-``base_eco/6_final.odb`` was still release 1.2's, without revision pairs,
-and none of the trial's layout steps ran. They are, in order:
+The start is the development build of run ``spin`` (``base_eco/6_final.odb``,
+SIGNOFF PASS, run record Spin). ``make patch-layout PATCH_NAME=rev03`` and
+``make patch-gds PATCH_NAME=rev03`` ran on it:
 
 ::
 
-   make patch-check PATCH_NAME=rev03
-   make patch-layout PATCH_NAME=rev03
-   make patch-gds PATCH_NAME=rev03
-   make patch-picture PATCH_NAME=rev03
-   signoff run signoff/agraffe_g2d_rev03.toml --only lock,design,bench,frozen,goals,equiv,structure,slack --out build/signoff/rev03
-   signoff run signoff/agraffe_g2d_rev03.toml --only routing,drc,lvs --out build/signoff/rev03_layout
+   rev03: metal only: no cell placed or repaired, fill kept
+   rev03: routing round 1: the checker read 1 boxes around the 1 nets copied back, which hold 0 findings of the start's own
+   rev03: cells added: 0
+   rev03: cells moved: 0
+   rev03: nets emptied and removed: 1 (u_regs.u_revision.g_bit\[0\].high)
+   rev03: nets with changed pins, routed again: 1 (u_regs.u_revision.g_bit\[0\].low)
+   rev03: detailed routing violations: 0
+   rev03: slack (ps)       before      after
+   rev03: setup slow        29.20      29.20
+   rev03: hold fast          3.24       3.24
 
-In the first sign-off run ``goals`` will report ``die_area_um2`` as not
-measured, since the locked limits' outline goal takes its figure from the
-``placement`` check, which that list leaves out. On the development copy
-the trial's own goals (``cells_added`` and ``nets_rerouted``) passed and
-only the limits' two goals had no figure. The ``routing`` check runs the
-router's checker on the whole die, which needs about 37 GB and must not run
-beside a detailed route.
+The routing needed one net, routed again in the scratch session with every
+other wire held, and one checker round on one box. Sign-off of the result
+with its own configuration (``signoff/agraffe_g2d_rev03.toml``) was run in
+two parts, each with an ``--out`` of its own:
+
+.. table:: Sign-off of the revision trial
+
+   ===================================================  ==========================================================
+   run                                                  result
+   ===================================================  ==========================================================
+   ``--only lock,design,bench,frozen,goals,equiv,``     PASS lock, design, bench (16 of 16, ID 0x47324403),
+   ``structure,slack,routing,antenna,drc,lvs``          frozen (6 of 6: ports, pins, pin order, outline, clock
+                                                        tree and base layers unchanged), equiv (against the
+                                                        synthesis of the patched RTL), structure, slack (setup
+                                                        +29.2 ps at SS, hold +3.1 ps at FF), routing, drc, lvs;
+                                                        antenna not applicable; goals failed, because the outline
+                                                        goal's figure comes from ``placement``, which this run
+                                                        left out
+   ``--only bench,placement,frozen,goals``              PASS, goals 5 of 5: cells_added 0 (at most 0),
+                                                        nets_rerouted 1 (at most 4), the outline and the rate
+   ===================================================  ==========================================================
+
+``frozen`` counted one cell removed (``cells_removed`` 1) while keeping the
+base layers unchanged; the edit table removes no cell, and which object the
+check counts there was not read. The checks left out of both runs
+(coverage, mutants, gatesim, size, rtl, crossings, macros, grid, power, ir,
+corners, parasitics, clocks, electrical, sdc, constrained, exceptions) were
+not run on the trial. The trial is not a release, and its variant
+(``rev03``) is not part of ``make signoff``.
+

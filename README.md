@@ -55,10 +55,10 @@ every mode at SS and FF with extracted parasitics and 5% OCV.
 | clock slew | 60 ps at TT | 33.3 ps | 33.4 ps | sign-off `clocks` |
 | clock latency and skew | no limit of their own | mean 297.1 ps, skew 42.4 ps at SS | mean 299.5 ps, skew 41.5 ps | sign-off `clocks` |
 | exceptions between the clocks | only the crossings' own registers | 305 crossings; a planted path fails | 305 | `make checks`, sign-off `exceptions`, `crossings` |
-| SLVT share | at most 25% of cells | 9.8% (floorplan check) | 8.9% | `make checks` |
+| SLVT share | at most 25% of cells | 9.0% | 8.9% | `make checks` |
 | outline, pins, layers | 168.480 x 202.230 um, 600 ports on their edges, a third of M7 free, macros and strips where release 1.2 has them | met; macros and M7 strips equal to release 1.2's, a strip moved by a track fails | met | sign-off `placement`, `make checks` |
 | static IR drop | 3% per rail | 0.71% at 72.8 mW | 0.70% at 71.6 mW | sign-off `ir` |
-| slice placement | every scripted register within 2 um | met | 0.000 um | `make checks` |
+| slice placement | every scripted register within 2 um | 0.000 um | 0.000 um | `make checks` |
 | DRC, LVS, antennas | no class of error beyond a stock block's | 67,012 stock markers, deck 0, router 0 | 66,216 | sign-off `drc`, `lvs`, `routing` |
 | sustained rate at unity scale | at most 8.00 cycles a block | 8.00 | 8.00 | bench `test=workload` |
 | size | about 50,000 cells, ceiling 100,000 | 56,516 synthesized, 63,375 routed | 56,219, 61,809 | sign-off `size` |
@@ -81,8 +81,11 @@ specification, so they are not goals of the sign-off configuration:
 | at most 4,000 hold buffers | 3,706 | met |
 | power within 2% of 71.61 mW | 72.77 mW (+1.6%), of which the spares' leakage 1.57 uW at TT | met |
 
-The revision trial (revision 0x03 in metal alone on a copy of the routed
-database) is in the run record Revision trial.
+The revision trial set revision 0x03 in metal alone on a copy of run
+`spin`'s routed database: one net routed again, no cell added or moved,
+and its own configuration passed `frozen` with the base layers kept, the
+goals (cells added 0), bench, equivalence, slack, routing, DRC and LVS
+(run record Revision trial).
 
 ## What is open
 
@@ -102,9 +105,9 @@ In the order that the next session should take them:
 * The spare flops add 40 local clock buffers and some balance buffers, and
   clock power rose from 4.38 to 5.35 mW (sign-off). Hanging the spare flops
   on existing leaves after the tree was not tried.
-* The revision trial (0x03 by metal on a copy of the routed database) is a
-  trial, not a release; its state is in run record Revision trial. No
-  metal-only change has used the spare gates yet.
+* The revision trial is a trial, not a release, and its sign-off left out
+  the checks listed in its run record. No metal-only change has used the
+  spare gates or flops yet.
 * Whether a spare-based fix in a lane stage meets timing was not checked.
 * The ECO tools (`eco/`) repeat procedures of the timing ECO
   (`flow/eco/eco.tcl`).
