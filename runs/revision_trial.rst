@@ -120,7 +120,10 @@ SIGNOFF PASS, run record Spin). ``make patch-layout PATCH_NAME=rev03`` and
    rev03: hold fast          3.24       3.24
 
 The routing needed one net, routed again in the scratch session with every
-other wire held, and one checker round on one box. Sign-off of the result
+other wire held, and one checker round on one box. ``make patch-picture
+PATCH_NAME=rev03`` drew the region (``runs/pictures/rev03_region.png``,
+4.8 x 4.3 um): the two cells of the pair with changed pins, outlined, and
+the three wire shapes of the rerouted net, coloured by layer. Sign-off of the result
 with its own configuration (``signoff/agraffe_g2d_rev03.toml``) was run in
 two parts, each with an ``--out`` of its own:
 
