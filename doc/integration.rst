@@ -490,25 +490,29 @@ SS (132 to 206 ps at FF) and 123 to 150 ps for ``cfg_clk`` at SS (75 to 92
 ps at FF) on run ``trunk``, whose tree release 1.2 keeps.
 
 The port reports give the margins of the setup and hold arcs by port group.
-Release 1.3's come from ``make views`` on its released database, which has
-not run yet, so its columns are pending:
+Release 1.3's come from ``make views`` on the development database of run
+``spin``, whose views checks all passed, with the abstract's pins and M7
+strips equal to release 1.2's. The scan inputs' hold at FF reads -5.0 ps
+in the timing model, where sign-off's worst hold on the block is +3.1 ps,
+so a top level must time its scan-in paths against these models before
+release 1.3 is taken:
 
 .. table:: Port timing of release 1.2 and release 1.3 (ps)
 
    ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
    group     direction  ports  SS setup 1.2  SS setup 1.3  SS hold 1.2  SS hold 1.3  FF setup 1.2  FF setup 1.3  FF hold 1.2  FF hold 1.3
    ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
-   streams   input      260    52.3          pending       53.1         pending      243.8         pending       18.1         pending   
-   streams   output     2      242.9         pending       125.8        pending      362.5         pending       57.3         pending   
-   headers   input      68     154.7         pending       49.8         pending      311.4         pending       16.7         pending   
-   headers   output     2      358.9         pending       115.5        pending      434.5         pending       49.0         pending   
-   output    input      2      56.1          pending       58.9         pending      203.6         pending       23.5         pending   
-   output    output     164    201.0         pending       82.4         pending      315.2         pending       35.5         pending   
-   register  input      46     1311.9        pending       40.2         pending      1624.5        pending       14.5         pending   
-   register  output     34     1816.0        pending       82.8         pending      1892.8        pending       38.7         pending   
-   scan      input      8      283.4         pending       35.3         pending      389.3         pending       7.6          pending  
-   scan      output     8      219.6         pending       117.3        pending      351.2         pending       50.5         pending   
-   resets    input      2      798.4         pending       -            -            841.7         pending       -            -
+   streams   input      260    52.3          77.0          53.1         43.9         243.8         264.7         18.1         6.6
+   streams   output     2      242.9         306.2         125.8        116.7        362.5         380.6         57.3         60.1
+   headers   input      68     154.7         156.4         49.8         43.5         311.4         322.2         16.7         6.8
+   headers   output     2      358.9         351.8         115.5        108.1        434.5         423.3         49.0         54.5
+   output    input      2      56.1          54.7          58.9         48.7         203.6         230.4         23.5         11.1
+   output    output     164    201.0         149.9         82.4         83.2         315.2         295.4         35.5         42.8
+   register  input      46     1311.9        1257.7        40.2         44.3         1624.5        1594.5        14.5         17.4
+   register  output     34     1816.0        1824.9        82.8         82.5         1892.8        1899.8        38.7         37.5
+   scan      input      8      283.4         275.6         35.3         17.8         389.3         392.6         7.6          -5.0
+   scan      output     8      219.6         241.4         117.3        129.1        351.2         360.0         50.5         65.6
+   resets    input      2      798.4         798.1         -            -            841.7         841.5         -            -
    ========  =========  =====  ============  ============  ===========  ===========  ============  ============  ===========  ===========
 
 The spare flops are scan flops in the chains, so the chains grow. The

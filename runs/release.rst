@@ -249,9 +249,13 @@ folder, started at 01:09 UTC on 2026-12-23 with ``make signoff
 NUM_CORES=12``. It gave the development build's databases byte for byte
 from ``1_synth.odb`` to ``5_1_grt.odb`` (``sha1sum``), and was stopped at
 detailed routing at about 01:55, because beside the development build's
-timing ECO its router would have passed the machine's memory. Release 1.3
-therefore has no clean build through sign-off, no ``make views`` and no
-``signoff run --release`` yet. Releases 1.1 and 1.2 are built again from
+timing ECO its router would have passed the machine's memory. It was
+resumed in the same folder at commit 108f3b2 at 03:00, whose stage inputs
+equal af4ed69's, and had reached detailed routing's last iterations at
+04:25, too late for sign-off, ``make views`` and ``signoff run
+--release`` within the session. Release 1.3 therefore has no clean build
+through sign-off yet. ``make views`` on the development database passed
+every view check (run record Spin). Releases 1.1 and 1.2 are built again from
 their commits (c8e1119 and 010a354) with ``git checkout`` and ``make
 signoff``, and such a build gives the same database and views. Its
 sign-off passes ``lock`` only against the locked files of its time, since

@@ -212,3 +212,13 @@ What failed or went unchecked
 * The spare flops' clock cost was estimated in the design review before the
   run (P5) and measured after it, but hanging the flops on existing leaves
   after the tree was not tried.
+* ``make views`` on the development database passed every view check and
+  every bad input failed (abstract, pins, constraints, timing models, and
+  the comparison with release 1.2's pins and M7 strips, with a moved pin
+  and a moved strip that fail). It ran in two parts, ``views`` and then
+  ``views-change``, each with ``-o`` on the ECO's database, because make
+  would otherwise have rebuilt the flow from placement after the change of
+  ``flow/eco/eco.tcl`` (one such start was stopped at global routing). The
+  port report reads -5.0 ps of hold at the scan inputs at FF, against
+  sign-off's worst of +3.1 ps on the block, and this difference was not
+  traced.

@@ -30,12 +30,15 @@ structure and repair.
 PASS (28 passed, `make checks` and `make spares` pass) on the database that
 commit 041d89c builds. The timing ECO's hold buffers could not be routed
 (DRT-1231 three times), so the ECO now inserts buffers only below zero, and
-hold at FF is +3.1 ps, under the spin's own bound of +5 ps. The clean build
-of one commit, `make views` and `signoff run --release` have not been run,
-so **release 1.3 is not yet released**: a clean build of commit af4ed69
-gave the development databases byte for byte through global routing and
-was stopped at detailed routing, since it could not finish in the session.
-The release history is in the run record Releases.
+hold at FF is +3.1 ps, under the spin's own bound of +5 ps. `make views` on
+the same database passed every view check, with the abstract's pins and M7
+strips equal to release 1.2's. The clean build of one commit and `signoff
+run --release` have not been completed, so **release 1.3 is not yet
+released**. A clean build of commit af4ed69 gave the development databases
+byte for byte through global routing; it was stopped there for memory,
+resumed at commit 108f3b2 (no stage input changed) and had not finished
+when these records were written. The release history is in the run record
+Releases.
 
 ## Targets
 
@@ -102,6 +105,11 @@ In the order that the next session should take them:
   without access point (DRT-1231) three times, so it now inserts buffers
   only below zero. The hold misses come in after routing (the flow's
   estimate had them at 15 ps), most of them at the input ports.
+* The timing model reads -5.0 ps of hold at the scan inputs at FF (port
+  report of `make views`, release 1.2: +7.6 ps), while sign-off's worst
+  hold on the block is +3.1 ps. Hold at the stream and header inputs at FF
+  fell from 18.1 and 16.7 ps to 6.6 and 6.8 ps (integration notes,
+  Release 1.3).
 * The spare flops add 40 local clock buffers and some balance buffers, and
   clock power rose from 4.38 to 5.35 mW (sign-off). Hanging the spare flops
   on existing leaves after the tree was not tried.
