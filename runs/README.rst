@@ -54,6 +54,7 @@ sign-off's extraction. A dash means the run did not reach that stage.
    ``spin``        global rt  +0.015 / 0      +0.015  0         -    63,375  18,704      ``spin.rst``
    ``spin``        ECO        +0.029 / 0      +0.003  -         0    63,375  18,704      ``spin.rst``
    ``spin``        sign-off   +0.029 / 0      +0.003  -         0    63,375  18,704      ``spin.rst``
+   release 1.3     sign-off   +0.029 / 0      +0.003  -         0    63,375  18,704      ``release.rst``
    ``rev03``       sign-off   +0.029 / 0      +0.003  -         0    63,375  18,704      ``revision_trial.rst``
    ==============  =========  ==============  ======  ========  ===  ======  ==========  =======================
 

@@ -21,6 +21,8 @@ an empty folder.
                                       sign-off
    1.2      010a354  ``eco1``         STATUS.LAST_REJECT and ID 0x47324402 by ECO 1 on    2 h 37 min
                                       release 1.1's database
+   1.3      108f3b2  ``spin``         ECO 1 in the RTL, spare cells and revision bits,    see text
+                                      built again from synthesis
    =======  =======  ===============  ==================================================  ==========
 
 Release 1.0
@@ -239,27 +241,31 @@ ECO 1's routing rounds had not converged (run record ECO 1, attempt 7), and
 the builds of 55dad46 and ba362fc during their release 1.1 part, once the
 development runs of their ECO routing had failed (attempts 8 and 9).
 
-Release 1.3, not yet released
------------------------------
+Release 1.3
+-----------
 
-Release 1.3 is the base-layer spin of run record Spin. Its development
-build (run ``spin``) reads SIGNOFF PASS on the database that commit 041d89c
-builds. A clean build of commit af4ed69, in a clone with an empty build
-folder, started at 01:09 UTC on 2026-12-23 with ``make signoff
-NUM_CORES=12``. It gave the development build's databases byte for byte
-from ``1_synth.odb`` to ``5_1_grt.odb`` (``sha1sum``), and was stopped at
-detailed routing at about 01:55, because beside the development build's
-timing ECO its router would have passed the machine's memory. It was
-resumed in the same folder at commit 108f3b2 at 03:00, whose stage inputs
-equal af4ed69's, and had reached detailed routing's last iterations at
-04:25, too late for sign-off, ``make views`` and ``signoff run
---release`` within the session. Release 1.3 therefore has no clean build
-through sign-off yet. ``make views`` on the development database passed
-every view check (run record Spin). Releases 1.1 and 1.2 are built again from
-their commits (c8e1119 and 010a354) with ``git checkout`` and ``make
-signoff``, and such a build gives the same database and views. Its
-sign-off passes ``lock`` only against the locked files of its time, since
-the locked testbench is now release 1.2's.
+Release 1.3 is the base-layer spin of run record Spin. Its clean build ran
+in a clone with the locked limits beside it and ``build`` linked to an
+empty folder. ``make signoff NUM_CORES=12`` started at 01:09 UTC on
+2026-12-23 on commit af4ed69. It gave the development build's databases
+byte for byte from ``1_synth.odb`` to ``5_1_grt.odb`` (``sha1sum``), and
+was stopped at detailed routing at about 01:55, because beside the
+development build's timing ECO its router would have passed the machine's
+memory. At 03:00 the clone was brought to commit 108f3b2, whose stage
+inputs differ from af4ed69's only in the timing ECO's rule for hold
+buffers, and ``make signoff NUM_CORES=12`` went on in the same folder from
+detailed routing. Its final database equals the development build's byte
+for byte (``base_eco/6_final.odb``), its ``make checks`` passed, ``make
+views`` passed every view check with the pins and M7 strips equal to
+release 1.2's reference, and ``signoff run --release`` read SIGNOFF PASS
+(29 passed, record 17 of 17) at 04:57. The build is therefore one checkout
+at the end but not one uninterrupted run of one commit, which the README
+lists as open.
+
+Releases 1.1 and 1.2 are built again from their commits (c8e1119 and
+010a354) with ``git checkout`` and ``make signoff``, and such a build gives
+the same database and views. Its sign-off passes ``lock`` only against the
+locked files of its time, since the locked testbench is now release 1.2's.
 
 Targets of releases 1.0 to 1.2
 ------------------------------

@@ -203,12 +203,12 @@ What failed or went unchecked
   global placement once, because ``flow/place/spares.tcl`` had been edited
   (message numbers only) while the build ran. That run was stopped, and the
   timing ECO was run on the routed database by hand with the same
-  arguments. A clean build of commit af4ed69 then gave the same databases
-  byte for byte through global routing (``1_synth.odb`` to ``5_1_grt.odb``)
-  and was stopped at detailed routing, since together with the timing ECO
-  it could not finish in the session.
-* So release 1.3 has no clean build to sign-off, no ``make views`` and no
-  ``signoff run --release`` yet.
+  arguments. The release build (run record Releases, Release 1.3) later
+  wrote the same final database byte for byte with the committed ECO rule,
+  so the figures here are release 1.3's.
+* The release build started at af4ed69 and went on at 108f3b2 from
+  detailed routing in the same folder, so it is not one uninterrupted run
+  of one commit.
 * The spare flops' clock cost was estimated in the design review before the
   run (P5) and measured after it, but hanging the flops on existing leaves
   after the tree was not tried.

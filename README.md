@@ -26,24 +26,25 @@ section Floorplan). Its function and ID (0x47324402) are release 1.2's, and
 so are the outline, pins, macro places, M7 strips, floorplan, clock
 structure and repair.
 
-**State of release 1.3.** The development build of run `spin` reads SIGNOFF
-PASS (28 passed, `make checks` and `make spares` pass) on the database that
-commit 041d89c builds. The timing ECO's hold buffers could not be routed
-(DRT-1231 three times), so the ECO now inserts buffers only below zero, and
-hold at FF is +3.1 ps, under the spin's own bound of +5 ps. `make views` on
-the same database passed every view check, with the abstract's pins and M7
-strips equal to release 1.2's. The clean build of one commit and `signoff
-run --release` have not been completed, so **release 1.3 is not yet
-released**. A clean build of commit af4ed69 gave the development databases
-byte for byte through global routing; it was stopped there for memory,
-resumed at commit 108f3b2 (no stage input changed) and had not finished
-when these records were written. The release history is in the run record
+**Release 1.3 reads SIGNOFF PASS.** A clean build in a clone with an empty
+build folder ran `make signoff NUM_CORES=12` from commit af4ed69 at 01:09
+UTC. It was stopped at detailed routing for memory and resumed at 03:00 in
+the same folder at commit 108f3b2, whose stage inputs equal af4ed69's
+except the timing ECO's rule (below), so make went on from detailed
+routing. Its `make checks` passed, `make views` passed every view check
+with the abstract's pins and M7 strips equal to release 1.2's, and `signoff
+run --release` read SIGNOFF PASS (29 passed, record 17 of 17). Its final
+database is byte for byte that of the development build (run `spin`). The
+timing ECO's hold buffers could not be routed (DRT-1231 three times), so
+the ECO inserts buffers only below zero, and hold at FF is +3.1 ps, under
+the spin's own bound of +5 ps. The release history is in the run record
 Releases.
 
 ## Targets
 
 The release 1.3 column comes from run `spin`: sign-off, `make checks` and
-`make spares` on the development build of commit 041d89c. Release 1.2's
+`make spares` on the development build of commit 041d89c, whose database
+the release build gave again byte for byte. Release 1.2's
 comes from the clean build of commit 010a354 (run `eco1`). Sign-off times
 every mode at SS and FF with extracted parasitics and 5% OCV.
 
@@ -94,12 +95,8 @@ goals (cells added 0), bench, equivalence, slack, routing, DRC and LVS
 
 In the order that the next session should take them:
 
-* Release 1.3 itself: `make signoff` on a clean checkout of one commit with
-  an empty build folder, then `make views` (the abstract and port reports
-  against release 1.2's reference tables) and `signoff run --release`. A
-  clean build of af4ed69 matched the development databases byte for byte
-  through global routing; detailed routing and the timing ECO take about
-  two hours more.
+* Release 1.3's build was not one uninterrupted run of one commit: it
+  started at af4ed69 and went on at 108f3b2 from detailed routing.
 * Hold at FF is +3.1 ps, under the spin's bound of +5 ps and release 1.2's
   +8.1 ps. The timing ECO's 366 hold buffers stopped the router on a pin
   without access point (DRT-1231) three times, so it now inserts buffers
