@@ -102,7 +102,7 @@ review of that job's description.
    * - R15
      - A reset pulse of 4 to 12 ns can release one end of a crossing before the other end has entered reset, so a command in flight runs twice or a phantom command starts.
      - minor
-     - Each reset pin must be held low for at least four ``cfg_clk`` periods (16 ns), as the interface document states.
+     - Each reset pin has a shortest pulse, in periods of both clocks, and a bound on the clocks' ratio, which the interface document gives (Agraffe-G2D interface, Ports).
      - unit runs of the crossings with random resets (16 ns pulses passed 260 of 260); the bench's reset runs hold 16 ns or more
    * - R16
      - Releasing the destination page only as the last row leaves stage M leaves the macro idle for a cycle at every hand-over: 5,129 cycles for 5,120 rows, 4.01 a block, with four lanes. With two lanes the same cycle would give about 8.02 against the limit of 8.0.
@@ -235,17 +235,17 @@ review of that job's description.
      - None needed. The lane cells that global placement put in those four rows move out in detailed placement.
      - the slice report in ``make checks`` (every register within 2 um of its slot), the spare report's placement rules
    * - P8
-     - The specification says that the RVT spares leave the SLVT share as it is. The floorplan check counts them, and on the global placement of run ``spin`` it would find 5,653 SLVT cells of 57,538 (9.82%), against 10.03% without the 1,156 spare cells.
+     - The specification says that the spares, none of them SLVT, leave the SLVT share as it is. The floorplan check counts them, and on the global placement of run ``spin`` it would find 5,653 SLVT cells of 57,538 (9.82%), against 10.03% without the 1,156 spare cells.
      - none
      - None needed. The spares can only lower the share, here by 0.21 points, far from the 25% cap, and the specification says so.
      - the floorplan check's SLVT share (CI and ``make checks``)
    * - P9
-     - Scan shift through the spare flops. In run ``spin`` chains 0 to 6 grow from 1,417 to 1,435 or 1,436 flops and chain 7 from 372 to 376, where the four new flops are the ``regs`` groups' ``cfg_clk`` flops, so no chain mixes the clocks. A load takes 1,436 shift cycles (14.4 us at 100 MHz). Each spare has D on its group's TIELO, so capture loads 0 into it. The 36 local buffers that hold only spares (P5) add about 70 leaf changes to the 1,475 of the build before the spares (after reordering), so a few tens of scan-in hold buffers more are expected.
+     - Scan shift through the spare flops. In run ``spin`` the spare flops lengthen chains 0 to 6 by 19 or 20 flops and chain 7 by the 20 ``cfg_clk`` flops of the ``regs`` groups (Agraffe-G2D integration, Scan), so no chain mixes the clocks. A load takes 1,437 shift cycles (14.4 us at 100 MHz). Each spare has D on its group's TIELO, so capture loads 0 into it. The 36 local buffers that hold only spares (P5) add about 70 leaf changes to the 1,475 of the build before the spares (after reordering), so a few tens of scan-in hold buffers more are expected.
      - none
      - None needed beyond P1.
      - scan shift simulation in ``make checks``, ``make hold-pairs``, hold at FF in sign-off ``slack`` (shift)
    * - P10
-     - Revision 0x03 by metal. Bit 0's net ``u_regs.u_revision.g_bit[0].low`` has one load, an inverter of the ID read mux 1.4 um west of its pair in run ``spin``, and moves from ``u_low``/L to ``u_high``/H of the same pair (the three edits of ``eco/rev03/patch.tsv``). The cells are 0.162 um wide and abut in one row, and both output pins are M1 shapes at the same offset in their cells, 0.162 um apart, so by the pin shapes only the via onto the pin and the M2 wire above it should change, and no cell moves. The ties are LVT and the spares RVT, which does not matter here, since the pair's own TIEHI is used and a metal change cannot change a cell's threshold. The revision check expects the LVT masters.
+     - Revision 0x03 by metal. Bit 0's net ``u_regs.u_revision.g_bit[0].low`` has one load, an inverter of the ID read mux 1.4 um west of its pair in run ``spin``, and moves from ``u_low``/L to ``u_high``/H of the same pair (the three edits of ``eco/rev03/patch.tsv``). The cells are 0.162 um wide and abut in one row, and both output pins are M1 shapes at the same offset in their cells, 0.162 um apart, so by the pin shapes only the via onto the pin and the M2 wire above it should change, and no cell moves. The pair's own TIEHI is used, and a metal change cannot change a cell's threshold. The revision check expects the LVT masters.
      - none
      - None needed.
      - the revision check in ``make spares`` and the revision trial on a copy of the routed database (``signoff/agraffe_g2d_rev03.toml``, no cell added, at most 4 nets rerouted), neither yet run on release 1.3

@@ -184,9 +184,11 @@ Ports
 
 Both resets are asynchronous to the clocks and are synchronized inside the
 block. Each reset pin must be held low for at least four ``cfg_clk`` periods
-(16 ns), with both clocks running. A shorter pulse can release one end of a
-command or status crossing before the other end has seen the reset, and the
-command in flight can then run twice.
+plus four ``clk`` periods (20 ns at the rated clocks), with both clocks
+running and ``clk`` no slower than ``cfg_clk``. A shorter pulse, or a slower
+``clk``, can let one end of the command crossing leave reset before the
+other end has settled, and the ``clk`` domain can then take a command that
+nobody pushed after the reset, or run the command in flight twice.
 
 Streams
 -------
@@ -208,8 +210,13 @@ overlaps (one, two or four), in raster order of the stored surface, and on
 header stream. The block writes each output tile on ``out_`` and its headers
 on ``outh_``, in the same order. The four input streams are independent of
 one another, and a stream may run ahead of the others as far as the block's
-buffers allow. Back-pressure on one stream never changes the data of another;
-it only delays it.
+buffers allow. This holds also before the command's PUSH. Back-pressure on
+one stream never changes the data of another; it only delays it.
+
+The write-back engine must accept ``out_`` without waiting for ``outh_``,
+since a tile's header words leave only as its blocks are encoded. ``outh_``
+may fall behind ``out_`` by up to 16 tiles, which the output header FIFO
+holds. Beyond that ``out_`` stalls too.
 
 Register port
 -------------
@@ -217,13 +224,17 @@ Register port
 A transfer starts in a ``cfg_clk`` cycle where ``reg_req`` is high and
 ``reg_ack`` is low. The master holds ``reg_req``, ``reg_we``, ``reg_addr``
 and ``reg_wdata`` until it sees ``reg_ack``, which is high for exactly one
-cycle, one or more cycles later. ``reg_rdata`` is valid in that cycle for a
-read. The master may start the next transfer in the cycle after
+cycle, the cycle after the transfer starts (for a PUSH held by rule 1 of
+Command push, the cycle after CLK_READY is seen high). ``reg_rdata`` is valid
+in that cycle for a read. The master may start the next transfer in the cycle after
 ``reg_ack``. A read of an undefined address returns 0, and a write there is
 acknowledged and ignored. Addresses are byte addresses of 32-bit registers;
 bits 1:0 are ignored.
 
-While ``cfg_clk`` is in reset the port acknowledges nothing.
+While ``cfg_clk`` is in reset the port acknowledges nothing. A PUSH whose
+transfer ``cfg_rst_n`` cuts before the master has seen ``reg_ack``, or whose
+``reg_ack`` comes after ``cfg_rst_n`` has fallen, may or may not have been
+queued. After the reset, STATUS.BUSY shows which.
 
 Registers
 ---------
@@ -260,8 +271,8 @@ tie cells, and a metal-only change can give the block a new revision
 MODE to DY stage a command. They can be written at any time, also while
 commands run, since a command is copied when it is pushed.
 
-STATUS shows the ``clk`` domain as of the last status update, which arrives a
-few ``cfg_clk`` cycles after a change. BUSY is high while a command runs or
+STATUS shows the ``clk`` domain as of the last status update, which arrives
+at most 10 ``cfg_clk`` cycles after a change at the rated clocks. BUSY is high while a command runs or
 waits, QUEUE_LEVEL counts the commands waiting in the ``clk`` domain (0 to 2),
 and DONE_COUNT counts the commands finished since the last ``clk`` reset,
 modulo 65536. CMD_PENDING is high from a PUSH until the ``clk`` domain has
@@ -293,8 +304,12 @@ IRQ.DONE is set by a status update whose DONE_COUNT differs from that of the
 previous update. The first update after a ``cfg_clk`` reset sets nothing.
 IRQ.REJECT is set by a rejected PUSH. ``reg_irq`` is high while a bit of IRQ
 and the matching bit of CTRL are both set. With DONE_IE set and the queue
-otherwise idle, ``reg_irq`` rises at most 5 ``cfg_clk`` cycles after the last
-output beat of a command.
+otherwise idle, ``reg_irq`` rises at most 5 ``cfg_clk`` cycles after the
+later of the command's last ``out_`` beat and last ``outh_`` beat. It can
+also rise before them, since a command counts as done once its last beat
+has entered the ``out_`` slice and its header words the output header FIFO.
+With ``outh_tready`` held low, DONE therefore comes before the last header
+words have left.
 
 Command push
 ~~~~~~~~~~~~
@@ -310,9 +325,11 @@ A write to PUSH is handled as follows, in this order:
 
 CMD_PENDING high means that the crossing still holds an earlier command,
 whether or not the queue behind it is full. It rises with every accepted
-PUSH and falls a few ``cfg_clk`` cycles later, once the ``clk`` domain has
-taken the command. A PUSH in the transfer right after an accepted one is
-therefore rejected with LAST_REJECT 1, even with the queue empty. Software
+PUSH and falls once the ``clk`` domain has taken the command. A PUSH that
+starts in the cycle after an accepted PUSH's ``reg_ack`` is therefore
+rejected with LAST_REJECT 1, even with the queue empty. At the rated
+clocks and with room in the queue, CMD_PENDING falls at most three
+``cfg_clk`` cycles after that ``reg_ack``. Software
 waits for CMD_PENDING to fall before each PUSH. The ``clk`` domain holds two
 waiting commands and the crossing a third, so while a command runs at most
 three pushes are accepted, each after CMD_PENDING has fallen, and CMD_PENDING
@@ -329,8 +346,10 @@ Where requests meet
    a staging register written while a command      the running and queued commands are unchanged; the next PUSH
    runs                                            takes the new value
    PUSH while CMD_PENDING is high                  rejected, IRQ.REJECT set, LAST_REJECT 1, nothing else changes
-   PUSH in the transfer right after an accepted    rejected with LAST_REJECT 1, since CMD_PENDING is high even
-   PUSH                                            with the queue empty
+   PUSH that starts in the cycle after an          rejected with LAST_REJECT 1, since CMD_PENDING is high even
+   accepted PUSH's ``reg_ack``                     with the queue empty; at the rated clocks and with room in
+                                                   the queue, CMD_PENDING falls at most three ``cfg_clk`` cycles
+                                                   after that ``reg_ack``
    PUSH that fails several conditions of rule 2    LAST_REJECT gives the first in the rule's order
    write of 1 to IRQ.REJECT and a rejected PUSH    they are separate transfers on the register port, so
                                                    LAST_REJECT shows the later of the two: 0 after the clear,

@@ -13,22 +13,16 @@ This document is the specification that the RTL, the reference model under
 registers is given in the interface document (Agraffe-G2D interface), and the
 review of the plan in the design review (Agraffe-G2D design review).
 
-The RTL is frozen at commit 35759a9, with two lanes. A later change to
+The RTL is frozen at commit 65eea27, with two lanes. It is the RTL of
+release 1.3, which carries STATUS.LAST_REJECT and the revision bits in tie
+cells (Revision bits below) and reads ID 0x47324402. A later change to
 ``rtl/`` needs a reason from a report, a review row or a failing test, and
-goes to the design review with that reason. The freeze before it, at commit
-63e0f34, was reopened for the register copies of R20, which the sign-off
-slack report of run ``two_lanes`` called for. The outline is fixed: a die of
+goes to the design review with that reason. The outline is fixed: a die of
 168.480 x 202.230 um around a core of 166.320 x 200.070 um, derived under
 Floorplan below from 53% utilization of the cells and macros synthesized at
 commit 63e0f34. With the copies the same outline is 53.4% full. The floorplan script sets both boxes as given, so a later
 netlist keeps the outline. The die area is 34071.7104 um2 as sign-off's
 ``die_area_um2`` reports it (aspect 1.2003).
-
-Release 1.2 adds STATUS.LAST_REJECT and reads ID 0x47324402. It is made as
-a functional ECO on release 1.1's routed database, so ``rtl/`` stays as
-frozen and ``make`` still builds release 1.1. The RTL change is a patch in
-``eco/`` that ``make`` applies to a copy under ``build/eco1``. The ECO's run
-record (ECO 1) gives the patch, the edits of the layout and its sign-off.
 
 Data flow
 ---------
@@ -853,11 +847,10 @@ way whenever it changes. Each toggle crossing has a sender and a receiver:
   acknowledge toggle, so a request in flight is dropped, and two cycles later
   it raises its ready level.
 
-From release 1.2, two flops beside IRQ's pending bits hold LAST_REJECT. A
-rejected PUSH writes the code of the first condition that failed, and a
-write of 1 to IRQ.REJECT clears it. Both run on the ungated ``cfg_clk`` with
-a hold term, as the pending bits do, so the ECO adds no clock gate to the
-frozen clock tree. A PUSH is handled only while CLK_READY is high, where
+Two flops beside IRQ's pending bits hold LAST_REJECT. A rejected PUSH
+writes the code of the first condition that failed, and a write of 1 to
+IRQ.REJECT clears it. Both run on the ungated ``cfg_clk`` with a hold term,
+as the pending bits do, so the field needs no clock gate. A PUSH is handled only while CLK_READY is high, where
 ``cfg_cmd_ready`` low means that the crossing holds a command, so that term
 gives code 1.
 
@@ -865,6 +858,24 @@ Each reset is synchronized into the other domain, and both ends of every
 crossing are held in reset while either domain is. The status sender sends
 the current status as soon as the receiver is ready after either reset, so a
 command that finished while ``cfg_clk`` was in reset is seen.
+
+A status change reaches STATUS within 10 ``cfg_clk`` cycles (Agraffe-G2D
+interface, Registers). The worst case at the rated clocks is a change just
+after the sender has sent an earlier one. The earlier request takes three
+``cfg_clk`` edges to be captured (two synchronizer stages and the capture),
+its acknowledge comes back in three ``clk`` cycles (2.7 ns, less than one
+``cfg_clk`` period), and the new request takes three more edges. The status
+copy in ``g2d_regs`` and the read data register add two, which makes eight,
+and the bound keeps two cycles for a synchronizer that settles late.
+
+In reset the command sender clears its request toggle, and the receiver,
+still in reset, copies the synchronized toggle into its acknowledge. Both
+must have settled before the sender leaves reset and copies the
+synchronized acknowledge back. With ``clk`` slow against ``cfg_clk``, a pulse
+of four ``cfg_clk`` periods ends before the receiver's acknowledge has
+changed, so the sender toggles its request once more and the receiver takes
+the staged registers as a command. The shortest reset pulse is therefore
+given in periods of both clocks (Agraffe-G2D interface, Ports).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,9 +886,11 @@ Reset of one domain alone
    reset             ``clk`` domain                                         ``cfg_clk`` domain
    ================  =====================================================  =====================================================
    ``rst_n`` alone   everything returns to reset: queue emptied, the        registers and LAST_REJECT keep their values; a
-                     running command and partial tiles dropped, all         CMD_PUSH is not acknowledged until the ``clk`` side
-                     stream ``tready`` and ``tvalid`` low while in reset    is ready again; STATUS is updated once after the
-                                                                            reset ends
+                     running command and partial tiles dropped, all         CMD_PUSH is not acknowledged from two ``cfg_clk``
+                     stream ``tready`` and ``tvalid`` low while in reset    cycles after ``rst_n`` falls until the ``clk`` side
+                                                                            is ready again; one acknowledged before then is
+                                                                            dropped with the queue; STATUS is updated once
+                                                                            after the reset ends
    ``cfg_rst_n``     the queued and running commands go on; a command       registers, STATUS (LAST_REJECT too) and IRQ return to
    alone             still in the crossing is dropped                       their reset values; the register port does not
                                                                             acknowledge while in reset; STATUS is updated once
@@ -890,10 +903,10 @@ from a tile boundary, and software issues its commands again.
 Scan
 ~~~~
 
-Every flop is a scan flop. The flow stitches eight chains by placement:
-chains 0 to 6 hold the ``clk`` flops and chain 7 the ``cfg_clk`` flops, so no
-lockup latch is needed. The ECO of release 1.2 stitches its two flops into
-chain 7 beside them, which makes that chain 372 flops long.
+Every flop is a scan flop, the spare flops included. The flow stitches
+eight chains by placement: chains 0 to 6 hold the ``clk`` flops and chain 7
+the ``cfg_clk`` flops, so no lockup latch is needed. The integration notes
+give the chain lengths (Agraffe-G2D integration, Scan).
 
 In the RTL the chain ports are present, ``scan_out``
 is tied low and ``scan_in`` is unused. In ``scan_mode`` the reset and data
