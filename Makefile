@@ -532,10 +532,10 @@ $(VIEWS)/agraffe_g2d.v: $(VIEW_DATABASE) flow/views/netlist.tcl flow/views/load.
 
 $(VIEWS)/agraffe_g2d_func.sdc: flow/sdc/func.sdc
 $(VIEWS)/agraffe_g2d_shift.sdc: flow/sdc/shift.sdc
-$(VIEWS)/agraffe_g2d_func.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) flow/views/constraints.tcl \
-		flow/views/check_constraints.tcl flow/views/load.tcl
+$(VIEWS)/agraffe_g2d_func.sdc $(VIEWS)/agraffe_g2d_shift.sdc: $(VIEW_DATABASE) $(VIEWS)/agraffe_g2d_ss.spef \
+		flow/views/constraints.tcl flow/views/check_constraints.tcl flow/views/load.tcl
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/constraints.tcl RUN_LOG_NAME_STEM=constraints_$(basename $(notdir $(filter flow/sdc/%,$^))) \
-		VIEW_SDC=$(CURDIR)/$(filter flow/sdc/%,$^)
+		VIEW_SDC=$(CURDIR)/$(filter flow/sdc/%,$^) VIEW_SPEF=$(abspath $(VIEWS))/agraffe_g2d_ss.spef
 	tclsh flow/views/check_constraints.tcl $@ | tee $(VIEW_LOGS)/check_constraints_$(basename $(notdir $(filter flow/sdc/%,$^))).log \
 		|| { rm -f $@; false; }
 

@@ -6,9 +6,14 @@ set output [view_setting VIEW_FILE]
 set source [view_setting VIEW_SDC]
 
 # Both corners are loaded as in the flow, because the port budgets take
-# their reference register from the clock arrival at every corner.
+# their reference register from the clock arrival at every corner. The
+# arrivals need the extracted wires, so the SPEF is read before the
+# constraints.
 read_corner_libraries {slow fast}
 read_view_database
+foreach corner {slow fast} {
+  read_spef -corner $corner [view_setting VIEW_SPEF]
+}
 
 # The source constraints measure the port budgets with a helper of the
 # sign-off tool. Written out, they name the reference register instead, so

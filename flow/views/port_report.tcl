@@ -4,10 +4,14 @@ source [file join [file dirname [info script]] load.tcl]
 
 # The block is timed as sign-off times it: the full constraints of the mode,
 # derates included, with the corner's libraries alone and the view's SPEF.
+# The SPEF comes first, because the constraints pick the reference register
+# of the port budgets by its clock arrival when they are read. Read before
+# the parasitics, they took a register 8 ps early at FF on run spin, and the
+# scan inputs' hold read -5.0 ps where sign-off read +3.1 ps.
 read_corner_libraries $::env(VIEW_CORNER)
 read_view_database
-read_sdc [view_setting VIEW_SDC]
 read_spef [view_setting VIEW_SPEF]
+read_sdc [view_setting VIEW_SDC]
 
 set groups {
   streams   {src_* dst_*}
