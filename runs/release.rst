@@ -21,7 +21,7 @@ an empty folder.
                                       sign-off
    1.2      010a354  ``eco1``         STATUS.LAST_REJECT and ID 0x47324402 by ECO 1 on    2 h 37 min
                                       release 1.1's database
-   1.3      108f3b2  ``spin``         ECO 1 in the RTL, spare cells and revision bits,    see text
+   1.3      fa51092  ``spin``         ECO 1 in the RTL, spare cells and revision bits,    4 h 47 min
                                       built again from synthesis
    =======  =======  ===============  ==================================================  ==========
 
@@ -244,23 +244,36 @@ development runs of their ECO routing had failed (attempts 8 and 9).
 Release 1.3
 -----------
 
-Release 1.3 is the base-layer spin of run record Spin. Its clean build ran
-in a clone with the locked limits beside it and ``build`` linked to an
-empty folder. ``make signoff NUM_CORES=12`` started at 01:09 UTC on
-2026-12-23 on commit af4ed69. It gave the development build's databases
-byte for byte from ``1_synth.odb`` to ``5_1_grt.odb`` (``sha1sum``), and
-was stopped at detailed routing at about 01:55, because beside the
-development build's timing ECO its router would have passed the machine's
-memory. At 03:00 the clone was brought to commit 108f3b2, whose stage
-inputs differ from af4ed69's only in the timing ECO's rule for hold
-buffers, and ``make signoff NUM_CORES=12`` went on in the same folder from
-detailed routing. Its final database equals the development build's byte
-for byte (``base_eco/6_final.odb``), its ``make checks`` passed, ``make
-views`` passed every view check with the pins and M7 strips equal to
-release 1.2's reference, and ``signoff run --release`` read SIGNOFF PASS
-(29 passed, record 17 of 17) at 04:57. The build is therefore one checkout
-at the end but not one uninterrupted run of one commit, which the README
-lists as open.
+Release 1.3 is the base-layer spin of run record Spin, and its release
+commit is fa51092. Its build ran in a clone with ``build`` linked to an
+empty folder. ``make signoff NUM_CORES=12`` ran
+without a stop on commit bdc11b5 from 16:45 to 21:32 UTC on 2026-12-23
+(4 h 47 min, of which detailed routing took about 2 h 40 min). Its final
+database is run ``spin``'s byte for byte (``base_eco/6_final.odb``, sha1
+fb4d743a3b253bf30469e1b28dce21eaf81e35c9), its ``make checks`` passed, and
+its sign-off read SIGNOFF PASS (28 passed; ``lock`` not applicable, since the
+locked files were not yet beside the clone).
+
+``make views`` on the same build then found the cause of the scan inputs'
+hold of -5.0 ps in the port report: the report read the constraints before
+the parasitics, and the constraints' helper picks the port budgets'
+reference register by its clock arrival when they are read. Without wires it
+picked ``u_outh_skid.spare_data[18]``, whose clock arrives 8 ps before the
+register that the same session picks with the SPEF loaded, so every input
+hold margin at FF read up to 8 ps low. The hand-off constraints were written
+with no parasitics at all and named ``u_outh_skid.m_data[18]`` and
+``u_regs.x0[0]``. Commit fa51092 reads the SPEF first in both, which gives
+``u_src_unpack.u_decode.g_row[0]...`` and ``u_regs.y0[14]``, and the scan
+inputs' hold at FF then reads +3.1 ps, sign-off's worst. Its flow and check
+inputs are bdc11b5's, so the clone was brought to it, and ``make views``
+rebuilt only the port reports and the constraints and passed every view
+check (21:36 to 21:45). With the locked limits put beside the clone,
+``signoff run --release`` on commit fa51092 then read SIGNOFF PASS (29 passed, record 17 of 17) at 22:05.
+
+The earlier build of release 1.3 (commit 108f3b2) wrote the same database,
+but it was stopped at detailed routing and continued at another commit, and
+its hand-off constraints named the reference registers picked without
+wires.
 
 Releases 1.1 and 1.2 are built again from their commits (c8e1119 and
 010a354) with ``git checkout`` and ``make signoff``, and such a build gives

@@ -26,19 +26,15 @@ section Floorplan). Its function and ID (0x47324402) are release 1.2's, and
 so are the outline, pins, macro places, M7 strips, floorplan, clock
 structure and repair.
 
-**Release 1.3 reads SIGNOFF PASS.** A clean build in a clone with an empty
-build folder ran `make signoff NUM_CORES=12` from commit af4ed69 at 01:09
-UTC. It was stopped at detailed routing for memory and resumed at 03:00 in
-the same folder at commit 108f3b2, whose stage inputs equal af4ed69's
-except the timing ECO's rule (below), so make went on from detailed
-routing. Its `make checks` passed, `make views` passed every view check
-with the abstract's pins and M7 strips equal to release 1.2's, and `signoff
-run --release` read SIGNOFF PASS (29 passed, record 17 of 17). Its final
-database is byte for byte that of the development build (run `spin`). The
-timing ECO's hold buffers could not be routed (DRT-1231 three times), so
-the ECO inserts buffers only below zero, and hold at FF is +3.1 ps, under
-the spin's own bound of +5 ps. The release history is in the run record
-Releases.
+**Release 1.3 reads SIGNOFF PASS.** Its clean build ran `make signoff
+NUM_CORES=12` without a stop in a clone of commit bdc11b5 with an empty
+build folder, from 16:45 to 21:32 UTC on 2026-12-23, and wrote run
+`spin`'s final database byte for byte. Its sign-off read SIGNOFF PASS.
+`make views` and `signoff run --release` then ran on that build at commit
+fa51092, whose flow inputs are bdc11b5's, with the views' port reports and
+hand-off constraints now read with the parasitics loaded (run record
+Releases), and read SIGNOFF PASS (29 passed, record 17 of 17). Hold at FF
+is +3.1 ps, under the spin's own bound of +5 ps.
 
 ## Targets
 
@@ -95,18 +91,29 @@ goals (cells added 0), bench, equivalence, slack, routing, DRC and LVS
 
 In the order that the next session should take them:
 
-* Release 1.3's build was not one uninterrupted run of one commit: it
-  started at af4ed69 and went on at 108f3b2 from detailed routing.
+* Release 1.3's `make signoff` ran at commit bdc11b5 and its `make views`
+  and `signoff run --release` at fa51092, whose flow and check inputs are
+  the same, so the release is not one run of one commit from the start.
 * Hold at FF is +3.1 ps, under the spin's bound of +5 ps and release 1.2's
-  +8.1 ps. The timing ECO's 366 hold buffers stopped the router on a pin
-  without access point (DRT-1231) three times, so it now inserts buffers
-  only below zero. The hold misses come in after routing (the flow's
-  estimate had them at 15 ps), most of them at the input ports.
-* The timing model reads -5.0 ps of hold at the scan inputs at FF (port
-  report of `make views`, release 1.2: +7.6 ps), while sign-off's worst
-  hold on the block is +3.1 ps. Hold at the stream and header inputs at FF
-  fell from 18.1 and 16.7 ps to 6.6 and 6.8 ps (integration notes,
-  Release 1.3).
+  +8.1 ps, on the scan-in path from `scan_in[2]`. The timing ECO's 366 hold
+  buffers stopped the router on a pin without access point (DRT-1231) three
+  times, so it now inserts buffers only below zero. The hold misses come in
+  after routing (the flow's estimate had them at 15 ps), most of them at the
+  input ports.
+* `scripts/hold_pairs.tcl` and `scripts/clock_report.tcl` read the
+  constraints before the SPEF, as the views' port reports did before commit
+  fa51092, so their port paths count from a reference register picked
+  without wires. Release 1.2's port reports were read that way too.
+* The comment at the reset synchronizers in the top-level RTL still gives a
+  pulse of 16 ns, where the interface document asks for four `cfg_clk`
+  plus four `clk` periods. It changes with the next RTL change.
+* The CMD_PENDING and STATUS bounds of the interface document hold at the
+  rated clocks. With `clk` at 3.0 ns a scratch simulation saw CMD_PENDING
+  fall up to 4 cycles after `reg_ack`.
+* The testbench starts its streams right after register tasks that return
+  on a falling `cfg_clk` edge, which can fall exactly on a rising `clk`
+  edge. A scratch bench built the same way raced there once in 49 runs.
+  Whether the testbench can hit that race was not tested.
 * The spare flops add 40 local clock buffers and some balance buffers, and
   clock power rose from 4.38 to 5.35 mW (sign-off). Hanging the spare flops
   on existing leaves after the tree was not tried.
@@ -152,7 +159,8 @@ serves the bench, the checks and sign-off.
 | `make trial`, `scan-sim`, `hold-pairs`, `clock-power`, `correlation`, `rudy-map` | lane-count trial, scan shift, hold buffers by clock group, clock power, estimate against extraction, routability map |
 | `python3 -m model.selftest`, `python3 -m model.gen_cases` | the reference model's checks and the generated cases in `tests/cases` |
 
-Releases 1.1 and 1.2 are built from their commits, c8e1119 and 010a354, by
+Release 1.3 is commit fa51092, built by `make signoff` and `make views` on a
+clean checkout. Releases 1.1 and 1.2 are built from their commits, c8e1119 and 010a354, by
 `git checkout` and `make signoff`, followed by `make views`. Such a build
 gives that release's database and views again. Its sign-off passes `lock`
 only against the locked files of its time, since the testbench is now
