@@ -231,10 +231,14 @@ in that cycle for a read. The master may start the next transfer in the cycle af
 acknowledged and ignored. Addresses are byte addresses of 32-bit registers;
 bits 1:0 are ignored.
 
-While ``cfg_clk`` is in reset the port acknowledges nothing. A PUSH whose
+While ``cfg_clk`` is in reset the port acknowledges nothing. That reset
+lasts until the second ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a
+transfer that starts before that edge, or is held through the reset, gets
+``reg_ack`` in the cycle that begins at the third edge. A PUSH whose
 transfer ``cfg_rst_n`` cuts before the master has seen ``reg_ack``, or whose
 ``reg_ack`` comes after ``cfg_rst_n`` has fallen, may or may not have been
-queued. After the reset, STATUS.BUSY shows which.
+queued. If it was queued, it runs like any other command and is counted in
+STATUS.
 
 Registers
 ---------
