@@ -381,7 +381,12 @@ test:
 	$(MAKE) --no-print-directory -j 2 test-floorplan test-early
 
 test-bench:
-	signoff run $(CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_bench
+	signoff run $(CONFIG) -j $(TEST_JOBS) --only lock,design,bench,mutants,coverage,faults --out $(BUILD)/signoff/test_bench
+
+# The extra bench on its own, as the faults check runs it
+.PHONY: test-extra
+test-extra:
+	sh scripts/extra_bench.sh $(BUILD)/extra_bench far
 
 test-xcheck:
 	sh scripts/xcheck.sh $(BUILD)/xcheck

@@ -72,3 +72,23 @@ reason = "the unpackers find the end of a tile from its header entries, and tlas
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are 32-bit words, so byte address bits 1:0 are ignored, and no register field lies above bit 28"
+
+# Extra bench: cases that the testbench does not hold, from the same model
+[[extra_bench]]
+top = "agraffe_g2d_extra_tb"
+files = ["tb/tb_stream_driver.sv", "tb/tb_stream_checker.sv", "tests/extra/agraffe_g2d_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=far"]
+
+# Faults. The extra bench runs inside coverage and mutants, where a failing
+# run stops the check instead of failing an item, so its faults are shown by
+# running it on its own.
+[[fault]]
+patch = "tests/faults/window_row_bit11.patch"
+command = "sh scripts/extra_bench.sh build/extra_bench far"
+says = "case far: outputs stopped"
+
+[[fault]]
+patch = "tests/faults/window_column_bit11.patch"
+command = "sh scripts/extra_bench.sh build/extra_bench far"
+says = "case far: outputs stopped"

@@ -132,6 +132,9 @@ In the order that the next session should take them:
   compared with `scan_en` low only.
 * The SRAMs have only a typical timing view, so timing through them is an
   estimate.
+* The extra bench runs on the RTL only: `gatesim` runs the testbench alone,
+  and at a release `coverage` and `mutants` count only the testbench. The
+  case `far` then runs only in `faults`.
 
 ## Running
 
@@ -139,11 +142,21 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and
-`mutants`, the four-state reset check, the flow through global placement,
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage`,
+`mutants` and `faults`, the four-state reset check, the flow through global placement,
 the sign-off `--early` checks on the placed database, and the floorplan
 check (`scripts/check_floorplan.tcl`), with a second run against a wrong die
-that must fail. Each flow stage runs at a fixed thread count
+that must fail.
+
+Beside the testbench (`tb`, whose runs and cases are fixed), an extra bench
+in `tests/extra` runs cases of its own from the same model: `far` has tile
+windows cut at the last real row and column of a 2090x2075 surface, where
+both limits lie beyond pixel 2048, and tiles that start past them, in every
+rotation. Sign-off runs it inside `coverage` and `mutants`, where a failing
+run stops the check, and `faults` runs it on its own (`make test-extra`)
+with each patch in `tests/faults` planted, which must make it fail.
+
+Each flow stage runs at a fixed thread count
 (`THREADS_<stage>` in the Makefile), since placement, the resizer and the
 router repeat their result exactly only at the same count. `NUM_CORES`
 serves the bench, the checks and sign-off.
@@ -157,7 +170,8 @@ serves the bench, the checks and sign-off.
 | `make synth` ... `make gds`, `make eco`, `make eco-gds` | one flow stage under `build/flow`, rerun when the content of its inputs changes, and the timing ECO |
 | `make patch-layout PATCH_NAME=...`, `patch-gds`, `patch-signoff` and the other `patch-` targets | an ECO on the final database from the edit table and patches in `eco/PATCH_NAME` (`eco/README.rst`), for example the revision trial `rev03` |
 | `make trial`, `scan-sim`, `hold-pairs`, `clock-power`, `correlation`, `rudy-map` | lane-count trial, scan shift, hold buffers by clock group, clock power, estimate against extraction, routability map |
-| `python3 -m model.selftest`, `python3 -m model.gen_cases` | the reference model's checks and the generated cases in `tests/cases` |
+| `make test-extra` | the extra bench alone, in Verilator on the RTL |
+| `python3 -m model.selftest`, `python3 -m model.gen_cases` | the reference model's checks and the generated cases in `tests/cases` and `tests/extra/cases` |
 
 Release 1.3 is commit fa51092, built by `make signoff` and `make views` on a
 clean checkout. Releases 1.1 and 1.2 are built from their commits, c8e1119 and 010a354, by
