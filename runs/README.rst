@@ -79,5 +79,5 @@ ECO's threshold voltage swaps alone. Run ``rev03`` is the revision trial
 on a copy of its routed database (``revision_trial.rst``), signed off in
 part. Release 1.3 is the clean build of commit bdc11b5, made without a stop,
 with its views and ``--release`` sign-off at commit fa51092 (run record
-Releases); it gave run ``spin``'s database byte for byte. The
-cell counts leave out the tap cells (6,616 at four lanes, 6,003 at two).
+Releases); it gave run ``spin``'s database byte for byte. The extra bench and its faults (run record Extra bench) built no layout.
+The cell counts leave out the tap cells (6,616 at four lanes, 6,003 at two).
